@@ -1,0 +1,203 @@
+Gourdon-MLAA design review
+==========================
+
+The plan was reviewed against the requirements before design work started.
+Each case below was worked through the plan step by step and shown to fail,
+and the plan was changed to fix it. The last column names the testbench run
+(``test=NAME``) or the layout check that covers the case. The fixes are
+written into the specification, and the section names below refer to it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 9 25 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The output runs 16 pixels (four groups at four lanes) behind the input.
+       If the blank launches after a strip stop after eight lines, the last
+       four groups of the last line, which carry its ``tlast``, stay in the
+       pipeline. At the end of a frame no strip follows to push them out, so
+       the strip never completes and strip done is never raised.
+     - high
+     - Blank launches continue until the last output group has left, which
+       makes ``(H + 8) * G + D`` launches a strip (Dataflow).
+     - ``test=frame_end``, which checks every pixel of the last line, its
+       ``tlast`` and the strip-done interrupt
+   * - 2
+     - Launches follow the input, so a one-cycle gap at ``tlast`` moves one
+       stream to the other cycle parity. At four lanes the blender's reads of
+       the end of line ``y - 10`` and the writes of the start of line ``y``
+       then reach one single-port color bank in the same cycle, and one access
+       is lost. A record mapping of ``floor(l / 2) mod 3`` put the writes of
+       line ``y - 1`` and the reads of line ``y - 8`` into one macro in the
+       same way.
+     - high
+     - Groups launch as whole memory words starting on a cycle that is a
+       multiple of ``8 / LANES``, with reads in the first cycle of a word and
+       writes in the last. Edge records go to macro ``l mod 3``. Every memory
+       wrapper asserts one access per port per cycle (Launch rule, Memories).
+     - ``test=random`` with several seeds, random input gaps, a gap at
+       every ``tlast`` and output back-pressure, checked pixel by pixel
+       against the reference model with the wrapper assertions on
+   * - 3
+     - A crossing bit runs about 213 um on M6 (2.5 kohm, 38 fF). Driven by an
+       SDFHx1 it has about 540 ps of slew at SS against the library's 320 ps,
+       and that holds for all 576 bits. The L2 ports also had no buffer,
+       which the sign-off electrical check requires at every port.
+     - high
+     - SDFHx4 crossing flops, the crossing nets held on M6 and one
+       non-inverting buffer at each L2 port. Each bit still holds exactly two
+       flops and no logic function (Floorplan).
+     - sign-off electrical and slack at SS and FF, the floorplan check and
+       ``test=l2``
+   * - 4
+     - A mirrored pair of banks brings about 790 nets into a 10 um channel
+       whose M3, M5 and M7 tracks carry about 640 out. Hold buffers on the
+       macro inputs, about five on each of 3,100, would not fit into the
+       channels either.
+     - medium
+     - Channels of about 14 um, escape on M5 to M7 over each bank, the two
+       bank rows offset, and the macro clock pins on a branch of their own
+       about 60 ps early instead of hold buffers (Floorplan, Clock structure).
+     - global route congestion map at the bank rows, and sign-off electrical
+       and slack for hold at FF with no delay buffers on macro inputs
+   * - 5
+     - With ``pix_in_tready`` high, ``rst_core_n`` falls just after a clock
+       edge. The registered ``tready`` is reset synchronously, so it stays
+       high at the next edge, and tile fetch hands a beat to a core that is in
+       reset. ``pix_out_tvalid`` and ``cfg_ack`` behave in the same way.
+     - medium
+     - These three outputs are gated with their domain's reset. The second
+       review below (case 3) changed the source of that gate (Resets).
+     - ``test=core_reset`` and ``test=cfg_reset``, which assert each reset
+       alone in mid-traffic and make an access in the first cycle after it
+       ends
+   * - 6
+     - After one strip the strip-done toggle is 1. A core reset alone clears
+       it, the register block sees a change and raises ``cfg_irq`` for a
+       strip that was dropped. A register reset alone clears the last-seen
+       value and raises it in the same way.
+     - medium
+     - The last-seen value follows the synchronized toggle during either reset
+       and for the synchronizer's depth after it. The second review below
+       (case 4) refined this (Settings and control).
+     - ``test=core_reset`` and ``test=cfg_reset``, which check that
+       ``cfg_irq`` stays low until a strip really completes
+   * - 7
+     - Software writes a strip height of 1200 and nothing more. A core reset
+       alone clears the core's copy of the settings, and nothing sends them
+       again, so every later strip is framed with the reset height. A
+       register write while a copy is in progress can also be captured half
+       old and half new.
+     - medium
+     - The register block sends the bundle whenever the core has no valid
+       settings, from a holding copy that changes only while request and
+       acknowledge are both low, and no strip starts before the bundle
+       arrives (Settings and control).
+     - ``test=core_reset`` with non-default settings and a full strip checked
+       after the reset, and ``test=registers`` with writes during a copy
+   * - 8
+     - Each stage's clock gate follows its valid bit, and the resets are
+       synchronous. A core reset in mid-line, with half a beat in the output
+       gearbox and no group arriving, never reaches the gated gearbox, so
+       every later beat is shifted by four pixels.
+     - medium
+     - Every clock-gate enable is ORed with its domain's synchronous reset
+       (Resets).
+     - ``test=core_reset``, which resets in mid-line and checks the first
+       strip after the reset pixel by pixel
+   * - 9
+     - The macro obstructions include M4, so the crossing bits at the height
+       of the bank rows, about 250 of the 576, could not run straight across
+       on M4 as first planned.
+     - low
+     - The crossing runs on M6 only (Floorplan).
+     - the floorplan check
+   * - 10
+     - A logic budget of 800 ps per ``clk_core`` stage left out the
+       clock-to-output (110 ps for an SDFHx1 at SS with RVT) and the setup
+       (33 ps), so stages sized to it would miss by 35 to 70 ps.
+     - low
+     - Stages are sized for 720 ps, and the critical units may use LVT flops
+       (Sizes and margins).
+     - sign-off electrical and slack, placed timing at SS with scan flops,
+       clock gates, 5% variation and uncertainty
+
+Cases 2 and 3 were each found twice, independently. The review also
+recomputed, and found sound, the memory capacities (ten lines, twelve record
+slots, sixteen bits a column), the timing of the vertical window, the port use
+of the run table, the throughput and frame time, the port budgets against the
+mean clock arrival, hold on the crossing at FF, the pin pitches on every edge,
+the macro area and core size, and the cell count against the machine's limit.
+
+Second review
+-------------
+
+The plan as fixed above, with its settings, reset and budget changes, was
+reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 9 25 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A core reset shorter than one ``clk_cfg`` period can come and go
+       between two ``clk_cfg`` edges. The register block never sees it, does
+       not send the settings again, and the core runs on its reset values.
+     - medium
+     - The core keeps a settings-valid flag in ``clk_core``, cleared by every
+       core reset however short and set when a bundle arrives. The register
+       block sends the bundle again while the flag reads clear (Settings and
+       control).
+     - ``test=short_reset``
+   * - 2
+     - ``cfg_ack`` of a register write only means that the register block has
+       the value. Software that starts a strip right after it can have the
+       strip framed with the old settings.
+     - medium
+     - STATUS.SETTINGS_PENDING stays set until the core has acknowledged a
+       bundle that holds the newest values, and software waits for it to
+       clear before the first beat of a strip that needs them (Settings and
+       control).
+     - ``test=registers``
+   * - 3
+     - A port output gated by the asynchronous reset assertion can change
+       ``pix_in_tready``, ``pix_out_tvalid`` or ``cfg_ack`` at any time,
+       inside the setup window of the neighbor that samples it.
+     - medium
+     - The reset synchronizer is followed by two plain flops. The output of
+       the last one is the synchronous reset of the logic and the clock-gate
+       enables, and a copy of it on the same edge gates the ports. The ports
+       then change only at clock edges (Resets).
+     - ``test=core_reset``, which checks that ``pix_in_tready`` changes only
+       at clock edges
+   * - 4
+     - A core reset clears the strip-done toggle and the settings-valid flag
+       at the same edge. If the cleared toggle reaches the register block
+       before the reset is seen there, it is taken for a completed strip and
+       raises a false interrupt.
+     - medium
+     - The toggle crosses through three flops and the flag through two, and
+       the last-seen value follows the toggle while the flag reads clear and
+       for four ``clk_cfg`` cycles after it sets (Settings and control).
+     - ``test=core_reset`` and ``test=short_reset``
+   * - 5
+     - The flop-to-SRAM budget was given as about 780 ps without the
+       clock-to-output of the launching flop, so paths sized to it would miss.
+     - low
+     - The budget is 650 ps, and the synthesis constraints model the early
+       macro clock from the first synthesis on (Sizes and margins).
+     - placed timing at SS, and the sign-off's slack check on every routed
+       layout (run records)

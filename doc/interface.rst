@@ -1,0 +1,168 @@
+Gourdon-MLAA interface
+======================
+
+You connect Gourdon-MLAA to tile fetch and writeback through two AXI4-Stream
+links on ``clk_core``, to the host through a request/acknowledge register port
+on ``clk_cfg``, and to the L2 return bus, which only passes through, on
+``clk_l2``.
+
+Ports
+-----
+
+=====================  =====  =====  =========  ==========================================
+port                   dir    width  clock      function
+=====================  =====  =====  =========  ==========================================
+``clk_core``           in     1                 engine clock, 1.05 GHz
+``rst_core_n``         in     1      async      engine reset, active low
+``clk_l2``             in     1                 L2 return bus clock, 1.0 GHz
+``clk_cfg``            in     1                 register clock, 100 MHz
+``rst_cfg_n``          in     1      async      register reset, active low
+``pix_in_tdata``       in     256    clk_core   eight pixels, pixel 0 in bits 31:0
+``pix_in_tvalid``      in     1      clk_core
+``pix_in_tready``      out    1      clk_core
+``pix_in_tlast``       in     1      clk_core   last beat of a line
+``pix_in_tuser``       in     1      clk_core   first beat of a strip
+``pix_out_tdata``      out    256    clk_core
+``pix_out_tvalid``     out    1      clk_core
+``pix_out_tready``     in     1      clk_core
+``pix_out_tlast``      out    1      clk_core
+``pix_out_tuser``      out    1      clk_core
+``l2_w_data``          in     512    clk_l2     bus from the west
+``l2_w_ctrl``          in     64     clk_l2
+``l2_e_data``          out    512    clk_l2     the same bus, two cycles later, to the east
+``l2_e_ctrl``          out    64     clk_l2
+``cfg_req``            in     1      clk_cfg    register request
+``cfg_we``             in     1      clk_cfg    1 for a write
+``cfg_addr``           in     8      clk_cfg    byte address
+``cfg_wdata``          in     32     clk_cfg
+``cfg_ack``            out    1      clk_cfg    one-cycle acknowledge
+``cfg_rdata``          out    32     clk_cfg    valid while ``cfg_ack`` is high
+``cfg_irq``            out    1      clk_cfg    interrupt, active high
+``scan_en``            in     1                 scan shift enable
+``test_mode``          in     1                 1 in every test mode
+``scan_in``            in     16                chain inputs
+``scan_out``           out    16                chain outputs
+=====================  =====  =====  =========  ==========================================
+
+Each pixel holds R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24.
+
+Pixel streams
+-------------
+
+A strip line is exactly 64 beats of eight pixels. The engine frames the input
+by its own count of beats and lines, and ``tlast`` and ``tuser`` only check it.
+
+While the engine is idle, ``pix_in_tready`` is high when CONTROL.ENABLE is 1
+and the core holds valid settings. A beat with ``tuser`` high starts a strip,
+with the settings that the core holds at that beat. A beat taken while idle
+with ``tuser`` low is discarded and counted as a framing error.
+
+During a strip the engine takes ``64 * H`` beats. A beat is a framing error
+when ``tlast`` differs from "last beat of its line" or ``tuser`` is high; the
+beat is used as it is and the framing does not change. After the strip's last
+beat ``pix_in_tready`` stays low until the strip's last output beat has been
+accepted.
+
+The output carries all 512 pixels of every line, in order, in the same
+framing: ``tlast`` on the last beat of each line and ``tuser`` on the first
+beat of the strip. Writeback crops the aprons. While ``pix_out_tvalid`` is
+high and ``pix_out_tready`` low, the beat does not change. The engine holds
+back input only when its output FIFO is full, so a writeback that is always
+ready sees one line every 128 cycles at 4 lanes once the strip is running.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Reads of unused addresses
+return 0, and writes to them and to read-only registers are ignored. Bits not
+listed read 0.
+
+=======  ============  ======  ==========  ============================================================
+address  name          access  reset       fields
+=======  ============  ======  ==========  ============================================================
+0x00     ID            RO      0x4D4C4141  identifier
+0x04     CONTROL       RW      0           bit 0 ENABLE, bit 1 IRQ_DONE_EN, bit 2 IRQ_ERROR_EN
+0x08     THRESHOLD     RW      0x10        bits 7:0, luma contrast threshold
+0x0C     STRIP_HEIGHT  RW      0x640       bits 11:0, lines a strip, 0 is taken as 1
+0x10     STATUS        RO                  bit 0 CORE_RESET, bit 1 SETTINGS_PENDING, bit 2 STRIP_ACTIVE
+0x14     IRQ_STATUS    RW1C    0           bit 0 STRIP_DONE, bit 1 FRAME_ERROR
+0x18     STRIP_COUNT   RO      0           bits 15:0, strips completed (wraps)
+0x1C     ERROR_COUNT   RO      0           bits 15:0, framing errors (saturates)
+=======  ============  ======  ==========  ============================================================
+
+CONTROL, THRESHOLD and STRIP_HEIGHT are the settings. ENABLE, THRESHOLD and
+STRIP_HEIGHT reach the core as one bundle and take effect at the next strip
+start. The interrupt enables act on the ``clk_cfg`` side at once.
+
+STATUS.CORE_RESET is 1 from a core reset until the core has received its
+settings again. STATUS.SETTINGS_PENDING is 1 from a write to a settings
+register until the core has acknowledged a bundle with the newest values.
+STATUS.STRIP_ACTIVE is 1 while a strip is in progress, and reads 0 while
+CORE_RESET is 1.
+
+IRQ_STATUS.STRIP_DONE is set when a strip's last output beat has been
+accepted. IRQ_STATUS.FRAME_ERROR is set when ERROR_COUNT changes while the
+core holds valid settings. ``cfg_irq`` is high while (STRIP_DONE and
+IRQ_DONE_EN) or (FRAME_ERROR and IRQ_ERROR_EN). Writing 1 to a bit of
+IRQ_STATUS clears it. An event in the same cycle as a write of 1 to its bit
+wins, so the bit stays set.
+
+STRIP_COUNT is counted on the ``clk_cfg`` side and survives a core reset.
+ERROR_COUNT is the core's count of framing errors since its last reset, so
+it reads 0 once the core has been reset. The core reports its status about
+every 5 to 7 ``clk_cfg`` cycles, so ERROR_COUNT and STRIP_ACTIVE lag the core
+by up to that much.
+
+Any write to CONTROL, THRESHOLD or STRIP_HEIGHT sends the bundle again, even
+one that changes only the interrupt enables. All eight address bits are
+decoded, so an address that is not a multiple of four reads 0.
+
+Register port
+-------------
+
+A request is taken on a ``clk_cfg`` edge where ``cfg_req`` is high and
+``cfg_ack`` is low. The block answers with ``cfg_ack`` high for exactly one
+cycle, in the cycle after it takes the request, with read data in
+``cfg_rdata`` (0 for a write). The host keeps ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` stable while ``cfg_req`` is high, and drops ``cfg_req`` at the
+edge where it sees ``cfg_ack``. A request still high in the cycle after the
+acknowledge is a new request.
+
+Resets alone
+------------
+
+A core reset alone clears the engine and drops the strip in progress.
+``pix_in_tready`` and ``pix_out_tvalid`` are low from the first ``clk_core``
+edge at which the core is in reset. STATUS.CORE_RESET reads 1 until the core
+has its settings again, which the register block sends by itself once the
+core leaves reset. No strip starts before they arrive. The registers keep
+their values, except ERROR_COUNT. No interrupt is raised by the reset itself.
+A strip that completes within about one ``clk_cfg`` period before a core
+reset may lose its STRIP_DONE.
+
+A cfg reset alone returns the registers to their reset values, raises
+SETTINGS_PENDING, and sends the reset values to the core's shadow copy. A
+strip in progress finishes on the settings it started with. The next strip
+sees ENABLE at 0 and does not start until the host enables it. ``cfg_ack`` is
+low from the first ``clk_cfg`` edge at which the register block is in reset.
+
+Both resets must be applied at power-up, because the handshake acknowledge
+flops have no reset of their own and only follow their requests. Hold
+``rst_cfg_n`` low for at least two ``clk_cfg`` rising edges, and
+``rst_core_n`` for at least two ``clk_core`` rising edges, at power-up.
+
+Requests that meet
+------------------
+
+=============================================  ==========================================================
+case                                           outcome
+=============================================  ==========================================================
+settings write while a bundle is in flight     the holding copy is not changed, the newer values follow
+                                               in the next bundle, SETTINGS_PENDING stays 1 until then
+status read while the core is in reset         STATUS reads CORE_RESET 1 and STRIP_ACTIVE 0
+write of 1 to an IRQ_STATUS bit with an event  the bit stays set
+tuser beat while a strip is in progress        framing error, the beat is used as pixel data
+tlast on a beat that does not end a line       framing error, the beat is used, framing is unchanged
+beat without tuser while idle                  discarded, framing error
+beat arriving during the flush                 not accepted, ``pix_in_tready`` is low
+=============================================  ==========================================================

@@ -1,0 +1,686 @@
+Gourdon-MLAA specification
+==========================
+
+Gourdon-MLAA is the morphological antialiasing engine of the GPU's post-process
+path. It reads the resolved frame in vertical strips 512 pixels wide, aprons
+included, finds luma edges, measures every edge run horizontally and
+vertically, turns run length, position and end shapes into coverage weights,
+and blends each pixel with its neighbors across the edge. It is one hardened
+level, ``gourdon_mlaa``, built on ASAP7 with the RVT and LVT libraries only and
+clocked at 1.05 GHz. An unrelated L2 return bus crosses the block from west to
+east through two flop stages.
+
+This document fixes the algorithm bit-exactly, the pipeline, the memories and
+the clocking. What is seen at the ports and registers is in the interface
+document.
+
+Algorithm
+---------
+
+Notation
+~~~~~~~~
+
+A strip is ``W = 512`` pixels wide and ``H`` lines high, where ``H`` is the
+STRIP_HEIGHT register (a value of 0 is taken as 1). Pixel ``P(x, y)``, with
+``0 <= x < 512`` and ``0 <= y < H``, has the 8-bit channels R, G, B and A.
+Pixel 0 of a line is its leftmost pixel. A pixel outside the strip has no
+edges, and its color is never used with a nonzero weight.
+
+Luma
+~~~~
+
+Every pixel has an 8-bit luma::
+
+    Y(x, y) = (77 R + 150 G + 29 B + 128) >> 8
+
+A is not part of the luma.
+
+Edge flags
+~~~~~~~~~~
+
+With ``t`` the 8-bit THRESHOLD register, every pixel has a left flag and a top
+flag::
+
+    L(x, y) = 1  if x > 0 and |Y(x, y) - Y(x-1, y)| > t, else 0
+    T(x, y) = 1  if y > 0 and |Y(x, y) - Y(x, y-1)| > t, else 0
+
+``L(x, y)`` marks the vertical edge segment between pixels ``x-1`` and ``x`` of
+line ``y``. ``T(x, y)`` marks the horizontal edge segment between lines
+``y-1`` and ``y`` of column ``x``. Outside the strip (``x < 0``, ``x >= 512``,
+``y < 0`` or ``y >= H``) both flags are 0.
+
+Crossing shapes
+~~~~~~~~~~~~~~~
+
+A shape is a 2-bit code: NONE (0), one side (1) and the other side (2). It is
+formed from two flags ``a`` and ``b`` as::
+
+    shape(a, b) = 1 if a = 1 and b = 0
+                  2 if a = 0 and b = 1
+                  0 otherwise
+
+Horizontal runs
+~~~~~~~~~~~~~~~
+
+A horizontal edge is a set top flag ``T(x, r)``. It lies on row boundary
+``r``. Its run distances are::
+
+    dl = number of consecutive set flags T(x-1, r), T(x-2, r), ..., at most 15
+    dr = number of consecutive set flags T(x+1, r), T(x+2, r), ..., at most 15
+
+The run ends at ``x0 = x - dl`` on the left and ``x1 = x + dr`` on the right.
+The end shapes look at the vertical segments on each side of the row boundary,
+above it (line ``r-1``) first::
+
+    sl = shape(L(x0, r-1),   L(x0, r))       UP = 1, DOWN = 2
+    sr = shape(L(x1+1, r-1), L(x1+1, r))
+
+A distance of 15 means that the run is open at that end, and its shape is not
+used (see below).
+
+Vertical runs
+~~~~~~~~~~~~~
+
+A vertical edge is a set left flag ``L(b, r)``. It lies on column boundary
+``b``. Its run distances are::
+
+    du = number of consecutive set flags L(b, r-1), L(b, r-2), ..., at most 7
+    dd = number of consecutive set flags L(b, r+1), L(b, r+2), ..., at most 7
+
+The run ends at ``r0 = r - du`` at the top and ``r1 = r + dd`` at the bottom.
+The end shapes look at the horizontal segments on each side of the column
+boundary, the left side (column ``b-1``) first::
+
+    su = shape(T(b-1, r0),   T(b, r0))       LEFT = 1, RIGHT = 2
+    sd = shape(T(b-1, r1+1), T(b, r1+1))
+
+Coverage weights
+~~~~~~~~~~~~~~~~
+
+An edge with distances ``da`` and ``db`` (``dl`` and ``dr``, or ``du`` and
+``dd``) and end shapes ``sa`` and ``sb`` has the run length
+``n = da + db + 1``, between 1 and 31. Its nearer end decides::
+
+    da < db:  near shape sa
+    da > db:  near shape sb
+    da = db:  no weight (the pixel is in the middle of its run)
+
+The weight, in units of 1/64, comes from the reciprocal table
+``recip[n] = floor((2048 + floor(n / 2)) / n)`` for ``n = 1 .. 31``::
+
+    w = (|da - db| * recip[n] + 32) >> 6
+
+``w`` lies between 0 and 30. Because the nearer end is at most 14 pixels (or 6
+lines) away when ``da`` differs from ``db``, its shape is always defined.
+
+Each edge mixes the pixel on one of its sides with the pixel on the other side:
+
+========================  ================  ==================================
+edge                      near shape        pixel that is mixed, and with
+========================  ================  ==================================
+``T(x, r)``               UP (1)            ``P(x, r-1)`` with ``P(x, r)``
+``T(x, r)``               DOWN (2)          ``P(x, r)`` with ``P(x, r-1)``
+``L(b, r)``               LEFT (1)          ``P(b-1, r)`` with ``P(b, r)``
+``L(b, r)``               RIGHT (2)         ``P(b, r)`` with ``P(b-1, r)``
+========================  ================  ==================================
+
+So every output pixel ``P(x, y)`` has four weights, each 0 unless its edge
+applies:
+
+- ``w_top`` from edge ``T(x, y)`` with near shape DOWN, neighbor ``P(x, y-1)``
+- ``w_bottom`` from edge ``T(x, y+1)`` with near shape UP, neighbor ``P(x, y+1)``
+- ``w_left`` from edge ``L(x, y)`` with near shape RIGHT, neighbor ``P(x-1, y)``
+- ``w_right`` from edge ``L(x+1, y)`` with near shape LEFT, neighbor ``P(x+1, y)``
+
+A weight whose edge flag is 0 is 0, and so is a weight whose near shape is
+NONE or is not the one that its edge applies with.
+
+Blend
+~~~~~
+
+Each of the four channels ``c`` of ``P(x, y)`` is blended with the same
+channel of its four neighbors ``N_k``::
+
+    acc = 64 * c + sum over k of w_k * (N_k.c - c)        (signed)
+    out = clamp((acc + 32) >> 6, 0, 255)                  (arithmetic shift)
+
+A neighbor outside the strip always has a weight of 0, and the hardware uses
+the center pixel in its place, so that no unwritten memory reaches the sum.
+
+Dataflow
+--------
+
+The engine works on groups of ``LANES`` adjacent pixels (parameter ``LANES``
+in ``mlaa_pkg``, 4 by default). A line has ``G = 512 / LANES`` groups. The RTL
+supports ``LANES`` of 2 and 4, which divide a memory word of 8 pixels; the
+launch reservation that 3, 5 and 6 would need is not built, and elaboration
+stops on those values.
+
+A launch takes one group of the arriving line ``y`` into the pipeline and, at
+a fixed latency, delivers one group of output line ``y - 8``. The output group
+trails the launched group by ``D = ceil(16 / LANES)`` groups (16 pixels), so
+that the horizontal search can look 15 pixels ahead, plus one pixel for the
+right end's shape. The output delivered by launch (line ``y``, group ``g``) is
+therefore group ``g - D`` of line ``y - 8`` when ``g >= D``, and group
+``G + g - D`` of line ``y - 9`` otherwise.
+
+A strip takes ``(H + 8) * G + D`` launches. Launches with ``y >= H`` are blank:
+they carry no input and all their flags are 0. Launches with ``y < 8`` (and the
+first ``D`` of line 8) deliver no output. At 4 lanes a 1600-line strip takes
+1608 line slots of 128 cycles, plus 4.
+
+Launch rule
+~~~~~~~~~~~
+
+Groups are launched as whole memory words: the ``8 / LANES`` groups of one
+word launch in consecutive cycles, starting on a cycle whose count is a
+multiple of ``8 / LANES``. A word is launched only when the input holds all its
+pixels (or the word is blank) and the output FIFO holds a free slot for every
+group that the word will deliver. Once launched, a group flows to the output
+FIFO at a fixed latency: no stage ever stalls.
+
+Every memory access is issued at a fixed offset from its launch. Writes fall
+in the last cycle of a word, reads in the first, so that the two streams that
+meet in one single-port bank at a line boundary never use the same cycle.
+
+Memories
+~~~~~~~~
+
+=====================  =====  ===============================================
+macro                  count  contents
+=====================  =====  ===============================================
+``fakeram7_64x256``    10     color lines, one line each as 64 words of 8
+                              pixels; line ``l`` in bank ``l mod 10``
+``fakeram_256x64``     3      edge records, 8 bits a pixel, 8 pixels a word;
+                              line ``l`` in macro ``l mod 3`` at slot
+                              ``floor(l / 3) mod 4`` (words ``64 * slot + w``)
+``fakeregfile_64x64``  2      run table, 16 bits a column, 4 columns a word;
+                              columns 0 to 255 in the first, 256 to 511 in the
+                              second
+=====================  =====  ===============================================
+
+Line indices count from the first line of the strip. The color streams of
+launch line ``y`` are the write of line ``y``, the read of line ``y - 1`` for
+the luma above, and the reads of lines ``y - 9``, ``y - 8`` and ``y - 7`` for
+the blender (their output line and its neighbors above and below). Each of
+these lies in its own bank. At a line boundary the blender's tail reads of
+line ``y - 10`` meet the head writes of line ``y`` in one bank, and the tail
+writes of line ``y - 1`` meet the head reads of the same line for the luma
+above; the launch rule keeps them on different cycles.
+
+The edge record of pixel ``(x, l)`` is written once line ``l`` has been
+through the vertical search. It is read with the launch of pixel ``x`` of
+line ``l + 8``, 16 pixels ahead of its output, where the horizontal
+look-ahead needs it. A read issued with the output group instead would meet
+the first writes of line ``l + 9`` in one macro. The record holds:
+
+=====  ===============================================
+bits   field
+=====  ===============================================
+0      ``T(x, l)``
+1      ``L(x, l)``
+2      ``L(x, l - 1)``
+5:3    ``du`` of ``L(x, l)`` (0 when the flag is 0)
+7:6    ``su`` of ``L(x, l)`` (0 when the flag is 0)
+=====  ===============================================
+
+Pixel ``x`` of a record word is in bits ``8 * (x mod 8) + 7 .. 8 * (x mod 8)``.
+
+The run-table entry of column ``x`` holds ``L(x, l)`` in bit ``l mod 8`` and
+``T(x, l)`` in bit ``8 + (l mod 8)`` for the last eight lines. Column ``x`` is
+in word ``(x mod 256) / 4`` at bits ``16 * (x mod 4) + 15 .. 16 * (x mod 4)``.
+When line ``y`` arrives, each entry is read, the window of lines ``y - 8`` to
+``y`` gives ``du`` and ``su`` for line ``y`` and ``dd`` and ``sd`` for line
+``y - 8``, and the entry is written back with line ``y`` in place of line
+``y - 8``. Lines before the first line of the strip read as 0, whatever the
+table holds.
+
+Settings and control
+--------------------
+
+The register block runs on ``clk_cfg``. The settings (ENABLE, THRESHOLD,
+STRIP_HEIGHT) cross to ``clk_core`` as one bundle through a four-phase
+request/acknowledge handshake, from a holding copy that changes only while
+request and acknowledge are both low. The core keeps them in a shadow copy and
+takes them into its active copy when a strip starts. The bundle is sent after
+every write to a settings register, and whenever the core reports that it has
+no valid settings. The core clears its settings-valid flag on every core
+reset, however short. A bundle sets the flag only if the register block sent
+it after seeing the flag clear, both through its synchronizer and in the
+latest status sample from the core. A bundle that was already in flight
+across a core reset only updates the shadow copy. Without this rule a reset
+shorter than a ``clk_core`` cycle could set the flag again within about 2 ns,
+before the register block ever saw it clear. No strip starts while the flag
+is clear.
+
+The core returns its status (settings-valid, strip active and the framing
+error count) to the register block by a second four-phase handshake, running
+all the time.
+
+SETTINGS_PENDING in STATUS is set by a write to a settings register and cleared
+when the core has acknowledged a bundle that holds the newest values. Software
+must wait for it to clear before tile fetch sends the first beat of a strip
+that needs the new values.
+
+Strip done crosses to ``clk_cfg`` as a toggle. The register block compares the
+toggle, after three synchronizer flops, with its last-seen value. While the
+core's settings-valid flag (after two synchronizer flops) is clear, and for
+four ``clk_cfg`` cycles after it sets, the last-seen value follows the
+synchronized toggle and no interrupt is raised. Because a core reset clears
+both the toggle and the flag at the same edge, and the flag crosses one stage
+faster, the cleared toggle is never compared while the flag still reads set.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and asserted asynchronously.
+Each passes through ``mlaa_reset_sync``: two flops with asynchronous clear,
+released in their own clock domain, and then two plain flops. The output of
+the last plain flop is the domain's reset. It asserts and releases only on
+clock edges, so ports gated with it change only at clock edges, and a reset
+of any width reaches the logic for at least two cycles.
+
+The synchronous resets and the OR into every clock-gate enable use this
+signal. The gating of ``pix_in_tready``, ``pix_out_tvalid`` and ``cfg_ack``
+uses a second flop that copies the last stage on the same edge, so that the
+port paths do not carry the reset's fan-out. A port therefore completes no
+transfer from the first clock edge at which the logic behind it is in reset.
+
+While ``rst_cfg_n`` is low or the register block's reset is asserted, the
+bundle request and the status acknowledge are held low at the inputs of
+their synchronizers. This keeps an unknown register-side state out of the
+core when the core leaves reset first.
+
+The L2 crossing has no reset.
+
+Clocks
+------
+
+================  =========  ==========================================
+clock             period     drives
+================  =========  ==========================================
+``clk_core``      952 ps     the engine
+``clk_l2``        1000 ps    the 1,152 crossing flops only
+``clk_cfg``       10 ns      the register block
+================  =========  ==========================================
+
+The three clocks are mutually asynchronous. Every crossing and asynchronous
+input is bounded by a maximum delay of one ``clk_core`` period. In scan shift
+every clock runs at 10 ns.
+
+Sizes and margins
+-----------------
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` sets the size of the engine. It was set after trial synthesis of
+the whole top, with registers kept and the macros counted:
+
+=======  ============  =========  ===============  ==========================
+LANES    cells         registers  cycles a line    state
+=======  ============  =========  ===============  ==========================
+2        28,239        8,521      256              built, bench passes
+4        38,940        11,074     128              built, the chosen value
+=======  ============  =========  ===============  ==========================
+
+Neither comes near the estimate of 75,000 cells. A count of 6 would come
+nearer, but the RTL does not build it, because the memory word of 8 pixels
+holds no whole number of 6-pixel groups and the per-macro launch reservation
+that such a count needs is not written. ``LANES`` therefore stays at 4, which
+meets the throughput of one strip line per 128 cycles. The layout is sized
+from the synthesized cells, not from the estimate.
+
+Core size
+~~~~~~~~~
+
+You size the outline for 62% utilization, counting the macros and the standard
+cells together. The macro sizes are those of the kit's LEF views, and the cell
+area is the estimate of about 75,000 cells at about 0.145 um² each.
+
+=====================  ======  ===============  ============
+item                   count   size (um)        area (um²)
+=====================  ======  ===============  ============
+``fakeram7_64x256``    10      33.25 x 46.8     15,561
+``fakeram_256x64``     3       16.72 x 42.0     2,107
+``fakeregfile_64x64``  2       8.36 x 28.0      468
+standard cells         75,000  0.145 um² each   10,875
+total                                           29,011
+core at 62%                    216.3 x 216.3    46,792
+=====================  ======  ===============  ============
+
+When synthesis gives the real cell area, you recompute the side in the same
+way. The macros take 39% of the core, so the cells average about 38% of the
+area that the macros leave.
+
+Stage budget
+~~~~~~~~~~~~
+
+Every ``clk_core`` stage is sized for 720 ps of logic at SS. The budget below
+takes the on-chip variation of the data path as 5%.
+
+===============================================  ======
+term                                             ps
+===============================================  ======
+period                                           952
+setup uncertainty, 3% of the period              -28.6
+setup of the capturing flop                      -33
+clock derate                                     -10
+remainder                                        880.4
+divided by 1.05                                  838.5
+clock-to-output of an SDFHx1 at SS with RVT      -110
+logic                                            728.5
+===============================================  ======
+
+With LVT flops the logic budget is about 770 ps. The blender multipliers, the
+reciprocal lookup and multiply of the area unit, and the horizontal run
+recurrence are the paths with the least slack, and they may use LVT flops.
+
+Port budgets
+~~~~~~~~~~~~
+
+==================  =========  ==============  ===================================
+interface           clock      outside delay   time left inside the block
+==================  =========  ==============  ===================================
+pixel input         clk_core   380 ps          952 - 380 - 28.6 = 543 ps
+pixel output        clk_core   430 ps          952 - 430 - 28.6 = 493 ps
+L2 input, output    clk_l2     500 ps          1000 - 500 - 30 = 470 ps each
+L2 stage to stage   clk_l2                     1000 - 30 = 970 ps across the die
+register port       clk_cfg    4 ns            10 - 4 - 0.3 = 5.7 ns each way
+==================  =========  ==============  ===================================
+
+Every pixel input is therefore registered at the port, and every pixel output,
+``pix_in_tready`` included, comes from a flop through no more than its reset
+gate. On the L2 ports about 290 ps remain after the port buffer, the
+clock-to-output and the setup.
+
+Memory budgets
+~~~~~~~~~~~~~~
+
+The macros' clock pins are clocked 60 ps ahead of the registers (see Clock
+structure). That moves 60 ps from the paths into the macros to the paths out of
+them. The synthesis constraints model the early macro clock from the first
+synthesis on, so that both sides are sized to these figures. The macro timing
+is a typical view with a 10% derate, so these figures are estimates.
+
+===============================================  ======
+flop to SRAM input                               ps
+===============================================  ======
+period                                           952
+setup uncertainty                                -28.6
+SRAM input setup                                 -50
+early macro clock                                -60
+clock derate                                     -10
+divided by 1.05                                  765.1
+clock-to-output                                  -110
+logic, about                                     655
+===============================================  ======
+
+The flop-to-SRAM budget is 650 ps. The macros' 50 ps input hold is covered by
+the early clock at every corner, without delay buffers. The lead is set to
+60 ps at FF, where hold binds, and grows to about 140 ps at SS (see Clock
+structure), so at SS the paths into the macros have about 80 ps less than
+this table and the read paths about 80 ps more. The routed layouts close
+setup with it.
+
+===============================================  ======
+SRAM read to flop                                ps
+===============================================  ======
+period less uncertainty, setup and derate        880.4
+divided by 1.05                                  838.5
+access, 218 ps plus 10%                          -240
+early macro clock                                +60
+tap multiplexer and logic                        658
+===============================================  ======
+
+Plan about 450 ps of logic after the tap multiplexer.
+
+Memory streams
+~~~~~~~~~~~~~~
+
+At 4 lanes a memory word (8 pixels) passes every two cycles, so every stream
+of the color and record macros uses one cycle in two. The launch rule puts
+reads in the first cycle of a word and writes in the last, so the two
+streams that share a single-port macro at a line boundary are always on
+opposite cycles.
+
+=====================  ======  ===================================  =========================================
+macro                  ports   streams during launch line ``y``     streams that meet
+=====================  ======  ===================================  =========================================
+``fakeram7_64x256``    1       one each: write ``y``, read          read of the tail of ``y - 10`` with the
+                               ``y - 1``, ``y - 7``, ``y - 8``,     write of the head of ``y``, and write of
+                               ``y - 9``                            the tail of ``y - 1`` with its own head
+                                                                    read, on opposite cycles
+``fakeram_256x64``     1       write ``y``, read ``y - 8``          none, because line ``y - 1`` is written
+                                                                    to macro ``(y - 1) mod 3`` while line
+                                                                    ``y - 8`` is read from ``(y + 1) mod 3``
+``fakeregfile_64x64``  1R, 1W  read and rewrite of the columns      none, because reads and writes have
+                               that it holds, one word a cycle      their own ports
+                               during its half of the line
+=====================  ======  ===================================  =========================================
+
+Strip, flush and frame times
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strip takes ``(H + 8) * G + D`` launches. After its last input beat,
+``8 * G + D`` blank launches flush the last eight lines and the ``D`` trailing
+groups. A 2560-pixel frame with 32-pixel aprons needs six strips, because each
+strip has 448 pixels inside its aprons. The frame times assume that writeback
+is always ready and that tile fetch keeps the input full.
+
+=====  ==============  ===  ============  =================  ==========
+LANES  cycles a line   D    flush         strip of 1600      frame
+=====  ==============  ===  ============  =================  ==========
+2      256             8    2,056         411,656 cycles     2.35 ms
+4      128             4    1,028         205,828 cycles     1.18 ms
+=====  ==============  ===  ============  =================  ==========
+
+At 4 lanes the engine takes and delivers one line every 128 cycles, which is
+one 256-bit beat every two cycles on each stream.
+
+Floorplan
+---------
+
+The outline is square. The floorplan stage sizes the core for 62%
+utilization from the synthesized cell area and the macros, as Core size
+describes, and rounds the side to whole rows. With 6,461 um² of cells and
+18,136 um² of macros the core is 199.26 um on a side, and the die is
+201.42 um with a margin of 1.08 um. The pixel streams have their pins on the
+south edge, the input in the west half and the output in the east half. The
+L2 bus enters on the west edge and leaves on the east edge, and the register
+and test ports are on the north edge. ``clk_core`` and ``rst_core_n`` are at
+the south center, ``clk_l2`` at the west center, and ``clk_cfg`` and
+``rst_cfg_n`` on the north edge.
+
+Macros
+~~~~~~
+
+The ten color banks stand as five mirrored pairs. One bank of a pair is
+flipped (MY), so that both pin edges (M4, on the west side of an unflipped
+bank) face a shared channel of 14 um, where the read multiplexers start. A
+row of five banks does not fit this core: with two pair channels, the single
+bank's own channel and the two crossing strips it needs 208.7 um. Two pairs
+therefore stand in the north row, two in the south row, and the fifth pair in
+the record row below them.
+
+The north row has a pair at each end, clear of the crossing strips, and the
+register block between them. The south row has its two pairs back to back in
+the middle. Each channel of one row then lies over a bank of the other, so
+that the nets of the north channels drop over the south banks, and each
+bank's nets also escape on M5 to M7 over its own macro. The macro
+obstructions cover M1 to M4, so nothing crosses a macro below M5. Banks that
+stand back to back abut exactly, because a sliver between their
+obstructions breaks the spacing rules.
+
+The record row stands 10.8 um below the south row, with the tops of its
+macros in line. The two run-table macros are at its west end, by the
+vertical search, and the three edge-record macros at its east end, by the
+area unit, with the fifth pair between them. Every run-table and record
+macro has a channel of 8 um in front of its pin edge.
+
+=======  ==============================================  ===========================
+row      macros from west to east                        bank channels (um from the
+                                                         core's west edge)
+=======  ==============================================  ===========================
+north    banks 0 and 1, register block, banks 2 and 3    37.7-51.7, 147.5-161.5
+south    banks 4 and 5, banks 6 and 7                    52.4-66.4, 132.9-146.9
+record   run tables 0 and 1, banks 8 and 9, edge         71.9-85.9
+         records 0 to 2
+=======  ==============================================  ===========================
+
+The north and south rows are 46.8 um high and stand 2 um apart, so that the
+router can reach the lowest pins of the north banks. The record row is
+187.4 um wide and 46.8 um high at the fifth pair. Every macro has a keep-out
+of 2 um. The macros take 46% of the core, so the cells average about 38% of
+the area that the macros and their keep-outs leave.
+
+Logic
+~~~~~
+
+The logic fills the south of the core below the record row, the bank
+channels and the gap between the north pairs. The input port, gearbox, edge
+detector and vertical search are in the south-west, under the input pins and
+the run tables. The horizontal search, area unit, blender and output port
+are in the south-east, under the output pins and the edge records. The
+register block is at the north center, below its pins.
+
+L2 crossing
+~~~~~~~~~~~
+
+The first stage is a column of 576 flops along the west edge, one per row in
+bit order beside its pin, from 6.2 to 195.2 um, with a gap of four rows in
+the middle for ``clk_l2``. The rows beside the two run-table macros and their
+keep-outs carry no bit. The via stacks over a macro are cut where a crossing
+track passes, and these narrow macros, with one strap pair over them, need
+every stack to stay within the IR-drop limit. The second stage is the same column along the east
+edge, so bit ``i`` of ``l2_w_*`` and bit ``i`` of ``l2_e_*`` are at the same
+height. Each column strip is 2.43 um wide and holds a tap at each end, the
+port buffer and the flop.
+
+The 576 wires between the columns run straight across on M6, about 196 um
+each (2.3 kohm and 35 fF). Each wire has an M6 track of its own row, chosen
+clear of the power grid's via stacks (see Power). A stage of its own routes
+the 576 wires before anything else, with walls across every other track
+beside both columns, so that the pin access joins the straight run within
+about 1 um of the flops. The routing stage copies these wires and keeps
+them. With one bit per 0.27 um row and an M6 pitch of 0.064 um, the crossing
+takes about one M6 track in four, which leaves the rest for the banks'
+escape. The color taps and the write bus run north to south on M5 and M7, so
+the two heaviest bus groups use orthogonal layers.
+
+Each bit holds exactly two flops and no gate with a logic function. The flops
+are SDFHx4, because an SDFHx1 gives about 540 ps of slew on the crossing wire
+at SS, against the library's 320 ps. Every L2 port has one non-inverting
+buffer, as every port of the block does. The clock tree stage replaces the
+input buffer of a bit that misses hold by a slower one (BUFx2, then HB1xp67
+to HB4xp67).
+
+Power
+~~~~~
+
+Signals use M1 to M7, and power uses the M1 and M2 rails, M8 and M9, with no
+power straps on the signal layers. The rails are joined by via stacks to M9
+straps of 0.4 um, which run north to south in VDD and VSS pairs at a pitch of
+7.2 um and are the block's supply pins. The pairs keep clear of the crossing
+strips, whose short rails get straps of their own. M8 straps of 1.6 um at a
+pitch of 10.8 um run over the macros only, where they join the M9 straps,
+and via stacks join the macros' M4 supply pins to M9.
+
+M8 is kept off the rows because an M8 strap runs along the rows that it
+covers and cuts the rails of the other net below it off from every via
+stack. A full M8 and M9 mesh left 30 such bands of rows without a path to
+the grid. The M9 straps are narrow because a stack's pads on M3 to M8 are as
+wide as the strap above it, and wide pads left the router too few tracks.
+
+Where a stack passes M6, its pad is thinned to the width of a wire
+(0.032 um). The grid builder's pad of 0.054 um holds M6 wires 0.072 um away,
+which left most rows without a straight crossing track past the stacks. A
+stack over a macro that still stands in the way of a crossing track is taken
+out, and each macro keeps its other stacks (about three in four).
+
+Static IR drop must stay within 3% of the supply on each rail, which is
+18.9 mV at 0.63 V. The macros are taken at their full-rate power at SS:
+
+=====================  =====  ==============  ==========
+macro                  count  power each      total
+=====================  =====  ==============  ==========
+``fakeram7_64x256``    10     2.0 mW          20.0 mW
+``fakeram_256x64``     3      1.2 mW          3.6 mW
+``fakeregfile_64x64``  2      0.6 mW          1.2 mW
+=====================  =====  ==============  ==========
+
+The drop of this grid has not been analysed yet.
+
+Clock structure
+---------------
+
+The three clocks are asynchronous to each other and each has its own tree.
+``clk_core`` drives the engine, ``clk_l2`` the two crossing columns on
+opposite edges, and ``clk_cfg`` the register block.
+
+The clock pins of the fifteen macros are taken off the ``clk_core`` register
+tree and driven from a branch of their own that arrives ahead of the
+registers that feed them. This covers the macros' 50 ps input hold without
+delay buffers, which would otherwise be needed, about five on each of the
+3,100 macro inputs, and the channels have no room for them.
+
+The branch taps the clock port, and the register tree is delayed behind its
+root by buffers until the lead is about 60 ps at FF. The lead is set at the
+fast corner because the macros' hold binds there. Every stage of both
+branches is slower at SS, so the lead, which is the difference of their
+arrivals, grows to a little over twice its value at FF:
+
+==========  ==============  ==============================
+corner      lead (ps)       held to
+==========  ==============  ==============================
+FF          50 to 70        the 50 ps macro hold, and the
+                            60 ps of the memory budgets
+SS          about 140       reported, no limit
+==========  ==============  ==============================
+
+The larger lead at SS takes about 80 ps more than the memory budgets assume
+from the paths into the macros and gives it to the read paths. On the
+layout of the run record "Layout at 62% utilization" the lead is 63.3 ps at
+FF and 141.3 ps at SS. The clock tree stage sizes the last delay buffer for
+the lead nearest 60 ps at FF, because a whole buffer adds about 15 ps.
+
+The port budgets assume that a port register sees its clock at the tree's
+mean arrival. You therefore balance the pixel port registers and both crossing
+columns near the mean arrival of their tree, rather than letting the tree
+builder skew them for timing. Every clock-gate enable is ORed with its
+domain's synchronous reset, so that a reset reaches stages whose valid bit is
+low.
+
+Test
+----
+
+The block has full scan with 16 chains, and no chain mixes clocks:
+
+=====  ===========  ===================================
+chain  clock        flops
+=====  ===========  ===================================
+0-12   clk_core     the engine
+13     clk_l2       the west crossing stage, 576 flops
+14     clk_l2       the east crossing stage, 576 flops
+15     clk_cfg      the register block
+=====  ===========  ===================================
+
+In scan shift every clock runs at 10 ns with ``scan_en`` and ``test_mode`` at
+1. Clock gates take their test enable from ``scan_en`` or ``test_mode``. The
+scan flops replace the plain flops after the floorplan, and the chains are
+stitched by location after the first global placement. The two crossing
+chains follow the columns in bit order.
+
+No chain ends on the first stage of a synchronizer, so that this stage drives
+only the second stage and no path to a scan output. The library has no scan
+flop with an asynchronous clear, so the two asynchronously cleared flops of
+each reset synchronizer stay off the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The whole sign-off
+run on the first routed layout passed the bench, gate-level simulation and
+both equivalence checks, with 99.9% of lines and 99.7% of branches covered.
+After the freeze, a change to the RTL names in its commit the report, review
+or failing test that calls for it.
