@@ -1,0 +1,31 @@
+// Edge record memory
+
+module mlaa_sram_256x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  output logic [63:0] rd_data
+);
+
+  logic       access;
+  logic [7:0] address;
+
+  assign access = rd_en | wr_en;
+  assign address = wr_en ? wr_addr : rd_addr;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (access),
+    .we_in   (wr_en),
+    .addr_in (address),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  // single port, one access a cycle
+  one_access: assert property (@(posedge clk) !(rd_en === 1'b1 && wr_en === 1'b1));
+
+endmodule
