@@ -1,0 +1,1343 @@
+// Gourdon-MLAA top-level testbench
+
+`timescale 1ns/1ps
+
+module gourdon_mlaa_tb;
+
+  // stream framing
+  localparam int LINE_BEATS = 64;
+  localparam int BEAT_PIXELS = 8;
+
+  // register map
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h04;
+  localparam logic [7:0] ADDR_THRESHOLD = 8'h08;
+  localparam logic [7:0] ADDR_HEIGHT = 8'h0C;
+  localparam logic [7:0] ADDR_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_IRQ_STATUS = 8'h14;
+  localparam logic [7:0] ADDR_STRIP_COUNT = 8'h18;
+  localparam logic [7:0] ADDR_ERROR_COUNT = 8'h1C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D4C_4141;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h10;
+  localparam logic [31:0] HEIGHT_RESET = 32'h640;
+
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] IRQ_DONE_EN = 32'h2;
+  localparam logic [31:0] IRQ_ERROR_EN = 32'h4;
+  localparam logic [31:0] CORE_RESET = 32'h1;
+  localparam logic [31:0] SETTINGS_PENDING = 32'h2;
+  localparam logic [31:0] STRIP_ACTIVE = 32'h4;
+  localparam logic [31:0] STRIP_DONE = 32'h1;
+  localparam logic [31:0] FRAME_ERROR = 32'h2;
+
+  // pacing
+  localparam int PACE_FULL = 0;
+  localparam int PACE_RANDOM = 1;
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+
+  // framing faults
+  localparam int FAULT_EARLY_LAST = 1;
+  localparam int FAULT_MISSING_LAST = 2;
+  localparam int FAULT_USER = 3;
+
+  // limits of a run
+  localparam int STALL_CYCLES = 20000;
+  localparam int SHOWN_MISMATCHES = 8;
+  localparam int SHOWN_ERRORS = 20;
+  localparam int CFG_ACK_LIMIT = 400;
+  localparam int POLL_LIMIT = 200;
+
+  // ports
+  logic clk_core;
+  logic rst_core_n;
+  logic clk_l2;
+  logic clk_cfg;
+  logic rst_cfg_n;
+  logic [255:0] pix_in_tdata;
+  logic pix_in_tvalid;
+  wire pix_in_tready;
+  logic pix_in_tlast;
+  logic pix_in_tuser;
+  wire [255:0] pix_out_tdata;
+  wire pix_out_tvalid;
+  logic pix_out_tready;
+  wire pix_out_tlast;
+  wire pix_out_tuser;
+  logic [511:0] l2_w_data;
+  logic [63:0] l2_w_ctrl;
+  wire [511:0] l2_e_data;
+  wire [63:0] l2_e_ctrl;
+  logic cfg_req;
+  logic cfg_we;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  wire cfg_irq;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  gourdon_mlaa dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_l2(clk_l2),
+    .clk_cfg(clk_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .pix_in_tdata(pix_in_tdata),
+    .pix_in_tvalid(pix_in_tvalid),
+    .pix_in_tready(pix_in_tready),
+    .pix_in_tlast(pix_in_tlast),
+    .pix_in_tuser(pix_in_tuser),
+    .pix_out_tdata(pix_out_tdata),
+    .pix_out_tvalid(pix_out_tvalid),
+    .pix_out_tready(pix_out_tready),
+    .pix_out_tlast(pix_out_tlast),
+    .pix_out_tuser(pix_out_tuser),
+    .l2_w_data(l2_w_data),
+    .l2_w_ctrl(l2_w_ctrl),
+    .l2_e_data(l2_e_data),
+    .l2_e_ctrl(l2_e_ctrl),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .cfg_irq(cfg_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name;
+  string case_name;
+  string case_dir;
+  int seed = 0;
+  real core_period = 0.952;
+  real watchdog_us = 400.0;
+
+  // run state
+  bit checks_on = 0;
+  bit run_over = 0;
+  int errors = 0;
+  int mismatches = 0;
+  longint pixels_compared = 0;
+  int strips_done = 0;
+  int strips_started = 0;
+  int lines_done = 0;
+
+  // case data
+  int strip_total = 0;
+  int strip_height[$];
+  int strip_lines[$];
+  int strip_threshold[$];
+  int strip_base[$];
+  logic [255:0] input_beats[$];
+  logic [255:0] expected_beats[$];
+
+  // pseudo-random source, the same in every simulator
+  int unsigned random_state = 1;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int k = 0; k < 8; k++) value[32 * k +: 32] = random_word();
+    return value;
+  endfunction
+
+  // report and finish
+  function automatic void note_error(string text);
+    if (run_over) return;
+    errors++;
+    if (errors <= SHOWN_ERRORS) $display("[%t] ERROR %s", $realtime, text);
+    if (errors == SHOWN_ERRORS) $display("[%t] further errors are counted only", $realtime);
+  endfunction
+
+  function automatic void print_progress(string text);
+    if (run_over) return;
+    $display("[%t] %s: %s (strips %0d, pixels %0d, mismatches %0d)", $realtime, test_name, text, strips_done,
+             pixels_compared, mismatches);
+  endfunction
+
+  task automatic end_run();
+    if (run_over) return;
+    run_over = 1;
+    $display("[%t] %s: strips %0d, lines %0d, pixels compared %0d, mismatches %0d, errors %0d", $realtime,
+             test_name, strips_done, lines_done, pixels_compared, mismatches, errors);
+    if (errors == 0 && mismatches == 0 && pixels_compared > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (pixels_compared == 0) $display("no pixel was compared");
+      $display("BENCH FAIL");
+    end
+    $finish;
+
+    // hold the caller, so that nothing it would print follows the verdict
+    forever #1000.0;
+  endtask
+
+  task automatic fail_now(string text);
+    note_error(text);
+    end_run();
+  endtask
+
+  // clocks at unrelated phases
+  initial begin
+    clk_core = 1'b0;
+    #0.213;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_l2 = 1'b0;
+    #0.371;
+    forever #0.5 clk_l2 = ~clk_l2;
+  end
+
+  initial begin
+    clk_cfg = 1'b0;
+    #3.163;
+    forever #5.0 clk_cfg = ~clk_cfg;
+  end
+
+  // reset synchronizers as the specification builds them
+  logic [1:0] core_release;
+  logic [1:0] core_settle;
+  logic [1:0] cfg_release;
+  logic [1:0] cfg_settle;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) core_release <= 2'b00;
+    else core_release <= {core_release[0], 1'b1};
+  end
+
+  always @(posedge clk_core) core_settle <= {core_settle[0], core_release[1]};
+
+  always @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) cfg_release <= 2'b00;
+    else cfg_release <= {cfg_release[0], 1'b1};
+  end
+
+  always @(posedge clk_cfg) cfg_settle <= {cfg_settle[0], cfg_release[1]};
+
+  wire core_in_reset = !core_settle[1];
+  wire cfg_in_reset = !cfg_settle[1];
+
+  // ports that change only at their clock edges
+  realtime core_edge_time = 0;
+  realtime cfg_edge_time = 0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+  always @(posedge clk_cfg) cfg_edge_time = $realtime;
+
+  always @(pix_in_tready) begin
+    if (checks_on && $realtime != core_edge_time) note_error("pix_in_tready changed between clk_core edges");
+  end
+
+  always @(pix_out_tvalid) begin
+    if (checks_on && $realtime != core_edge_time) note_error("pix_out_tvalid changed between clk_core edges");
+  end
+
+  always @(cfg_ack) begin
+    if (checks_on && $realtime != cfg_edge_time) note_error("cfg_ack changed between clk_cfg edges");
+  end
+
+  // output expectation
+  int expected_queue[$];
+  int current_strip = -1;
+  int current_beat = 0;
+  int line_end_strip[$];
+  longint line_end_cycle[$];
+  bit drop_pending = 0;
+  bit input_closed = 0;
+
+  always @(negedge rst_core_n) drop_pending = 1;
+
+  // input beat in flight
+  bit beat_first_of_strip = 0;
+  bit beat_last_of_strip = 0;
+  int strip_in_taken = 0;
+  bit input_busy = 0;
+  bit input_abort = 0;
+
+  // output back-pressure
+  int ready_mode = 0;
+  int ready_phase = 0;
+  int ready_percent = 0;
+
+  function automatic bit next_output_ready();
+    if (ready_mode == READY_ALWAYS) return 1'b1;
+    if (ready_phase == 0) begin
+      int pick = random_range(0, 9);
+      ready_phase = random_range(1, 200);
+      if (pick < 3) ready_percent = 100;
+      else if (pick < 5) ready_percent = 70;
+      else if (pick < 7) ready_percent = 40;
+      else if (pick < 9) ready_percent = 10;
+      else ready_percent = 0;
+    end
+    ready_phase--;
+    return random_range(0, 99) < ready_percent;
+  endfunction
+
+  // core-side monitor, sampled late in each clk_core cycle
+  longint core_cycle = 0;
+  longint progress_cycle = 0;
+  bit out_held = 0;
+  logic [257:0] out_held_beat;
+  bit core_reset_seen = 0;
+
+  always @(negedge rst_core_n) core_reset_seen = 1;
+
+  always @(negedge clk_core) begin
+    pix_out_tready = next_output_ready();
+    #(core_period * 0.4);
+    core_cycle++;
+    watch_core_cycle();
+  end
+
+  task automatic watch_core_cycle();
+    bit in_transfer;
+    bit out_transfer;
+    bit reset_window;
+
+    reset_window = core_reset_seen || !rst_core_n || core_in_reset;
+    core_reset_seen = 0;
+
+    // drop the strip that a core reset cut off
+    if (core_in_reset === 1'b1 && drop_pending) begin
+      if (current_strip >= 0) print_progress($sformatf("core reset drops strip %0d at beat %0d", current_strip,
+                                                        current_beat));
+      current_strip = -1;
+      expected_queue.delete();
+      input_closed = 0;
+      drop_pending = 0;
+    end
+
+    if (!checks_on) begin
+      out_held = 0;
+      return;
+    end
+    if (core_cycle - progress_cycle > longint'(STALL_CYCLES))
+      fail_now($sformatf("no transfer for %0d clk_core cycles", STALL_CYCLES));
+
+    if ($isunknown({pix_in_tready, pix_out_tvalid})) note_error("pix_in_tready or pix_out_tvalid unknown");
+    in_transfer = pix_in_tvalid && pix_in_tready;
+    out_transfer = pix_out_tvalid && pix_out_tready;
+    if (core_in_reset && (in_transfer || out_transfer)) note_error("handshake at a clk_core edge in core reset");
+
+    // hold a stalled output beat
+    if (out_held && !reset_window) begin
+      if (pix_out_tvalid !== 1'b1) note_error("pix_out_tvalid fell before the beat was accepted");
+      else if ({pix_out_tlast, pix_out_tuser, pix_out_tdata} !== out_held_beat)
+        note_error("stalled output beat changed");
+    end
+    out_held = pix_out_tvalid && !pix_out_tready;
+    out_held_beat = {pix_out_tlast, pix_out_tuser, pix_out_tdata};
+
+    if (out_transfer && !core_in_reset) begin
+      progress_cycle = core_cycle;
+      check_output_beat();
+    end
+
+    if (input_closed && pix_in_tready === 1'b1)
+      note_error("pix_in_tready high between a strip's last input beat and its last output beat");
+
+    if (in_transfer && !core_in_reset) begin
+      progress_cycle = core_cycle;
+      if (beat_first_of_strip) strips_started++;
+      if (beat_last_of_strip) input_closed = 1;
+    end
+  endtask
+
+  task automatic check_output_beat();
+    int strip;
+    int line;
+    int index;
+    logic [255:0] expected;
+
+    if ($isunknown({pix_out_tlast, pix_out_tuser})) note_error("pix_out_tlast or pix_out_tuser unknown");
+    if (current_strip < 0) begin
+      if (expected_queue.size() == 0) begin
+        note_error("output beat with no strip in progress");
+        return;
+      end
+      current_strip = expected_queue.pop_front();
+      current_beat = 0;
+    end
+    strip = current_strip;
+    line = current_beat / LINE_BEATS;
+    index = strip_base[strip] + current_beat;
+    expected = expected_beats[index];
+
+    if (pix_out_tuser !== (current_beat == 0))
+      note_error($sformatf("strip %0d line %0d beat %0d: pix_out_tuser %b", strip, line, current_beat % LINE_BEATS,
+                           pix_out_tuser));
+    if (pix_out_tlast !== (current_beat % LINE_BEATS == LINE_BEATS - 1))
+      note_error($sformatf("strip %0d line %0d beat %0d: pix_out_tlast %b", strip, line, current_beat % LINE_BEATS,
+                           pix_out_tlast));
+
+    // compare pixel by pixel
+    for (int k = 0; k < BEAT_PIXELS; k++) begin
+      pixels_compared++;
+      if (pix_out_tdata[32 * k +: 32] !== expected[32 * k +: 32]) begin
+        mismatches++;
+        if (mismatches <= SHOWN_MISMATCHES && !run_over)
+          $display("[%t] MISMATCH strip %0d line %0d pixel %0d: got %h expected %h", $realtime, strip, line,
+                   (current_beat % LINE_BEATS) * BEAT_PIXELS + k, pix_out_tdata[32 * k +: 32], expected[32 * k +: 32]);
+      end
+    end
+
+    if (current_beat % LINE_BEATS == LINE_BEATS - 1) begin
+      lines_done++;
+      line_end_strip.push_back(strip);
+      line_end_cycle.push_back(core_cycle);
+      if (lines_done % 16 == 0) print_progress($sformatf("%0d lines out", lines_done));
+    end
+    current_beat++;
+    if (current_beat == LINE_BEATS * strip_lines[strip]) begin
+      strips_done++;
+      current_strip = -1;
+      input_closed = 0;
+      print_progress($sformatf("strip %0d done, %0d lines", strip, strip_lines[strip]));
+    end
+  endtask
+
+  // register port monitor, sampled late in each clk_cfg cycle
+  bit cfg_taken = 0;
+  bit cfg_taken_write = 0;
+  int irq_quiet_until = -1;
+
+  always @(negedge clk_cfg) begin
+    #4.0;
+    watch_cfg_cycle();
+  end
+
+  task automatic watch_cfg_cycle();
+    bit expected_ack;
+
+    expected_ack = cfg_taken && !cfg_in_reset;
+    if (checks_on) begin
+      if ($isunknown({cfg_ack, cfg_irq})) note_error("cfg_ack or cfg_irq unknown");
+      if (cfg_ack !== expected_ack)
+        note_error($sformatf("cfg_ack %b where %b was due", cfg_ack, expected_ack));
+      if (cfg_ack === 1'b1) begin
+        progress_cycle = core_cycle;
+        if (cfg_taken_write && cfg_rdata !== 32'h0) note_error($sformatf("write acknowledged with data %h", cfg_rdata));
+      end
+      if (irq_quiet_until >= 0 && strips_done < irq_quiet_until && cfg_irq === 1'b1)
+        note_error("cfg_irq raised with no strip completed");
+    end
+    cfg_taken = cfg_req && !cfg_ack && !cfg_in_reset;
+    cfg_taken_write = cfg_we;
+  endtask
+
+  // L2 crossing, checked against the input of two clk_l2 cycles before
+  bit l2_on = 0;
+  logic [575:0] l2_history[$];
+  longint l2_checked = 0;
+
+  always @(negedge clk_l2) begin
+    if (l2_on) begin
+      for (int k = 0; k < 16; k++) l2_w_data[32 * k +: 32] = random_word();
+      l2_w_ctrl = {random_word(), random_word()};
+    end
+    #0.4;
+    if (!l2_on) begin
+      l2_history.delete();
+    end else begin
+      l2_history.push_back({l2_w_ctrl, l2_w_data});
+      if (l2_history.size() > 3) void'(l2_history.pop_front());
+      if (l2_history.size() == 3) begin
+        l2_checked++;
+        if ({l2_e_ctrl, l2_e_data} !== l2_history[0]) note_error("l2_e differs from l2_w of two clk_l2 cycles before");
+      end
+    end
+  end
+
+  // case files
+  task automatic read_words(string path, output logic [255:0] words[$]);
+    int fd;
+    int code;
+    string text;
+    logic [255:0] word;
+
+    words.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) fail_now($sformatf("cannot open %s", path));
+    while (!$feof(fd)) begin
+      text = "";
+      code = $fgets(text, fd);
+      if (code == 0) break;
+      if (text.len() >= 2 && text.substr(0, 1) == "//") continue;
+      code = $sscanf(text, "%h", word);
+      if (code == 1) words.push_back(word);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case();
+    logic [255:0] words[$];
+    int beats;
+
+    read_words({case_dir, "/", case_name, ".cfg.hex"}, words);
+    if (words.size() < 2 || words[0] != 256'(words.size() - 1))
+      fail_now($sformatf("%s.cfg.hex: strip count does not match its lines", case_name));
+    strip_total = int'(words[0]);
+    beats = 0;
+    for (int s = 0; s < strip_total; s++) begin
+      int height = int'(words[s + 1][19:8]);
+      strip_height.push_back(height);
+      strip_lines.push_back(height == 0 ? 1 : height);
+      strip_threshold.push_back(int'(words[s + 1][7:0]));
+      strip_base.push_back(beats);
+      beats += LINE_BEATS * strip_lines[s];
+    end
+    read_words({case_dir, "/", case_name, ".in.hex"}, input_beats);
+    read_words({case_dir, "/", case_name, ".out.hex"}, expected_beats);
+    if (input_beats.size() != beats || expected_beats.size() != beats)
+      fail_now($sformatf("case %s: %0d strip beats, %0d input and %0d expected", case_name, beats, input_beats.size(),
+                         expected_beats.size()));
+    $display("[%t] %s: case %s, %0d strips, %0d beats", $realtime, test_name, case_name, strip_total, beats);
+  endtask
+
+  // first strip whose settings differ from the reset values
+  function automatic int pick_strip();
+    for (int s = 0; s < strip_total; s++)
+      if (strip_threshold[s] != THRESHOLD_RESET && strip_height[s] != HEIGHT_RESET) return s;
+    return 0;
+  endfunction
+
+  // register port host
+  bit cfg_chained = 0;
+  bit cfg_now = 0;
+
+  function automatic logic [31:0] listed_bits(logic [7:0] address);
+    case (address)
+      ADDR_ID: return 32'hFFFF_FFFF;
+      ADDR_CONTROL: return 32'h7;
+      ADDR_THRESHOLD: return 32'hFF;
+      ADDR_HEIGHT: return 32'hFFF;
+      ADDR_STATUS: return 32'h7;
+      ADDR_IRQ_STATUS: return 32'h3;
+      ADDR_STRIP_COUNT: return 32'hFFFF;
+      ADDR_ERROR_COUNT: return 32'hFFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic cfg_idle_inputs();
+    cfg_req = 1'b0;
+    cfg_we = random_word() % 2 == 1;
+    cfg_addr = 8'(random_word());
+    cfg_wdata = random_word();
+  endtask
+
+  // next sample point, one nanosecond before a clk_cfg edge
+  task automatic cfg_to_sample();
+    realtime wait_time = cfg_edge_time + 9.0 - $realtime;
+    while (wait_time < 0.001) wait_time += 10.0;
+    #(wait_time);
+  endtask
+
+  task automatic cfg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data,
+                            input bit chain = 0);
+    int waited = 0;
+
+    if (cfg_now) begin
+      realtime since_edge = $realtime - cfg_edge_time;
+      if (since_edge > 8.5) #(10.5 - since_edge);
+      else if (since_edge < 0.5) #(0.5 - since_edge);
+    end else if (!cfg_chained) begin
+      @(negedge clk_cfg);
+    end
+    cfg_now = 0;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    forever begin
+      cfg_to_sample();
+      if (cfg_ack === 1'b1) break;
+      waited++;
+      if (waited > CFG_ACK_LIMIT) fail_now($sformatf("no cfg_ack for address %h", address));
+    end
+    read_data = cfg_rdata;
+    @(negedge clk_cfg);
+    cfg_chained = chain;
+    if (!chain) cfg_idle_inputs();
+  endtask
+
+  task automatic cfg_write(logic [7:0] address, logic [31:0] data, bit chain = 0);
+    logic [31:0] ignored;
+    cfg_access(1'b1, address, data, ignored, chain);
+  endtask
+
+  task automatic cfg_read(logic [7:0] address, output logic [31:0] data, input bit chain = 0);
+    cfg_access(1'b0, address, 32'h0, data, chain);
+    if ((data & ~listed_bits(address)) != 0)
+      note_error($sformatf("address %h reads %h, unlisted bits set", address, data));
+    if (address == ADDR_STATUS && (data & CORE_RESET) != 0 && (data & STRIP_ACTIVE) != 0)
+      note_error("STATUS.STRIP_ACTIVE set while STATUS.CORE_RESET is 1");
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    cfg_read(address, data);
+    if (data !== value) note_error($sformatf("%s: address %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  // wait for the core to hold the newest settings
+  task automatic wait_settings();
+    logic [31:0] status;
+    for (int k = 0; k < POLL_LIMIT; k++) begin
+      cfg_read(ADDR_STATUS, status);
+      if ((status & (CORE_RESET | SETTINGS_PENDING)) == 0) return;
+    end
+    fail_now($sformatf("STATUS stays %h, settings never reach the core", status));
+  endtask
+
+  task automatic program_strip(int strip, logic [31:0] control);
+    cfg_write(ADDR_CONTROL, control, 1);
+    cfg_write(ADDR_THRESHOLD, strip_threshold[strip], 1);
+    cfg_write(ADDR_HEIGHT, strip_height[strip]);
+    wait_settings();
+  endtask
+
+  task automatic expect_irq(bit level, int cycles);
+    for (int k = 0; k < cycles; k++) begin
+      @(negedge clk_cfg);
+      #4.0;
+      if (cfg_irq === level) return;
+    end
+    note_error($sformatf("cfg_irq not %b within %0d clk_cfg cycles", level, cycles));
+  endtask
+
+  task automatic cfg_cycles(int count);
+    repeat (count) @(negedge clk_cfg);
+  endtask
+
+  // input stream host
+  task automatic input_idle_beat();
+    pix_in_tvalid = 1'b0;
+    pix_in_tdata = random_beat();
+    pix_in_tlast = random_word() % 2 == 1;
+    pix_in_tuser = random_word() % 2 == 1;
+    beat_first_of_strip = 0;
+    beat_last_of_strip = 0;
+  endtask
+
+  task automatic idle_cycles(int count);
+    repeat (count) begin
+      input_idle_beat();
+      @(negedge clk_core);
+    end
+  endtask
+
+  // present one beat until it is taken, or until a core reset has cut the strip off
+  task automatic put_beat(logic [255:0] data, logic last, logic user, output bit taken);
+    pix_in_tvalid = 1'b1;
+    pix_in_tdata = data;
+    pix_in_tlast = last;
+    pix_in_tuser = user;
+    taken = 0;
+    forever begin
+      bit cut_off;
+      #(core_period * 0.4);
+      taken = pix_in_tvalid && pix_in_tready && !core_in_reset;
+      cut_off = input_abort && core_in_reset;
+      @(negedge clk_core);
+      if (taken || cut_off) break;
+    end
+    input_idle_beat();
+  endtask
+
+  int fault_kind[int];
+
+  // call at a clk_core falling edge
+  task automatic send_strip(int strip, int pace, output bit aborted);
+    int beats = LINE_BEATS * strip_lines[strip];
+    bit taken;
+
+    aborted = 0;
+    input_abort = 0;
+    while (drop_pending) @(negedge clk_core);
+    expected_queue.push_back(strip);
+    for (int b = 0; b < beats; b++) begin
+      logic last = (b % LINE_BEATS == LINE_BEATS - 1);
+      logic user = (b == 0);
+
+      if (pace == PACE_RANDOM && b > 0 && !input_abort) begin
+        if (random_range(0, 199) == 0) idle_cycles(random_range(20, 150));
+        else if (random_range(0, 4) == 0) idle_cycles(random_range(1, 3));
+      end
+      if (fault_kind.exists(b)) begin
+        if (fault_kind[b] == FAULT_EARLY_LAST) last = 1;
+        if (fault_kind[b] == FAULT_MISSING_LAST) last = 0;
+        if (fault_kind[b] == FAULT_USER) user = 1;
+      end
+      beat_first_of_strip = (b == 0);
+      beat_last_of_strip = (b == beats - 1);
+      put_beat(input_beats[strip_base[strip] + b], last, user, taken);
+      if (!taken) begin
+        aborted = 1;
+        break;
+      end
+      strip_in_taken++;
+
+      // keep offering beats until the core is in reset, so that its gating is tested
+      if (input_abort) continue;
+      if (pace == PACE_RANDOM && b % LINE_BEATS == LINE_BEATS - 1) idle_cycles(random_range(0, 3) == 0 ? 2 : 1);
+    end
+    input_busy = 0;
+  endtask
+
+  task automatic start_strip(int strip, int pace);
+    realtime since_edge = $realtime - core_edge_time;
+
+    if (since_edge < core_period / 2.0 - 0.002 || since_edge > core_period / 2.0 + 0.002) @(negedge clk_core);
+    input_busy = 1;
+    strip_in_taken = 0;
+    fork
+      begin
+        bit aborted;
+        send_strip(strip, pace, aborted);
+      end
+    join_none
+  endtask
+
+  function automatic int output_beats_now();
+    return current_strip >= 0 ? current_beat : 0;
+  endfunction
+
+  task automatic wait_strips(int count);
+    while (strips_done < count) @(negedge clk_core);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_input_done();
+    while (input_busy) @(negedge clk_core);
+  endtask
+
+  // strips back to back, each programmed while the one before runs
+  task automatic run_strips(int first, int count, int pace, logic [31:0] control);
+    int target = strips_done + count;
+
+    program_strip(first, control);
+    for (int s = first; s < first + count; s++) begin
+      int started = strips_started;
+      start_strip(s, pace);
+      while (strips_started == started) @(negedge clk_cfg);
+      if (s + 1 < first + count) begin
+        cfg_write(ADDR_THRESHOLD, strip_threshold[s + 1], 1);
+        cfg_write(ADDR_HEIGHT, strip_height[s + 1]);
+        wait_settings();
+      end
+      wait_input_done();
+    end
+    wait_strips(target);
+  endtask
+
+  // reset pulses away from the clock edges
+  task automatic core_off_edge();
+    @(posedge clk_core);
+    #(core_period * (0.15 + 0.7 * random_range(0, 99) / 100.0));
+  endtask
+
+  task automatic core_reset_pulse(real width);
+    realtime since_edge;
+
+    rst_core_n = 1'b0;
+    input_abort = 1;
+    #(width);
+    since_edge = $realtime - core_edge_time;
+    if (since_edge < 0.05 || since_edge > core_period - 0.05) #0.1;
+    rst_core_n = 1'b1;
+  endtask
+
+  // keep a first beat offered while the core is in reset
+  task automatic restart_in_reset(int strip, int pace);
+    wait_input_done();
+    while (core_in_reset !== 1'b1) @(negedge clk_core);
+    start_strip(strip, pace);
+  endtask
+
+  task automatic release_cfg_reset_off_edge();
+    realtime since_edge = $realtime - cfg_edge_time;
+    if (since_edge < 0.5) #(0.5 - since_edge);
+    if (since_edge > 8.5) #(10.5 - since_edge);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // settings, counters and interrupts after a strip
+  task automatic expect_counts(int strips, int framing_errors, logic [31:0] irq_bits, string what);
+    expect_register(ADDR_STRIP_COUNT, strips, what);
+    expect_register(ADDR_ERROR_COUNT, framing_errors, what);
+    expect_register(ADDR_IRQ_STATUS, irq_bits, what);
+  endtask
+
+  task automatic clear_irq(logic [31:0] bits);
+    cfg_write(ADDR_IRQ_STATUS, bits);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int first_line = -1;
+    int last_line = -1;
+    int count = 0;
+
+    ready_mode = READY_ALWAYS;
+    run_strips(0, strip_total, PACE_FULL, ENABLE | IRQ_DONE_EN);
+    cfg_cycles(10);
+    expect_counts(strip_total, 0, STRIP_DONE, "after the workload");
+    expect_irq(1'b1, 2);
+
+    // steady-state line period of the first strip
+    for (int k = 0; k < line_end_strip.size(); k++) begin
+      if (line_end_strip[k] == 0) begin
+        count++;
+        if (count == 2) first_line = k;
+        last_line = k;
+      end
+    end
+    if (count < 4) begin
+      note_error("strip 0 has too few lines to measure the line period");
+    end else begin
+      longint span = line_end_cycle[last_line] - line_end_cycle[first_line];
+      longint intervals = longint'(last_line) - longint'(first_line);
+      longint period = (span + intervals - 1) / intervals;
+      print_progress($sformatf("%0d cycles over %0d line periods", span, intervals));
+      $display("FIGURE line_cycles %0d", period);
+    end
+  endtask
+
+  task automatic run_random();
+    ready_mode = READY_RANDOM;
+    run_strips(0, strip_total, PACE_RANDOM, ENABLE | IRQ_DONE_EN);
+    cfg_cycles(10);
+    expect_counts(strip_total, 0, STRIP_DONE, "after the strips");
+    expect_irq(1'b1, 2);
+    clear_irq(STRIP_DONE);
+    expect_irq(1'b0, 2);
+  endtask
+
+  task automatic run_frame_end();
+    ready_mode = READY_ALWAYS;
+    if (strip_total > 1) begin
+      run_strips(0, strip_total - 1, PACE_FULL, ENABLE | IRQ_DONE_EN);
+      cfg_cycles(10);
+      clear_irq(STRIP_DONE);
+      expect_irq(1'b0, 2);
+    end
+
+    // last strip of the frame, nothing behind it
+    irq_quiet_until = strip_total;
+    program_strip(strip_total - 1, ENABLE | IRQ_DONE_EN);
+    start_strip(strip_total - 1, PACE_FULL);
+    wait_strips(strip_total);
+    print_progress("last line of the frame received");
+    expect_irq(1'b1, 10);
+    irq_quiet_until = -1;
+    expect_counts(strip_total, 0, STRIP_DONE, "after the frame");
+    expect_register(ADDR_STATUS, 0, "after the frame");
+  endtask
+
+  task automatic run_l2();
+    l2_on = 1;
+    ready_mode = READY_RANDOM;
+    run_strips(0, strip_total, PACE_RANDOM, ENABLE | IRQ_DONE_EN);
+    print_progress($sformatf("%0d L2 cycles checked", l2_checked));
+
+    // a STRIP_HEIGHT of 0 runs one line
+    for (int s = 0; s < strip_total; s++) begin
+      if (strip_lines[s] == 1) begin
+        strip_height[s] = 0;
+        run_strips(s, 1, PACE_RANDOM, ENABLE | IRQ_DONE_EN);
+        print_progress($sformatf("strip %0d run with STRIP_HEIGHT 0", s));
+        break;
+      end
+    end
+
+    // the crossing has no reset
+    core_off_edge();
+    core_reset_pulse(7.3);
+    #2.9;
+    rst_cfg_n = 1'b0;
+    #23.0;
+    release_cfg_reset_off_edge();
+    cfg_cycles(20);
+    print_progress($sformatf("%0d L2 cycles checked through both resets", l2_checked));
+    if (l2_checked < 100) note_error("too few L2 cycles checked");
+    l2_on = 0;
+  endtask
+
+  task automatic run_registers();
+    int first = 0;
+    int second = strip_total > 1 ? 1 : 0;
+    logic [31:0] data;
+
+    // reset values
+    expect_register(ADDR_ID, ID_VALUE, "reset value");
+    expect_register(ADDR_CONTROL, 0, "reset value");
+    expect_register(ADDR_THRESHOLD, THRESHOLD_RESET, "reset value");
+    expect_register(ADDR_HEIGHT, HEIGHT_RESET, "reset value");
+    wait_settings();
+    expect_register(ADDR_STATUS, 0, "status at rest");
+    expect_counts(0, 0, 0, "reset value");
+    for (int address = 'h20; address < 'h100; address += 4) expect_register(8'(address), 0, "unused address");
+    print_progress("reset values read");
+
+    // write masks
+    cfg_write(ADDR_CONTROL, 32'hFFFF_FFF8);
+    expect_register(ADDR_CONTROL, 0, "write mask");
+    cfg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CONTROL, 32'h7, "write mask");
+    cfg_write(ADDR_THRESHOLD, 32'hFFFF_FF5A);
+    expect_register(ADDR_THRESHOLD, 32'h5A, "write mask");
+    cfg_write(ADDR_HEIGHT, 32'hFFFF_F123);
+    expect_register(ADDR_HEIGHT, 32'h123, "write mask");
+    cfg_write(ADDR_CONTROL, 0);
+    wait_settings();
+
+    // read-only and unused addresses ignore writes
+    cfg_write(ADDR_ID, 32'h0, 1);
+    cfg_write(ADDR_STATUS, 32'hFFFF_FFFF, 1);
+    cfg_write(ADDR_STRIP_COUNT, 32'hFFFF_FFFF, 1);
+    cfg_write(ADDR_ERROR_COUNT, 32'hFFFF_FFFF, 1);
+    cfg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    for (int address = 'h20; address < 'h100; address += 4) cfg_write(8'(address), 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 0, "after writes to read-only and unused addresses");
+    expect_register(ADDR_ID, ID_VALUE, "after writes to read-only and unused addresses");
+    expect_register(ADDR_CONTROL, 0, "after writes to read-only and unused addresses");
+    expect_register(ADDR_THRESHOLD, 32'h5A, "after writes to read-only and unused addresses");
+    expect_register(ADDR_HEIGHT, 32'h123, "after writes to read-only and unused addresses");
+    expect_counts(0, 0, 0, "after writes to read-only and unused addresses");
+    for (int address = 'h20; address < 'h100; address += 4)
+      expect_register(8'(address), 0, "unused address after writes");
+    print_progress("masks and read-only registers checked");
+
+    // back-to-back requests
+    cfg_write(ADDR_THRESHOLD, 32'h33, 1);
+    cfg_read(ADDR_THRESHOLD, data, 1);
+    if (data !== 32'h33) note_error($sformatf("back-to-back read of THRESHOLD gives %h", data));
+    cfg_write(ADDR_HEIGHT, 32'h456, 1);
+    cfg_read(ADDR_ID, data, 1);
+    if (data !== ID_VALUE) note_error($sformatf("back-to-back read of ID gives %h", data));
+    cfg_read(ADDR_HEIGHT, data, 1);
+    if (data !== 32'h456) note_error($sformatf("back-to-back read of STRIP_HEIGHT gives %h", data));
+    cfg_write(ADDR_CONTROL, ENABLE | IRQ_DONE_EN, 1);
+    cfg_read(ADDR_CONTROL, data);
+    if (data !== (ENABLE | IRQ_DONE_EN)) note_error($sformatf("back-to-back read of CONTROL gives %h", data));
+    wait_settings();
+
+    // settings rewritten while their copy is pending, the newest ones win
+    cfg_write(ADDR_THRESHOLD, strip_threshold[first] ^ 32'h5A, 1);
+    cfg_write(ADDR_HEIGHT, strip_height[first] + 5, 1);
+    cfg_write(ADDR_THRESHOLD, strip_threshold[first] ^ 32'h0F, 1);
+    cfg_write(ADDR_THRESHOLD, strip_threshold[first], 1);
+    cfg_write(ADDR_HEIGHT, strip_height[first], 1);
+    cfg_read(ADDR_STATUS, data);
+    if ((data & SETTINGS_PENDING) == 0) note_error("SETTINGS_PENDING clear while a copy is pending");
+    wait_settings();
+    expect_register(ADDR_THRESHOLD, strip_threshold[first], "newest settings");
+    expect_register(ADDR_HEIGHT, strip_height[first], "newest settings");
+
+    // strip on the newest settings, STRIP_ACTIVE seen on the way
+    begin
+      bit active_seen = 0;
+      start_strip(first, PACE_FULL);
+      while (strips_done == 0) begin
+        cfg_read(ADDR_STATUS, data);
+        if ((data & STRIP_ACTIVE) != 0) active_seen = 1;
+      end
+      if (!active_seen) note_error("STATUS.STRIP_ACTIVE never read 1 during a strip");
+    end
+    cfg_cycles(10);
+    expect_register(ADDR_STATUS, 0, "after the strip");
+    expect_counts(1, 0, STRIP_DONE, "after the strip");
+    expect_irq(1'b1, 2);
+
+    // interrupt enables act at once, IRQ_STATUS clears on one
+    cfg_write(ADDR_IRQ_STATUS, FRAME_ERROR | 32'hFFFF_FFFC);
+    expect_register(ADDR_IRQ_STATUS, STRIP_DONE, "write of zero to STRIP_DONE");
+    cfg_write(ADDR_CONTROL, ENABLE);
+    expect_irq(1'b0, 2);
+    cfg_write(ADDR_CONTROL, ENABLE | IRQ_DONE_EN);
+    expect_irq(1'b1, 2);
+    clear_irq(STRIP_DONE);
+    expect_irq(1'b0, 2);
+    expect_register(ADDR_IRQ_STATUS, 0, "after clearing STRIP_DONE");
+
+    // a beat while idle without tuser is a framing error
+    wait_settings();
+    core_cycles(2);
+    begin
+      bit taken;
+      put_beat(random_beat(), 1'b0, 1'b0, taken);
+      if (!taken) note_error("idle beat not taken");
+    end
+    cfg_cycles(10);
+    expect_counts(1, 1, FRAME_ERROR, "after an idle beat without tuser");
+    expect_irq(1'b0, 2);
+    cfg_write(ADDR_CONTROL, ENABLE | IRQ_ERROR_EN);
+    expect_irq(1'b1, 2);
+    clear_irq(FRAME_ERROR);
+    expect_irq(1'b0, 2);
+    expect_counts(1, 1, 0, "after clearing FRAME_ERROR");
+    print_progress("interrupts checked");
+
+    // ENABLE low holds the input
+    program_strip(second, IRQ_DONE_EN);
+    start_strip(second, PACE_FULL);
+    core_cycles(300);
+    if (strips_started != 1) note_error("a beat was taken with CONTROL.ENABLE low");
+    if (pix_in_tready !== 1'b0) note_error("pix_in_tready high with CONTROL.ENABLE low");
+    cfg_write(ADDR_CONTROL, ENABLE | IRQ_DONE_EN);
+    wait_strips(2);
+    cfg_cycles(10);
+    expect_counts(2, 1, STRIP_DONE, "after the second strip");
+  endtask
+
+  task automatic run_framing();
+    int strip = 0;
+    int beats = LINE_BEATS * strip_lines[strip];
+    int faults = 0;
+
+    // beats while idle without tuser
+    program_strip(strip, ENABLE | IRQ_ERROR_EN);
+    core_cycles(2);
+    for (int k = 0; k < 3; k++) begin
+      bit taken;
+      put_beat(random_beat(), k == 2, 1'b0, taken);
+      if (!taken) note_error("idle beat not taken");
+    end
+    cfg_cycles(10);
+    expect_counts(0, 3, FRAME_ERROR, "after idle beats");
+    expect_irq(1'b1, 2);
+    clear_irq(FRAME_ERROR);
+    expect_irq(1'b0, 2);
+
+    // faults inside a strip
+    if (beats >= 4 * LINE_BEATS) begin
+      fault_kind[LINE_BEATS + 10] = FAULT_EARLY_LAST;
+      fault_kind[2 * LINE_BEATS + LINE_BEATS - 1] = FAULT_MISSING_LAST;
+      fault_kind[2 * LINE_BEATS + 20] = FAULT_USER;
+      fault_kind[3 * LINE_BEATS] = FAULT_USER;
+      fault_kind[beats - 1] = FAULT_MISSING_LAST;
+    end else begin
+      fault_kind[beats - 1] = FAULT_MISSING_LAST;
+      if (beats > 2) fault_kind[1] = FAULT_USER;
+    end
+    faults = fault_kind.num();
+    print_progress($sformatf("strip with %0d framing faults", faults));
+    run_strips(strip, 1, PACE_FULL, ENABLE | IRQ_ERROR_EN);
+    fault_kind.delete();
+    cfg_cycles(10);
+    expect_counts(1, 3 + faults, STRIP_DONE | FRAME_ERROR, "after the faulty strip");
+    expect_irq(1'b1, 2);
+    cfg_write(ADDR_CONTROL, ENABLE);
+    expect_irq(1'b0, 2);
+    clear_irq(STRIP_DONE | FRAME_ERROR);
+
+    // the framing is unchanged, so the next strip is clean
+    run_strips(strip, 1, PACE_RANDOM, ENABLE | IRQ_ERROR_EN);
+    cfg_cycles(10);
+    expect_counts(2, 3 + faults, STRIP_DONE, "after a clean strip");
+    expect_irq(1'b0, 2);
+
+    // ERROR_COUNT saturates
+    begin
+      int sent = 3 + faults;
+      bit taken;
+      core_cycles(1);
+      while (sent < 32'hFFFF + 2) begin
+        put_beat(random_beat(), 1'b0, 1'b0, taken);
+        if (taken) sent++;
+      end
+    end
+    cfg_cycles(10);
+    expect_register(ADDR_ERROR_COUNT, 32'hFFFF, "after 65537 framing errors");
+    print_progress("error count saturated");
+  endtask
+
+  // core reset at a random phase of the strip in progress
+  task automatic core_reset_in_traffic(int strip, int phase, real width);
+    logic [31:0] status;
+    bit reset_seen = 0;
+    int beats = LINE_BEATS * strip_lines[strip];
+    int target;
+    realtime fall_time;
+
+    case (phase)
+      0: begin
+        target = random_range(1, beats - 1);
+        while (strip_in_taken < target && input_busy) @(negedge clk_core);
+      end
+      1: begin
+        wait_input_done();
+        target = random_range(0, beats - 8);
+        while (output_beats_now() < target) @(negedge clk_core);
+      end
+      default: begin
+        while (strip_in_taken == 0) @(negedge clk_core);
+        core_cycles(random_range(0, 3));
+      end
+    endcase
+    core_off_edge();
+    print_progress($sformatf("core reset at input beat %0d, output beat %0d, for %.1f ns", strip_in_taken,
+                             output_beats_now(), width));
+    fall_time = $realtime;
+    fork
+      core_reset_pulse(width);
+      restart_in_reset(strip, PACE_RANDOM);
+    join_none
+
+    // STATUS reports the core reset
+    for (int k = 0; k < 20 && !reset_seen; k++) begin
+      cfg_read(ADDR_STATUS, status);
+      if ((status & CORE_RESET) != 0) reset_seen = 1;
+    end
+    if (!reset_seen) note_error("STATUS.CORE_RESET not seen during a core reset");
+    while (rst_core_n === 1'b0) #0.1;
+    if ($realtime - fall_time < width - 0.01) note_error("bench: core reset shorter than planned");
+
+    // register access in the first cycle after the reset
+    cfg_now = 1;
+    cfg_read(ADDR_STATUS, status);
+    if ((status & CORE_RESET) == 0) note_error("STATUS.CORE_RESET clear in the first cycle after a core reset");
+    wait_settings();
+    expect_register(ADDR_IRQ_STATUS, 0, "after a core reset");
+    expect_register(ADDR_ERROR_COUNT, 0, "after a core reset");
+  endtask
+
+  task automatic run_core_reset();
+    int strip = pick_strip();
+
+    ready_mode = READY_RANDOM;
+    run_strips(strip, 1, PACE_RANDOM, ENABLE | IRQ_DONE_EN | IRQ_ERROR_EN);
+    cfg_cycles(10);
+    expect_counts(1, 0, STRIP_DONE, "first strip");
+    clear_irq(STRIP_DONE);
+    expect_irq(1'b0, 2);
+
+    // each reset restarts the strip, which is the traffic for the next one
+    irq_quiet_until = 2;
+    start_strip(strip, PACE_RANDOM);
+    for (int k = 0; k < 3; k++) begin
+      real width = 60.0 + random_range(0, 1500) / 10.0;
+      core_reset_in_traffic(strip, (k + seed) % 3, width);
+      if (strips_done != 1) note_error("a strip cut off by a core reset was counted as done");
+    end
+
+    // the strip after the last reset runs whole
+    wait_strips(2);
+    print_progress("strip after the core resets checked");
+    expect_irq(1'b1, 10);
+    irq_quiet_until = -1;
+    cfg_cycles(10);
+    expect_counts(2, 0, STRIP_DONE, "after the core resets");
+  endtask
+
+  task automatic run_short_reset();
+    int strip = pick_strip();
+    int beats = LINE_BEATS * strip_lines[strip];
+    int count = 1;
+
+    ready_mode = READY_ALWAYS;
+    run_strips(strip, 1, PACE_FULL, ENABLE | IRQ_DONE_EN);
+    cfg_cycles(10);
+    expect_counts(1, 0, STRIP_DONE, "first strip");
+
+    for (int phase = 0; phase < 4; phase++) begin
+      int target;
+      clear_irq(STRIP_DONE);
+      expect_irq(1'b0, 2);
+      irq_quiet_until = count + 1;
+      case (phase)
+        0: core_cycles(random_range(5, 50));
+        1: begin
+          start_strip(strip, PACE_FULL);
+          target = random_range(1, beats - 1);
+          while (strip_in_taken < target && input_busy) @(negedge clk_core);
+        end
+        2: begin
+          start_strip(strip, PACE_FULL);
+          wait_input_done();
+          target = random_range(0, beats - 8);
+          while (output_beats_now() < target) @(negedge clk_core);
+        end
+        default: begin
+          start_strip(strip, PACE_FULL);
+          while (strip_in_taken == 0) @(negedge clk_core);
+          core_cycles(random_range(0, 2));
+        end
+      endcase
+      core_off_edge();
+      print_progress($sformatf("3 ns core reset, phase %0d, input beat %0d", phase, strip_in_taken));
+      fork
+        core_reset_pulse(3.0);
+        restart_in_reset(strip, PACE_FULL);
+      join_none
+
+      // no count and no interrupt for a strip cut off
+      cfg_cycles(20);
+      expect_counts(count, 0, 0, "after a short core reset");
+
+      // the next strip runs on the settings sent again
+      wait_strips(count + 1);
+      count++;
+      cfg_cycles(10);
+      irq_quiet_until = -1;
+      expect_irq(1'b1, 2);
+      expect_counts(count, 0, STRIP_DONE, "after the strip behind a short core reset");
+    end
+  endtask
+
+  task automatic run_cfg_reset();
+    int strip = pick_strip();
+    int target;
+    logic [31:0] data;
+
+    ready_mode = READY_RANDOM;
+    run_strips(strip, 1, PACE_RANDOM, ENABLE | IRQ_DONE_EN);
+    cfg_cycles(10);
+    expect_counts(1, 0, STRIP_DONE, "first strip");
+    clear_irq(STRIP_DONE);
+
+    // register reset in mid-strip
+    irq_quiet_until = 2;
+    start_strip(strip, PACE_RANDOM);
+    target = random_range(1, LINE_BEATS * strip_lines[strip] / 2);
+    while (strip_in_taken < target) @(negedge clk_core);
+    @(posedge clk_cfg);
+    #(1.0 + random_range(0, 70) / 10.0);
+    print_progress($sformatf("register reset at input beat %0d", strip_in_taken));
+    rst_cfg_n = 1'b0;
+    #(25.0 + random_range(0, 400) / 10.0);
+    release_cfg_reset_off_edge();
+
+    // access in the first cycle after the reset
+    cfg_now = 1;
+    cfg_read(ADDR_THRESHOLD, data);
+    if (data !== THRESHOLD_RESET) note_error($sformatf("THRESHOLD reads %h after the register reset", data));
+    expect_register(ADDR_ID, ID_VALUE, "after the register reset");
+    expect_register(ADDR_CONTROL, 0, "after the register reset");
+    expect_register(ADDR_HEIGHT, HEIGHT_RESET, "after the register reset");
+    expect_counts(0, 0, 0, "after the register reset");
+    cfg_read(ADDR_STATUS, data);
+    if ((data & (CORE_RESET | SETTINGS_PENDING)) != 0)
+      note_error($sformatf("STATUS %h after the register reset", data));
+    if (strips_done == 1 && (data & STRIP_ACTIVE) == 0) note_error("STATUS.STRIP_ACTIVE clear in mid-strip");
+
+    // the strip ends on its own settings, and raises the only interrupt
+    program_strip(strip, ENABLE | IRQ_DONE_EN);
+    if (strips_done != 1) note_error("bench: strip ended before its interrupt could be watched");
+    wait_strips(2);
+    expect_irq(1'b1, 10);
+    irq_quiet_until = -1;
+    cfg_cycles(10);
+    expect_counts(1, 0, STRIP_DONE, "after the strip through the register reset");
+
+    run_strips(strip, 1, PACE_FULL, ENABLE | IRQ_DONE_EN);
+    cfg_cycles(10);
+    expect_counts(2, 0, STRIP_DONE, "after the next strip");
+  endtask
+
+  // watchdog
+  initial begin
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+    #(watchdog_us * 1000.0);
+    fail_now($sformatf("watchdog at %.0f us", watchdog_us));
+  end
+
+  // main sequence
+  initial begin
+    string seed_text;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.952;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case (test_name)
+        "random": case_name = $sformatf("random%0d", seed);
+        "core_reset": case_name = "random1";
+        "cfg_reset": case_name = "random2";
+        "registers": case_name = "threshold";
+        "framing": case_name = "workload";
+        "l2": case_name = "small";
+        "frame_end": case_name = "frame_end";
+        "short_reset": case_name = "small";
+        default: case_name = "workload";
+      endcase
+    end
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    $display("[%t] %s: seed %0d, clk_core period %.3f ns", $realtime, test_name, seed, core_period);
+
+    // quiet inputs, both resets asserted
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0;
+    l2_w_data = '0;
+    l2_w_ctrl = '0;
+    ready_mode = READY_ALWAYS;
+    input_idle_beat();
+    cfg_idle_inputs();
+    load_case();
+
+    // release the resets at unrelated phases
+    #20.0;
+    core_off_edge();
+    rst_core_n = 1'b1;
+    #7.0;
+    @(posedge clk_cfg);
+    #3.7;
+    rst_cfg_n = 1'b1;
+    while (core_in_reset !== 1'b0 || cfg_in_reset !== 1'b0) @(negedge clk_cfg);
+    checks_on = 1;
+    progress_cycle = core_cycle;
+    print_progress("out of reset");
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "registers": run_registers();
+      "framing": run_framing();
+      "l2": run_l2();
+      "frame_end": run_frame_end();
+      "short_reset": run_short_reset();
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+
+    // no beat may follow the last strip
+    ready_mode = READY_ALWAYS;
+    core_cycles(300);
+    if (current_strip >= 0 || expected_queue.size() != 0) note_error("output of the last strip incomplete");
+    end_run();
+  end
+
+endmodule

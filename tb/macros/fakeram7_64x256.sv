@@ -1,0 +1,33 @@
+// fakeram7_64x256 model
+
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+
+  // Unknown enables or addresses corrupt what they might have written, and read data
+  // is unknown in every cycle that is not a clean read.
+  always_ff @(posedge clk) begin
+    rd_out <= 'x;
+    if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
+      rd_out <= memory[addr_in];
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in !== 1'b0 && we_in !== 1'b0) begin
+      if ($isunknown(addr_in)) begin
+        for (int word = 0; word < 64; word++) begin
+          memory[word] <= 'x;
+        end
+      end else begin
+        memory[addr_in] <= 'x;
+      end
+    end
+  end
+
+endmodule
