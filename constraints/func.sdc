@@ -1,0 +1,105 @@
+# Gourdon-MLAA functional mode
+
+# Clocks
+create_clock -name clk_core -period 952 [get_ports clk_core]
+create_clock -name clk_l2 -period 1000 [get_ports clk_l2]
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 28.6 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_l2]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Early macro clock
+# Until the tree is built, the macros' clock pins are taken 60 ps early, as
+# their own branch will clock them, so that synthesis and placement work to the
+# shorter budget from a flop into a macro. After the tree the branch gives it.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"]
+    set macro_clock_pins [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
+    set_clock_latency -60 $macro_clock_pins
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_64x64}]
+
+# Scan shift is off in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in the functional mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Pixel streams on clk_core
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 380 [get_ports pix_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports pix_* -filter "direction == input"]
+set_output_delay {*}$core -max 430 [get_ports pix_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports pix_* -filter "direction == output"]
+
+# L2 return bus on clk_l2
+set l2 [at_mean_arrival clk_l2]
+set_input_delay {*}$l2 -max 500 [get_ports {l2_w_data* l2_w_ctrl*}]
+set_input_delay {*}$l2 -min 0 [get_ports {l2_w_data* l2_w_ctrl*}]
+set_output_delay {*}$l2 -max 500 [get_ports {l2_e_data* l2_e_ctrl*}]
+set_output_delay {*}$l2 -min 0 [get_ports {l2_e_data* l2_e_ctrl*}]
+
+# Register port on clk_cfg
+set cfg [at_mean_arrival clk_cfg]
+set_input_delay {*}$cfg -max 4000 [get_ports cfg_* -filter "direction == input"]
+set_input_delay {*}$cfg -min 0 [get_ports cfg_* -filter "direction == input"]
+set_output_delay {*}$cfg -max 4000 [get_ports cfg_* -filter "direction == output"]
+set_output_delay {*}$cfg -min 0 [get_ports cfg_* -filter "direction == output"]
+
+# Test ports, 40% of their clock
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain <= 12} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 380.8 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_input_delay {*}$core -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_output_delay {*}$core -max 380.8 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+set_input_delay {*}$l2 -max 400 [get_ports {scan_in[13] scan_in[14]}]
+set_input_delay {*}$l2 -min 0 [get_ports {scan_in[13] scan_in[14]}]
+set_output_delay {*}$l2 -max 400 [get_ports {scan_out[13] scan_out[14]}]
+set_output_delay {*}$l2 -min 0 [get_ports {scan_out[13] scan_out[14]}]
+
+set_input_delay {*}$cfg -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[15]}]
+
+# Resets
+# The resets are asserted asynchronously, so their setup is bounded by one
+# clk_core period and their hold is not checked.
+set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# Hold has no meaning for an asynchronous input.
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# Settings and status crossings
+# Settings cross from clk_cfg to clk_core, held stable by the handshake, so the
+# crossing is bounded by one clk_core period in place of a clock relation.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# The handshake holds the settings, so no hold check applies across.
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Status, acknowledge and the strip-done toggle cross from clk_core to clk_cfg
+# through synchronizers, bounded by one clk_core period.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+# The synchronizers take the data at any phase, so no hold check applies across.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
