@@ -1,0 +1,79 @@
+# Simulator command lines
+
+BUILD ?= build
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_THREADS ?= 4
+BENCH_SEED ?= 1
+
+# Sources, runs and clock from design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+BENCH_TOP := $(call design_field,d["bench"]["top"])
+BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
+BENCH_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
+BENCH_RTL := $(call design_field," ".join(d["files"]))
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+
+# Kit cells, read in place. Verilator runs the sequential UDPs of the library
+# file like blocking assignments, so a flop chain shifts by one stage on one
+# edge. Its build takes the kit's dff.v and the bench's own asynchronous flop
+# first, and -Wno-MODDUP keeps those definitions.
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS := $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR_CELLS := $(KIT_CELL_DIR)/dff.v tb/DFFASRHQNx1_ASAP7_75t_R.sv $(KIT_CELLS)
+BENCH_SOURCES := $(MACRO_MODELS) $(BENCH_RTL) $(BENCH_FILES)
+
+# Poppy, four-state, compiles and runs in one call
+POPPY_SIM = poppy sim $(KIT_CELLS) $(BENCH_SOURCES) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) --threads 1
+
+# Verilator with the sign-off's options and random initial values
+VERILATOR_DIR := $(BENCH_DIR)/verilator
+VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique --output-groups $(BENCH_THREADS) --output-split-cfuncs 1000 \
+	-j $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	--top-module $(BENCH_TOP) --Mdir $(VERILATOR_DIR)/obj -o $(abspath $(VERILATOR_DIR))/sim \
+	$(VERILATOR_CELLS) $(BENCH_SOURCES)
+VERILATOR_SIM = $(VERILATOR_DIR)/sim +verilator+seed+$(BENCH_SEED) +verilator+rand+reset+2
+
+# $(call bench_runs,COMMAND,LOG_DIR) runs COMMAND once per plusargs entry from
+# the project's root. A run passes when it exits 0, its last line is BENCH PASS
+# and no line says BENCH FAIL. Verilator's closing report (lines that begin
+# with "- ") is not counted as the last line.
+define bench_runs
+	@mkdir -p $(2)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt
+	@failed=0; total=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	    start=$$(date +%s%N); \
+	    status=0; \
+	    $(1) $$args +period_ns=$(BENCH_PERIOD) < /dev/null > $(2)/$$name.log 2>&1 || status=$$?; \
+	    elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    total=$$(( total + elapsed )); \
+	    verdict=$$(grep -v '^- ' $(2)/$$name.log | tail -n 1 || true); \
+	    if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(2)/$$name.log; then \
+	        verdict=FAIL; \
+	        failed=$$(( failed + 1 )); \
+	    else \
+	        verdict=PASS; \
+	    fi; \
+	    note=$$(grep -m 1 -E '^FIGURE |MISMATCH |ERROR ' $(2)/$$name.log || true); \
+	    printf '%-26s %-5s %7d ms  %s\n' "$$name" "$$verdict" "$$elapsed" "$$note"; \
+	done < $(2)/runs.txt; \
+	echo "bench: $$failed failed, $$total ms in all, logs in $(2)"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: bench bench-verilator
+
+bench:
+	@test -d "$(KIT_CELL_DIR)" || { echo "bench: no kit cells in $(KIT_CELL_DIR)"; exit 1; }
+	$(call bench_runs,$(POPPY_SIM),$(BENCH_DIR)/four-state)
+
+$(VERILATOR_DIR)/sim: $(VERILATOR_CELLS) $(BENCH_SOURCES) design.json
+	@mkdir -p $(VERILATOR_DIR)
+	$(VERILATOR_BUILD) > $(VERILATOR_DIR)/build.log 2>&1 || { tail -n 20 $(VERILATOR_DIR)/build.log; exit 1; }
+
+bench-verilator: $(VERILATOR_DIR)/sim
+	$(call bench_runs,$(VERILATOR_SIM),$(VERILATOR_DIR))
