@@ -1,0 +1,169 @@
+# Gourdon-MLAA build
+#
+# Names shared with flow/flow.mk and tools/sim.mk:
+#   DESIGN, BUILD, THREADS     top module, build folder, threads of a step
+#   platform.mk variables      PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEF GDS_FILES
+#                              LIB_SS LIB_TT LIB_FF MACRO_LIB MACROS SET_RC_TCL
+#                              MAKE_TRACKS RCX_RULES KLAYOUT_TECH_FILE
+#                              KLAYOUT_LAYER_FILE SITE
+#   PLATFORM_TCL               the same as ::platform(NAME) for Tcl
+#   Exported to the scripts:   DESIGN BUILD_DIR THREADS PLATFORM_TCL NETLIST
+#                              SDC_FUNC SDC_SHIFT
+#   RTL_FILES                  sources in the order of design.json
+#   NETLIST                    synthesized netlist
+#   SDC_FUNC, SDC_SHIFT        constraints by mode
+#   SDC_VIEWS                  functional constraints without set_driving_cell
+#   <STAGE>_DIR                build/<stage>/ for FLOORPLAN PLACE CTS ROUTE FINAL VIEWS
+#   PLACED_DEF                 placed DEF that the early sign-off reads
+#   FINAL_DEF, FINAL_GDS, FINAL_NETLIST, FINAL_SPEF
+#   RUN_LAYOUT                 the router's command line (tools/tools.mk)
+#   run_stage                  $(call run_stage,DIR,INPUT_FILES,SETTINGS,COMMAND)
+#                              runs COMMAND when the hash of the inputs' content
+#                              and the settings differs from DIR/stamp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+DESIGN := gourdon_mlaa
+BUILD := build
+THREADS ?= 8
+SYNTH_THREADS ?= 8
+CONFIG := signoff/$(DESIGN).toml
+
+# Platform
+PLATFORM_DIR := $(BUILD)/platform
+PLATFORM_TCL := $(PLATFORM_DIR)/platform.tcl
+ifneq ($(filter-out clean help,$(or $(MAKECMDGOALS),help)),)
+include $(PLATFORM_DIR)/platform.mk
+endif
+
+# Check the platform on every run; the script rewrites it only when the kit changes
+$(PLATFORM_DIR)/platform.mk: FORCE
+	bash flow/platform.sh $(PLATFORM_DIR)
+
+# Sources and constraints
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+
+# Stage folders and results
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+PLACED_DEF := $(PLACE_DIR)/$(DESIGN).def
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+SDC_VIEWS := $(VIEWS_DIR)/$(DESIGN)_views.sdc
+
+BUILD_DIR := $(BUILD)
+export DESIGN BUILD_DIR THREADS PLATFORM_TCL NETLIST SDC_FUNC SDC_SHIFT
+
+# Content-based stages
+# The settings text must hold no single quote.
+run_stage = mkdir -p $(1); \
+	hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(1)/stamp 2>/dev/null)" = "$$hash" ]; then \
+	    echo "$(notdir $(1)): up to date"; \
+	else \
+	    rm -f $(1)/stamp; \
+	    echo "$(notdir $(1)): running"; \
+	    $(4); \
+	    echo "$$hash" > $(1)/stamp; \
+	fi
+
+include tools/tools.mk
+include tools/eq.mk
+include tools/checks.mk
+
+.PHONY: help platform synth floorplan place cts route final views signoff early test ci clean FORCE \
+	ci-design ci-synth ci-layout ci-early ci-floorplan
+FORCE:
+
+help:
+	@echo "make platform | synth | floorplan | place | cts | route | final | views"
+	@echo "make signoff | early | eq-synth | eq-final | test | ci | clean"
+
+platform: $(PLATFORM_DIR)/platform.mk
+
+# Synthesis
+synth: platform
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	@$(call run_stage,$(SYNTH_DIR),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PLATFORM_DIR)/stamp,$(SYNTH_TOOL_VERSION),$(SYNTHESIS))
+	@cat $(SYNTH_DIR)/vt.txt
+
+# Layout stages, from the layout's own include
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place cts route final check-floorplan:
+	@echo "$@: flow/flow.mk is missing"; exit 1
+else
+include flow/flow.mk
+endif
+
+# Abstract and timing views, one corner a session
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the views are timed from the functional constraints without set_driving_cell.
+$(SDC_VIEWS): $(SDC_FUNC)
+	mkdir -p $(VIEWS_DIR)
+	grep -q '^set_driving_cell' $(SDC_FUNC)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
+
+views: final $(SDC_VIEWS)
+	@for corner in SS TT FF; do \
+	    $(call run_stage,$(VIEWS_DIR)/$$corner,$(FINAL_DEF) $(SDC_VIEWS) flow/views.tcl $(PLATFORM_DIR)/stamp,$(LAYOUT_TOOL_VERSION) $$corner,VIEW_CORNER=$$corner VIEW_SDC=$(SDC_VIEWS) $(RUN_LAYOUT) -log $(VIEWS_DIR)/$$corner/views.log flow/views.tcl); \
+	done
+
+# Sign-off
+signoff: final
+	$(MAKE) --no-print-directory eq-final
+	signoff run $(CONFIG)
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# Testbench, from the simulator's include
+test: bench
+
+# Continuous integration
+ci-design:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+
+ci-synth: synth
+
+ci-layout: route
+	python3 scripts/check_route_figures.py $(ROUTE_DIR)/figures.txt $(ROUTE_DIR)/$(DESIGN).def
+
+# Judge the placed DEF, or the netlist where placement did not finish
+ci-early:
+	if [ -f $(PLACED_DEF) ]; then \
+	    signoff run $(CONFIG) --early $(PLACED_DEF); \
+	else \
+	    echo "ci-early: no placed DEF, judging $(NETLIST)"; \
+	    signoff run $(CONFIG) --early $(NETLIST); \
+	fi
+
+ci-floorplan: check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-design ci-synth ci-layout eq ci-early ci-floorplan; do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/*

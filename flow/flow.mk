@@ -1,0 +1,59 @@
+# Layout stages
+
+LAYOUT_STAGES := floorplan macros pins pdn scan_swap place cts crossing route eco final
+LAYOUT_CPUS ?= 0-7
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+LAYOUT_PICTURE := $(BUILD)/final/$(DESIGN).png
+export LAYOUT_HOOKS PYTHON_EXE
+
+# Each stage reads the checkpoint of the one before and runs again only when
+# the content of its inputs changes
+stage_dir = $(BUILD)/$(1)
+checkpoint = $(BUILD)/$(1)/$(DESIGN).odb
+layout_inputs = flow/settings.tcl flow/$(1).tcl $(PLATFORM_DIR)/stamp $(SDC_FUNC) $(LAYOUT_HOOKS)
+run_layout = taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl
+
+.PHONY: $(LAYOUT_STAGES) check-floorplan
+
+floorplan: synth
+	@test -f $(NETLIST) || { echo "floorplan: $(NETLIST) is missing"; exit 1; }
+	@$(call run_stage,$(call stage_dir,floorplan),$(NETLIST) $(call layout_inputs,floorplan),$(LAYOUT_TOOL_VERSION),$(call run_layout,floorplan))
+
+macros: floorplan
+	@$(call run_stage,$(call stage_dir,macros),$(call checkpoint,floorplan) $(call layout_inputs,macros),$(LAYOUT_TOOL_VERSION),$(call run_layout,macros))
+
+pins: macros
+	@$(call run_stage,$(call stage_dir,pins),$(call checkpoint,macros) $(call layout_inputs,pins),$(LAYOUT_TOOL_VERSION),$(call run_layout,pins))
+
+pdn: pins
+	@$(call run_stage,$(call stage_dir,pdn),$(call checkpoint,pins) $(call layout_inputs,pdn),$(LAYOUT_TOOL_VERSION),$(call run_layout,pdn))
+
+scan_swap: pdn
+	@$(call run_stage,$(call stage_dir,scan_swap),$(call checkpoint,pdn) $(call layout_inputs,scan_swap),$(LAYOUT_TOOL_VERSION),$(call run_layout,scan_swap))
+
+place: scan_swap
+	@$(call run_stage,$(call stage_dir,place),$(call checkpoint,scan_swap) flow/scan_stitch.tcl $(call layout_inputs,place),$(LAYOUT_TOOL_VERSION),$(call run_layout,place))
+
+cts: place
+	@$(call run_stage,$(call stage_dir,cts),$(call checkpoint,place) $(SDC_SHIFT) $(call layout_inputs,cts),$(LAYOUT_TOOL_VERSION),$(call run_layout,cts))
+
+# The crossing stage routes the L2 crossing alone and hands its wires to
+# routing as DEF, with no checkpoint of its own.
+crossing: cts
+	@$(call run_stage,$(call stage_dir,crossing),$(call checkpoint,cts) $(call layout_inputs,crossing),$(LAYOUT_TOOL_VERSION),$(call run_layout,crossing))
+
+route: crossing
+	@$(call run_stage,$(call stage_dir,route),$(call checkpoint,cts) $(BUILD)/crossing/$(DESIGN).def $(call layout_inputs,route),$(LAYOUT_TOOL_VERSION),$(call run_layout,route))
+
+eco: route
+	@$(call run_stage,$(call stage_dir,eco),$(call checkpoint,route) $(call layout_inputs,eco),$(LAYOUT_TOOL_VERSION),$(call run_layout,eco))
+
+# The router draws no picture, so OpenROAD draws it from the final DEF.
+final: eco
+	@$(call run_stage,$(call stage_dir,final),$(call checkpoint,eco) $(KLAYOUT_TECH_FILE) $(call layout_inputs,final),$(LAYOUT_TOOL_VERSION),$(call run_layout,final) && QT_QPA_PLATFORM=offscreen FINAL_PICTURE=$(LAYOUT_PICTURE) $(OPENROAD) -no_init -exit flow/final.tcl)
+
+# Hold the placed design and the flow's settings to the floorplan and scan plan
+check-floorplan: place
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def PLACED_DEF=$(PLACED_DEF) SETTINGS=flow/settings.tcl \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
