@@ -182,9 +182,11 @@ proc remove_if_unused {inst} {
 }
 
 # Join each chain from scan_in through SI and QN to scan_out, with a
-# buffer at each port. The RTL ties scan_out low, so that tie goes. The
-# scan_out buffer stands beside the last flop, whose QN may be a crossing
-# net that repair must leave alone.
+# buffer at each port. The RTL ties scan_out low, so that tie goes. A
+# second buffer stands beside the last flop, whose QN may be a crossing net
+# that repair must leave alone. The net between the two buffers is left
+# free, so that repair buffers it where the last flop lies far from the
+# port.
 set released {}
 foreach item $ordered_chains {
     foreach flop [lindex $item 1] {
@@ -241,11 +243,15 @@ foreach item $ordered_chains {
             error "scan_stitch: scan_out\[$chain\] is driven by logic"
         }
         $input disconnect
-        $input connect $previous
         remove_if_unused [$tie getInst]
-        set box [[lindex $flops end] getBBox]
-        $driver_inst setLocation [$box xMin] [$box yMin]
+        $driver_inst setLocation {*}[port_location $scan_out]
         $driver_inst setPlacementStatus PLACED
+        set box [[lindex $flops end] getBBox]
+        set tail [new_buffer "scan_out_tail_buffer_$chain" [$box xMin] [$box yMin]]
+        [$tail findITerm A] connect $previous
+        set tail_net [odb::dbNet_create $block "scan_out_tail_$chain"]
+        [$tail findITerm Y] connect $tail_net
+        $input connect $tail_net
     } else {
         if {$driver_inst ne "NULL"} {
             if {[llength [signal_iterms_of $driver_inst INPUT]] > 0} {
@@ -255,8 +261,12 @@ foreach item $ordered_chains {
             remove_if_unused $driver_inst
         }
         set box [[lindex $flops end] getBBox]
-        set buffer [new_buffer "scan_out_buffer_$chain" [$box xMin] [$box yMin]]
-        [$buffer findITerm A] connect $previous
+        set tail [new_buffer "scan_out_tail_buffer_$chain" [$box xMin] [$box yMin]]
+        [$tail findITerm A] connect $previous
+        set tail_net [odb::dbNet_create $block "scan_out_tail_$chain"]
+        [$tail findITerm Y] connect $tail_net
+        set buffer [new_buffer "scan_out_buffer_$chain" {*}[port_location $scan_out]]
+        [$buffer findITerm A] connect $tail_net
         [$buffer findITerm Y] connect $out_net
     }
 
