@@ -2,9 +2,9 @@ Whole sign-off of the first routed layout
 =========================================
 
 The first layout of the synthesized netlist (38,940 cells, die 210.87 um
-square, commit ``980b690``) was judged by the whole sign-off command in both
-modes at SS, TT and FF with extracted parasitics. It ran for 35 minutes on
-four cores.
+square, a commit of the earlier history) was judged by the whole sign-off
+command in both modes at SS, TT and FF with extracted parasitics. It ran
+for 35 minutes on four cores.
 
 ::
 

@@ -1,7 +1,7 @@
 Second whole sign-off
 =====================
 
-The layout of commit ``6781e6d`` (62% core, crossing on straight M6 tracks
+The layout of an earlier commit (62% core, crossing on straight M6 tracks
 clear of the run-table rows, long nets cut before routing) was judged by the
 whole sign-off command with ``--record``. It ran for 36 minutes on four
 cores and wrote ``runs/signoff.csv``.
@@ -30,13 +30,13 @@ of the crossings check alone on the same layout then passed all 13 items.
 
 All 57 slew misses were on the clock gates' test enable, which case analysis
 holds constant, so the flow's repair never buffered it. The placement stage
-now lifts the case analysis for its slew repair. On the layout of commit
-``b7bec11`` the sign-off's electrical and slack checks alone then gave 14
-pins over at SS, worst 393 ps on the same net, and no miss at TT or FF, with
-setup +44.7 ps and hold +8.7 ps. The routing and ECO stages then lifted the
-case analysis for their slew repair too, and on that layout (commit
-``0ac92e9``) the two checks gave 1 pin over at SS, ``_71920_/Y`` at 334 ps,
-with setup +21.7 ps and hold +8.0 ps. That pin is listed as open.
+now lifts the case analysis for its slew repair. On the next layout the
+sign-off's electrical and slack checks alone gave 14 pins over at SS, worst
+393 ps on the same net, and no miss at TT or FF, with setup +44.7 ps and
+hold +8.7 ps. The routing and ECO stages then lifted the case analysis for
+their slew repair too, and on that layout the two checks gave 1 pin over at
+SS, ``_71920_/Y`` at 334 ps, with setup +21.7 ps and hold +8.0 ps. The run
+record "Third whole sign-off" gives the cause and the fix of that pin.
 
 The IR drop is listed as open: the run-table macros count their Liberty
 power plus the specification's, about ten times the specification's figure
@@ -52,7 +52,7 @@ setup slack, SS        +21.4 ps       0
 hold slack, FF         +8.9 ps        0
 clock skew             49.9 ps
 clock slew             47.8 ps        60 ps at TT
-port skew              22.2 ps        30 ps (ASAP7)
+port skew              22.2 ps        47.6 ps on clk_core
 power (workload)       91.7 mW
 IR drop                10.23%         3%, open
 utilization            67.96%         62% at the floorplan (61.95%)
