@@ -550,9 +550,8 @@ L2 crossing
 The first stage is a column of 576 flops along the west edge, one per row in
 bit order beside its pin, from 6.2 to 195.2 um, with a gap of four rows in
 the middle for ``clk_l2``. The rows beside the two run-table macros and their
-keep-outs carry no bit. The via stacks over a macro are cut where a crossing
-track passes, and these narrow macros, with one strap pair over them, need
-every stack to stay within the IR-drop limit. The second stage is the same column along the east
+keep-outs carry no bit, so that no crossing track cuts the supply stacks of
+these narrow macros, which draw the most current for their size. The second stage is the same column along the east
 edge, so bit ``i`` of ``l2_w_*`` and bit ``i`` of ``l2_e_*`` are at the same
 height. Each column strip is 2.43 um wide and holds a tap at each end, the
 port buffer and the flop.
@@ -586,6 +585,15 @@ strips, whose short rails get straps of their own. M8 straps of 1.6 um at a
 pitch of 10.8 um run over the macros only, where they join the M9 straps,
 and via stacks join the macros' M4 supply pins to M9.
 
+The two run-table macros are narrow, and only one M9 pair crosses each, so
+stacks from their M4 pins straight to M9 are too few to carry their current.
+They have a grid of their own: M5 straps of 0.12 um at a pitch of 1.152 um
+across the macro, starting 1.2 um in from its west edge so that they stay
+clear of the signal pins there, joined to the M4 supply pins below and by
+stacks to every M8 strap above, which the M9 pair then joins. This gives 12
+to 21 M5 to M8 stacks a net on each macro, against six M4 to M9 stacks
+before.
+
 M8 is kept off the rows because an M8 strap runs along the rows that it
 covers and cuts the rails of the other net below it off from every via
 stack. A full M8 and M9 mesh left 30 such bands of rows without a path to
@@ -596,7 +604,9 @@ Where a stack passes M6, its pad is thinned to the width of a wire
 (0.032 um). The grid builder's pad of 0.054 um holds M6 wires 0.072 um away,
 which left most rows without a straight crossing track past the stacks. A
 stack over a macro that still stands in the way of a crossing track is taken
-out, and each macro keeps its other stacks (about three in four).
+out, and each macro keeps its other stacks (about three in four). The
+crossing passes no run-table macro, so the stacks of the run-table grids
+keep their pads.
 
 Static IR drop must stay within 3% of the supply on each rail, which is
 18.9 mV at 0.63 V. The macros are taken at their full-rate power at SS:
@@ -609,7 +619,11 @@ macro                  count  power each      total
 ``fakeregfile_64x64``  2      0.6 mW          1.2 mW
 =====================  =====  ==============  ==========
 
-The drop of this grid has not been analysed yet.
+The sign-off adds each figure above to the macro's own Liberty power, so a
+run-table macro counts 6.4 mW at SS and draws about 10 mA. With the
+run-table grids the sign-off's static analysis gives 1.93% on VDD and 2.07%
+on VSS, both at color banks (see the run record "Own power grid over the
+run-table macros"). Without them the drop was 10.2% at the run-table macros.
 
 Clock structure
 ---------------

@@ -79,11 +79,23 @@ add_pdn_connect -grid core_grid -layers [list M2 $upper_top] -cut_pitch $pdn(sta
 # Close the mesh with M8 straps over the macros, and reach their M4 supply
 # pins from M9 by via stacks
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro \
-    -cells [list $macros(bank) $macros(record) $macros(run_table)] -halo $macros(halo)
+    -cells [list $macros(bank) $macros(record)] -halo $macros(halo)
 add_pdn_stripe -grid macro_grid -layer $lower_top -width $pdn(lower_width) -spacing $pdn(lower_spacing) \
     -pitch $pdn(lower_pitch) -offset $pdn(lower_offset)
 add_pdn_connect -grid macro_grid -layers $pdn(top_layers) -cut_pitch $pdn(mesh_cut_pitch)
 add_pdn_connect -grid macro_grid -layers [list M4 $upper_top] -cut_pitch $pdn(stack_cut_pitch) -max_columns 2
+
+# The run-table macros are narrow and draw the most current for their
+# size, so only one M9 pair crosses each. M5 straps across their M4 pins
+# carry the current to every M8 strap over the macro instead.
+define_pdn_grid -name run_table_grid -voltage_domains CORE -macro -cells $macros(run_table) -halo $macros(halo)
+add_pdn_stripe -grid run_table_grid -layer M5 -width $pdn(run_table_width) -spacing $pdn(run_table_spacing) \
+    -pitch $pdn(run_table_pitch) -offset $pdn(run_table_offset)
+add_pdn_stripe -grid run_table_grid -layer $lower_top -width $pdn(lower_width) -spacing $pdn(lower_spacing) \
+    -pitch $pdn(lower_pitch) -offset $pdn(lower_offset)
+add_pdn_connect -grid run_table_grid -layers {M4 M5}
+add_pdn_connect -grid run_table_grid -layers [list M5 $lower_top] -cut_pitch $pdn(stack_cut_pitch)
+add_pdn_connect -grid run_table_grid -layers $pdn(top_layers) -cut_pitch $pdn(mesh_cut_pitch)
 
 pdngen
 
@@ -94,6 +106,23 @@ set m6 [[ord::get_db_tech] findLayer M6]
 set thin_vias [dict create]
 set thinned 0
 
+# The crossing passes no run-table macro, so the stacks of its M5 straps
+# keep their pads
+set run_table_boxes {}
+foreach inst [instances_of $macros(run_table)] {
+    set box [$inst getBBox]
+    set halo [dbu $macros(halo)]
+    lappend run_table_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc over_run_table {x y} {
+    foreach box $::run_table_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+
 # Thinned fills keep the layer's least area, with a margin for the grid
 set least_length [expr {2 * int(ceil([$m6 getArea] / [$m6 getWidth] / 2.0)) + [$m6 getWidth] / 4}]
 foreach net_name {VDD VSS} {
@@ -102,6 +131,7 @@ foreach net_name {VDD VSS} {
             if {[$box isVia]} {
                 set via [$box getBlockVia]
                 if {$via eq "NULL" || [$via getTopLayer] ne $m6} { continue }
+                if {[over_run_table {*}[$box getViaXY]]} { continue }
                 set name [$via getName]
                 if {![dict exists $thin_vias $name]} {
                     set thin [odb::dbVia_create $block "${name}_thin"]
@@ -124,7 +154,8 @@ foreach net_name {VDD VSS} {
                 odb::dbSBox_create $swire [dict get $thin_vias $name] $x $y [$box getWireShapeType]
                 odb::dbSBox_destroy $box
                 incr thinned
-            } elseif {[$box getTechLayer] eq $m6 && [$box getDY] > [$m6 getWidth]} {
+            } elseif {[$box getTechLayer] eq $m6 && [$box getDY] > [$m6 getWidth]
+                      && ![over_run_table [$box xCenter] [$box yCenter]]} {
                 set half_width [expr {[$m6 getWidth] / 2}]
                 set half_length [expr {max([$box getDX], $least_length) / 2}]
                 odb::dbSBox_create $swire $m6 [expr {[$box xCenter] - $half_length}] [expr {[$box yCenter] - $half_width}] \

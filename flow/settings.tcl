@@ -46,6 +46,11 @@ set pdn(upper_pitch) 7.2
 set pdn(mesh_cut_pitch) 0.114
 set pdn(stack_cut_pitch) {0.34 0.08}
 set pdn(top_layers) {M8 M9}
+# M5 straps over the run-table macros, clear of their pins at the west edge
+set pdn(run_table_width) 0.12
+set pdn(run_table_spacing) 0.216
+set pdn(run_table_pitch) 1.152
+set pdn(run_table_offset) 1.2
 set pdn(tap_cell) TAPCELL_ASAP7_75t_R
 set pdn(tap_distance) 25.0
 set pdn(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
