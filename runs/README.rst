@@ -27,6 +27,8 @@ same, electrical and slack     (h)      sign-off      +21.7 (s)  +8.0 (s)       
 same layout, third whole run   e259520  sign-off      +21.7 (s)  +8.0 (s)  0         0    8,720          third whole sign-off
 scan outputs buffered at port  d7e7171  route         +0.0       +6.8      0         0    8,770          third whole sign-off
 same, electrical and slack     d7e7171  sign-off      +16.0 (s)  +6.0 (s)                                third whole sign-off
+own grid over run tables       31b27f3  route         +32.0      +8.5      0         0    8,786          run-table grid
+same, fourth whole run         31b27f3  sign-off      +41.3 (s)  +7.7 (s)  0         0    8,587          fourth whole sign-off
 =============================  =======  ============  =========  ========  ========  ===  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
