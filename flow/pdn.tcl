@@ -94,7 +94,10 @@ add_pdn_stripe -grid run_table_grid -layer M5 -width $pdn(run_table_width) -spac
 add_pdn_stripe -grid run_table_grid -layer $lower_top -width $pdn(lower_width) -spacing $pdn(lower_spacing) \
     -pitch $pdn(lower_pitch) -offset $pdn(lower_offset)
 add_pdn_connect -grid run_table_grid -layers {M4 M5}
-add_pdn_connect -grid run_table_grid -layers [list M5 $lower_top] -cut_pitch $pdn(stack_cut_pitch)
+# M6 is a horizontal layer whose shapes may be at most 0.64 um tall, so the
+# stacks under the 1.6 um M8 straps are held to a few rows of cuts
+add_pdn_connect -grid run_table_grid -layers [list M5 $lower_top] -cut_pitch $pdn(stack_cut_pitch) \
+    -max_rows $pdn(run_table_stack_rows)
 add_pdn_connect -grid run_table_grid -layers $pdn(top_layers) -cut_pitch $pdn(mesh_cut_pitch)
 
 pdngen

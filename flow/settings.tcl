@@ -51,6 +51,8 @@ set pdn(run_table_width) 0.12
 set pdn(run_table_spacing) 0.216
 set pdn(run_table_pitch) 1.152
 set pdn(run_table_offset) 1.2
+# rows of cuts in the M5 to M8 stacks: 7 at 0.08 um span 0.55 um of M6
+set pdn(run_table_stack_rows) 7
 set pdn(tap_cell) TAPCELL_ASAP7_75t_R
 set pdn(tap_distance) 25.0
 set pdn(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
