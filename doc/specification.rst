@@ -592,7 +592,9 @@ across the macro, starting 1.2 um in from its west edge so that they stay
 clear of the signal pins there, joined to the M4 supply pins below and by
 stacks to every M8 strap above, which the M9 pair then joins. This gives 12
 to 21 M5 to M8 stacks a net on each macro, against six M4 to M9 stacks
-before.
+before. Each of these stacks has at most seven rows of cuts, because M6 is a
+horizontal layer whose shapes may be at most 0.64 um tall, and a stack
+under the 1.6 um M8 strap would otherwise have an M6 pad 1.57 um tall.
 
 M8 is kept off the rows because an M8 strap runs along the rows that it
 covers and cuts the rails of the other net below it off from every via
@@ -622,8 +624,9 @@ macro                  count  power each      total
 The sign-off adds each figure above to the macro's own Liberty power, so a
 run-table macro counts 6.4 mW at SS and draws about 10 mA. With the
 run-table grids the sign-off's static analysis gives 1.93% on VDD and 2.07%
-on VSS, both at color banks (see the run record "Own power grid over the
-run-table macros"). Without them the drop was 10.2% at the run-table macros.
+on VSS, both at color banks (run record "Fifth whole sign-off", commit
+``641fc51``). Without them the drop was 10.2% at the run-table macros (run
+record "Third whole sign-off").
 
 Clock structure
 ---------------

@@ -29,6 +29,8 @@ scan outputs buffered at port  d7e7171  route         +0.0       +6.8      0    
 same, electrical and slack     d7e7171  sign-off      +16.0 (s)  +6.0 (s)                                third whole sign-off
 own grid over run tables       31b27f3  route         +32.0      +8.5      0         0    8,786          run-table grid
 same, fourth whole run         31b27f3  sign-off      +41.3 (s)  +7.7 (s)  0         0    8,587          fourth whole sign-off
+run-table stacks, seven rows   641fc51  route         +49.4      +5.9      0         0    8,760          fourth whole sign-off
+same, fifth whole run          641fc51  sign-off      +59.7 (s)  +5.4 (s)  0         0    8,562          fifth whole sign-off
 =============================  =======  ============  =========  ========  ========  ===  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
