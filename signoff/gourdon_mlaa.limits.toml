@@ -94,7 +94,7 @@ load_ff = 5.0
 corner = "SS"
 macro_mw = { fakeram7_64x256 = 2.0, fakeram_256x64 = 1.2, fakeregfile_64x64 = 0.6 }
 
-# one strip line per 128 cycles at four lanes, from the workload's FIGURE line_cycles
+# one strip line per ceil(512 / 6) = 86 cycles at six lanes, from the workload's FIGURE line_cycles
 [[goal]]
 figure = "bench_line_cycles"
-max = 128
+max = 86
