@@ -2,25 +2,6 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Draw the layout picture. The router draws none, so make runs this part
-# in OpenROAD on the final DEF.
-if {[info exists ::env(FINAL_PICTURE)]} {
-    set ::stage final
-    set ::build [flow_input BUILD_DIR build]
-    source [flow_input PLATFORM_TCL]
-    flow_read_lefs
-    read_def [file join $::build final $design.def]
-    # Leave the signal and clock wires out, which at this size hide the
-    # floorplan under one colour
-    save_image -width $final(picture_width) -display_option {Nets/Signal false} \
-        -display_option {Nets/Clock false} $::env(FINAL_PICTURE)
-    if {![file exists $::env(FINAL_PICTURE)]} {
-        error "final: no picture written"
-    }
-    puts "== final: picture $::env(FINAL_PICTURE)"
-    exit 0
-}
-
 flow_start final
 flow_open eco 1
 

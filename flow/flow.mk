@@ -49,9 +49,16 @@ route: crossing
 eco: route
 	@$(call run_stage,$(call stage_dir,eco),$(call checkpoint,route) $(call layout_inputs,eco),$(LAYOUT_TOOL_VERSION),$(call run_layout,eco))
 
-# The router draws no picture, so OpenROAD draws it from the final DEF.
 final: eco
-	@$(call run_stage,$(call stage_dir,final),$(call checkpoint,eco) $(KLAYOUT_TECH_FILE) $(call layout_inputs,final),$(LAYOUT_TOOL_VERSION),$(call run_layout,final) && QT_QPA_PLATFORM=offscreen FINAL_PICTURE=$(LAYOUT_PICTURE) $(OPENROAD) -no_init -exit flow/final.tcl)
+	@$(call run_stage,$(call stage_dir,final),$(call checkpoint,eco) $(KLAYOUT_TECH_FILE) $(call layout_inputs,final),$(LAYOUT_TOOL_VERSION),$(call run_layout,final))
+	@$(MAKE) --no-print-directory $(LAYOUT_PICTURE)
+
+# Draw the cells by unit, the macros and the crossing from the final DEF
+PICTURE_WIDTH := $(shell sed -n 's/^set final(picture_width) \([0-9][0-9]*\)$$/\1/p' flow/settings.tcl)
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)) \
+	    --width $(PICTURE_WIDTH) --note "make final at commit $$(git describe --always --dirty)" -o $@
 
 # Hold the placed design and the flow's settings to the floorplan and scan plan
 check-floorplan: place
