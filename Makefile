@@ -1,25 +1,4 @@
 # Gourdon-MLAA build
-#
-# Names shared with flow/flow.mk and tools/sim.mk:
-#   DESIGN, BUILD, THREADS     top module, build folder, threads of a step
-#   platform.mk variables      PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEF GDS_FILES
-#                              LIB_SS LIB_TT LIB_FF MACRO_LIB MACROS SET_RC_TCL
-#                              MAKE_TRACKS RCX_RULES KLAYOUT_TECH_FILE
-#                              KLAYOUT_LAYER_FILE SITE
-#   PLATFORM_TCL               the same as ::platform(NAME) for Tcl
-#   Exported to the scripts:   DESIGN BUILD_DIR THREADS PLATFORM_TCL NETLIST
-#                              SDC_FUNC SDC_SHIFT
-#   RTL_FILES                  sources in the order of design.json
-#   NETLIST                    synthesized netlist
-#   SDC_FUNC, SDC_SHIFT        constraints by mode
-#   SDC_VIEWS                  functional constraints without set_driving_cell
-#   <STAGE>_DIR                build/<stage>/ for FLOORPLAN PLACE CTS ROUTE FINAL VIEWS
-#   PLACED_DEF                 placed DEF that the early sign-off reads
-#   FINAL_DEF, FINAL_GDS, FINAL_NETLIST, FINAL_SPEF
-#   RUN_LAYOUT                 the router's command line (tools/tools.mk)
-#   run_stage                  $(call run_stage,DIR,INPUT_FILES,SETTINGS,COMMAND)
-#                              runs COMMAND when the hash of the inputs' content
-#                              and the settings differs from DIR/stamp
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -32,6 +11,8 @@ SYNTH_THREADS ?= 8
 CONFIG := signoff/$(DESIGN).toml
 
 # Platform
+# platform.mk sets the kit's LEF, Liberty, GDS and KLayout files for make,
+# and platform.tcl the same files as ::platform(NAME) for the layout scripts.
 PLATFORM_DIR := $(BUILD)/platform
 PLATFORM_TCL := $(PLATFORM_DIR)/platform.tcl
 ifneq ($(filter-out clean help,$(or $(MAKECMDGOALS),help)),)
@@ -68,7 +49,9 @@ BUILD_DIR := $(BUILD)
 export DESIGN BUILD_DIR THREADS PLATFORM_TCL NETLIST SDC_FUNC SDC_SHIFT
 
 # Content-based stages
-# The settings text must hold no single quote.
+# $(call run_stage,DIR,INPUT_FILES,SETTINGS,COMMAND) runs COMMAND when the
+# hash of the inputs' content and the settings differs from DIR/stamp. The
+# settings text must hold no single quote.
 run_stage = mkdir -p $(1); \
 	hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(1)/stamp 2>/dev/null)" = "$$hash" ]; then \
