@@ -105,8 +105,25 @@ views: final $(SDC_VIEWS)
 	done
 
 # Sign-off
-signoff: final
-	$(MAKE) --no-print-directory eq-final
+# Every step runs even after one has failed, so that a single run reports
+# all of the failures.
+SIGNOFF_STEPS := final eq-final checks signoff-run
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "signoff: $$step passed"; \
+	    else \
+	        failed="$$failed $$step"; echo "signoff: $$step failed"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
+
+.PHONY: signoff-run
+signoff-run:
 	signoff run $(CONFIG)
 
 early: place
