@@ -209,7 +209,7 @@ def propagate(names, kinds, labels, nets):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw the routed block with its cells coloured by unit.")
+    parser = argparse.ArgumentParser(description="Draw the routed block with its cells colored by unit.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--note", default="", help="run named under the picture")
@@ -245,7 +245,7 @@ def main():
     if sum(named.values()) == 0:
         sys.exit("picture: no instance name carries a unit")
 
-    # Draw the cells into one layer a colour
+    # Draw the cells into one layer a color
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
