@@ -51,14 +51,12 @@ eco: route
 
 final: eco
 	@$(call run_stage,$(call stage_dir,final),$(call checkpoint,eco) $(KLAYOUT_TECH_FILE) $(call layout_inputs,final),$(LAYOUT_TOOL_VERSION),$(call run_layout,final))
-	@$(MAKE) --no-print-directory $(LAYOUT_PICTURE)
+	@$(call run_stage,$(BUILD)/picture,$(FINAL_DEF) flow/picture.py flow/settings.tcl,picture,$(DRAW_PICTURE))
 
 # Draw the cells by unit, the macros and the crossing from the final DEF
 PICTURE_WIDTH := $(shell sed -n 's/^set final(picture_width) \([0-9][0-9]*\)$$/\1/p' flow/settings.tcl)
-
-$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.py
-	$(PYTHON_EXE) flow/picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)) \
-	    --width $(PICTURE_WIDTH) --note "make final at commit $$(git describe --always --dirty)" -o $@
+DRAW_PICTURE = $(PYTHON_EXE) flow/picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)) \
+	--width $(PICTURE_WIDTH) --note "make final at commit $$(git describe --always --dirty)" -o $(LAYOUT_PICTURE)
 
 # Hold the placed design and the flow's settings to the floorplan and scan plan
 check-floorplan: place
