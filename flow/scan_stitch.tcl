@@ -101,8 +101,15 @@ dict for {name clock} $clock_of {
         set driver [driver_of $net]
         if {$driver eq "NULL"} { break }
         set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
-            set source [clock_source [$inst findITerm CLK]]
+        # Memory macros read out straight into flops at six lanes, and their
+        # read clock pin is clk or rclk
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            set clock_pin "NULL"
+            foreach pin {CLK clk rclk} {
+                if {$clock_pin eq "NULL"} { set clock_pin [$inst findITerm $pin] }
+            }
+            if {$clock_pin eq "NULL"} { error "scan_stitch: [$inst getName] has no clock pin" }
+            set source [clock_source $clock_pin]
             if {$source ne "" && $source ne $clock} {
                 dict set first_stages $name 1
             }
