@@ -10,6 +10,8 @@ module mlaa_rf_64x64 (
   input  logic [63:0] wr_data
 );
 
+  localparam int DEPTH = 64;
+
   fakeregfile_64x64 u_macro (
     .rclk      (clk),
     .ren_in    (rd_en),
@@ -25,5 +27,9 @@ module mlaa_rf_64x64 (
   // The macro does not define a read of the word written on the same edge.
   no_read_of_write: assert property (@(posedge clk)
     !(rd_en === 1'b1 && wr_en === 1'b1 && (rd_addr == wr_addr) === 1'b1));
+
+  // every address inside the macro
+  read_inside: assert property (@(posedge clk) rd_en === 1'b1 |-> !$isunknown(rd_addr) && int'(rd_addr) < DEPTH);
+  write_inside: assert property (@(posedge clk) wr_en === 1'b1 |-> !$isunknown(wr_addr) && int'(wr_addr) < DEPTH);
 
 endmodule

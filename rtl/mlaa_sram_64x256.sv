@@ -10,6 +10,8 @@ module mlaa_sram_64x256 (
   output logic [255:0] rd_data
 );
 
+  localparam int DEPTH = 64;
+
   logic       access;
   logic [5:0] address;
 
@@ -27,5 +29,9 @@ module mlaa_sram_64x256 (
 
   // single port, one access a cycle
   one_access: assert property (@(posedge clk) !(rd_en === 1'b1 && wr_en === 1'b1));
+
+  // every address inside the macro
+  read_inside: assert property (@(posedge clk) rd_en === 1'b1 |-> !$isunknown(rd_addr) && int'(rd_addr) < DEPTH);
+  write_inside: assert property (@(posedge clk) wr_en === 1'b1 |-> !$isunknown(wr_addr) && int'(wr_addr) < DEPTH);
 
 endmodule

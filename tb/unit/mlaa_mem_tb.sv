@@ -265,6 +265,27 @@ module mlaa_mem_tb;
       next_cycle();
     end
 
+    if ($test$plusargs("unknown")) begin
+      $display("mem bench: accesses at unknown addresses, an assertion must fail");
+      color_rd_en = 1'b1;
+      color_rd_addr = 6'bx;
+      next_cycle();
+      color_rd_en = 1'b0;
+      color_wr_en = 1'b1;
+      color_wr_addr = 6'bx;
+      next_cycle();
+      color_wr_en = 1'b0;
+      record_rd_en = 1'b1;
+      record_rd_addr = 8'bx;
+      next_cycle();
+      record_rd_en = 1'b0;
+      run_wr_en = 1'b1;
+      run_wr_addr = 6'bx;
+      next_cycle();
+      run_wr_en = 1'b0;
+      next_cycle();
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
