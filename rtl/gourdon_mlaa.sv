@@ -45,16 +45,14 @@ module gourdon_mlaa (
 );
 
   localparam int LANES = mlaa_pkg::LANES;
-  localparam int WORD_GROUPS = mlaa_pkg::WORD_GROUPS;
-  localparam int PHASE_BITS = $clog2(WORD_GROUPS);
   localparam int GROUP_BITS = mlaa_pkg::GROUP_BITS;
   localparam int LINE_BITS = mlaa_pkg::LINE_BITS;
 
-  // Stop elaboration on lane counts whose launch reservation is not built.
-  // An empty array is an error in every tool, also where an elaboration
-  // message would only be a warning.
-  if (LANES != 2 && LANES != 4) begin : g_unsupported_lanes
-    logic lanes_must_be_2_or_4 [0];
+  // Stop elaboration on lane counts that are not verified. An empty array is
+  // an error in every tool, also where an elaboration message would only be
+  // a warning.
+  if (LANES != 2 && LANES != 4 && LANES != 6) begin : g_unsupported_lanes
+    logic lanes_must_be_2_4_or_6 [0];
   end
 
   logic                  core_rst;
@@ -99,31 +97,34 @@ module gourdon_mlaa (
   logic                  above_read;
   logic [3:0]            above_bank;
   logic [5:0]            above_word;
-  logic                  word_load;
-  logic                  above_load;
-  logic                  luma_valid;
-  logic [PHASE_BITS-1:0] luma_phase;
-  logic                  line_write;
+  logic                  group_valid;
+  logic                  group_load;
+  logic                  group_shift;
+  logic [2:0]            group_phase;
   logic [3:0]            write_bank;
   logic [5:0]            write_word;
+  logic                  luma_valid;
   logic                  has_left;
   logic                  has_above;
-  logic                  is_blank;
+  logic [LANES-1:0]      is_blank;
   logic                  f_valid;
   logic [LINE_BITS-1:0]  f_line;
   logic [GROUP_BITS-1:0] f_group;
   logic                  read_valid;
-  logic [PHASE_BITS-1:0] read_phase;
   logic                  read_output;
   logic                  read_top;
   logic                  read_bottom;
   logic                  read_center;
+  logic                  read_shift;
+  logic                  read_first;
+  logic                  read_last;
+  logic [2:0]            read_phase;
   logic [3:0]            read_bank;
   logic [5:0]            read_word;
 
   // datapath
   logic [LANES*32-1:0]   line_pixels;
-  logic [255:0]          word_pixels;
+  logic [255:0]          load_pixels;
   logic [LANES*32-1:0]   above_pixels;
   logic                  line_luma_valid;
   logic [LANES*8-1:0]    line_luma;
@@ -255,11 +256,12 @@ module gourdon_mlaa (
     .frame_error    (input_frame_error),
     .word_ready     (word_ready),
     .claim          (claim),
-    .load           (word_load),
-    .group_valid    (luma_valid),
-    .phase          (luma_phase),
+    .group_valid    (group_valid),
+    .load           (group_load),
+    .shift          (group_shift),
+    .phase          (group_phase),
     .group_pixels   (line_pixels),
-    .word_pixels    (word_pixels)
+    .load_pixels    (load_pixels)
   );
 
   // launch groups and track strips
@@ -284,24 +286,27 @@ module gourdon_mlaa (
     .above_read     (above_read),
     .above_bank     (above_bank),
     .above_word     (above_word),
-    .word_load      (word_load),
-    .above_load     (above_load),
-    .luma_valid     (luma_valid),
-    .luma_phase     (luma_phase),
-    .line_write     (line_write),
+    .group_valid    (group_valid),
+    .group_load     (group_load),
+    .group_shift    (group_shift),
+    .group_phase    (group_phase),
     .write_bank     (write_bank),
     .write_word     (write_word),
+    .luma_valid     (luma_valid),
     .has_left       (has_left),
     .has_above      (has_above),
     .is_blank       (is_blank),
     .f_line         (f_line),
     .f_group        (f_group),
     .read_valid     (read_valid),
-    .read_phase     (read_phase),
     .read_output    (read_output),
     .read_top       (read_top),
     .read_bottom    (read_bottom),
     .read_center    (read_center),
+    .read_shift     (read_shift),
+    .read_first     (read_first),
+    .read_last      (read_last),
+    .read_phase     (read_phase),
     .read_bank      (read_bank),
     .read_word      (read_word)
   );
@@ -314,20 +319,23 @@ module gourdon_mlaa (
     .above_read   (above_read),
     .above_bank   (above_bank),
     .above_word   (above_word),
-    .above_load   (above_load),
-    .luma_valid   (luma_valid),
-    .luma_phase   (luma_phase),
+    .group_valid  (group_valid),
+    .group_shift  (group_shift),
+    .group_phase  (group_phase),
     .above_pixels (above_pixels),
-    .line_write   (line_write),
+    .write_valid  (group_load),
     .write_bank   (write_bank),
     .write_word   (write_word),
-    .write_pixels (word_pixels),
+    .write_pixels (load_pixels),
     .read_valid   (read_valid),
-    .read_phase   (read_phase),
     .read_output  (read_output),
     .read_top     (read_top),
     .read_bottom  (read_bottom),
     .read_center  (read_center),
+    .read_shift   (read_shift),
+    .read_first   (read_first),
+    .read_last    (read_last),
+    .read_phase   (read_phase),
     .read_bank    (read_bank),
     .read_word    (read_word),
     .center       (center),

@@ -2,9 +2,8 @@
 
 module mlaa_ctrl #(
   parameter int LANES = mlaa_pkg::LANES,
-  localparam int WORD_GROUPS = 8 / LANES,
-  localparam int PHASE_BITS = $clog2(WORD_GROUPS),
-  localparam int GROUP_BITS = $clog2(mlaa_pkg::STRIP_WIDTH / LANES),
+  localparam int GROUPS = (mlaa_pkg::STRIP_WIDTH + LANES - 1) / LANES,
+  localparam int GROUP_BITS = $clog2(GROUPS),
   localparam int LINE_BITS = mlaa_pkg::LINE_BITS
 ) (
   input  logic                  clk,
@@ -29,28 +28,30 @@ module mlaa_ctrl #(
   output logic [11:0]           active_height,
   output logic [7:0]            threshold,
 
-  // launch stage
+  // launch decision
   output logic                  claim,
   output logic                  reserve,
+
+  // launch stage: line above
   output logic                  above_read,
   output logic [3:0]            above_bank,
   output logic [5:0]            above_word,
 
-  // one stage later
-  output logic                  word_load,
-  output logic                  above_load,
+  // one stage later: input and line above move to the group
+  output logic                  group_valid,
+  output logic                  group_load,
+  output logic                  group_shift,
+  output logic [2:0]            group_phase,
+  output logic [3:0]            write_bank,
+  output logic [5:0]            write_word,
 
   // luma stage
   output logic                  luma_valid,
-  output logic [PHASE_BITS-1:0] luma_phase,
-  output logic                  line_write,
-  output logic [3:0]            write_bank,
-  output logic [5:0]            write_word,
 
   // edge stage
   output logic                  has_left,
   output logic                  has_above,
-  output logic                  is_blank,
+  output logic [LANES-1:0]      is_blank,
 
   // flag stage
   output logic [LINE_BITS-1:0]  f_line,
@@ -58,11 +59,14 @@ module mlaa_ctrl #(
 
   // descriptor stage and blender reads
   output logic                  read_valid,
-  output logic [PHASE_BITS-1:0] read_phase,
   output logic                  read_output,
   output logic                  read_top,
   output logic                  read_bottom,
   output logic                  read_center,
+  output logic                  read_shift,
+  output logic                  read_first,
+  output logic                  read_last,
+  output logic [2:0]            read_phase,
   output logic [3:0]            read_bank,
   output logic [5:0]            read_word
 );
@@ -74,17 +78,37 @@ module mlaa_ctrl #(
   localparam int FLAG_STAGE = EDGE_STAGE + mlaa_pkg::EDGE_LAT;
   localparam int READ_STAGE = FLAG_STAGE + mlaa_pkg::SEARCH_LAT;
 
-  // Output words trail the launched word by this many words.
-  localparam int TRAIL_WORDS = mlaa_pkg::LOOKAHEAD_GROUPS / WORD_GROUPS;
+  localparam int WIDTH = mlaa_pkg::STRIP_WIDTH;
+  localparam int TRAIL = (16 + LANES - 1) / LANES;
+  localparam int LAST_GROUP = GROUPS - 1;
 
-  localparam int POSITION_WIDTH = 1 + LINE_BITS + GROUP_BITS + 4;
-  localparam int READ_WIDTH = PHASE_BITS + 4 + 4 + 6;
+  // Lanes of the last group that hold a pixel of the line
+  localparam int LAST_LANES = WIDTH - LANES * LAST_GROUP;
 
-  logic [PHASE_BITS-1:0]     cycle_phase;
+  // The input stream takes beat (L g + L - 1) / 8 for group g, and the
+  // blender streams word (L g + L) / 8, the right neighbor included.
+  // Past pixel 511 the step takes no word.
+  localparam int INPUT_REACH = LANES - 1;
+  localparam int OUTPUT_REACH = LANES;
+
+  localparam int POSITION_WIDTH = 1 + LINE_BITS + GROUP_BITS;
+  localparam int EARLY_WIDTH = 2 + 3 + 4 + 6;
+  localparam int READ_WIDTH = 7 + 3 + 4 + 6;
+
+  function automatic logic [7:0] step_mask(input int reach);
+    logic [7:0] mask;
+    for (int phase = 0; phase < 8; phase++) begin
+      mask[phase] = mlaa_pkg::word_step(LANES, phase, reach);
+    end
+    return mask;
+  endfunction
+
+  localparam logic [7:0] INPUT_STEPS = step_mask(INPUT_REACH);
+  localparam logic [7:0] OUTPUT_STEPS = step_mask(OUTPUT_REACH);
+
   logic                      launch_active;
   logic [LINE_BITS-1:0]      line;
-  logic [5:0]                word;
-  logic [PHASE_BITS-1:0]     phase;
+  logic [GROUP_BITS-1:0]     group;
   logic [3:0]                line_bank;
   logic [LINE_BITS-1:0]      lines_left;
   logic [11:0]               start_height;
@@ -98,42 +122,45 @@ module mlaa_ctrl #(
   logic                      bottom_low;
   logic                      flush_end;
   logic                      line_first;
+  logic                      group_last;
+
   logic                      trailing;
-  logic                      word_output;
-  logic                      continuing;
-  logic                      start_word;
-  logic                      launch;
-  logic                      final_launch;
+  logic [GROUP_BITS-1:0]     out_group;
+  logic                      group_output;
+  logic                      input_step;
+  logic                      input_pop;
+  logic [9:0]                input_end;
+  logic [5:0]                input_word;
+  logic                      word_done;
+  logic                      center_step;
+  logic                      center_last;
+  logic [9:0]                center_end;
+  logic [5:0]                center_word;
   logic [3:0]                output_bank;
-  logic [5:0]                output_word;
   logic                      top_inside;
   logic                      bottom_inside;
-  logic                      center_inside;
+
+  logic                      needs_input;
+  logic                      needs_credit;
+  logic                      launch;
+  logic                      final_launch;
 
   logic                      launch_clk;
+  logic                      early_clk;
   logic                      stage_valid [READ_STAGE+1];
   logic [POSITION_WIDTH-1:0] position [FLAG_STAGE+1];
   logic [READ_WIDTH-1:0]     read_info [READ_STAGE+1];
   logic [POSITION_WIDTH-1:0] launch_position;
   logic [READ_WIDTH-1:0]     launch_read_info;
-  logic                      launch_first;
-  logic                      launch_input;
-  logic                      launch_output;
+  logic [EARLY_WIDTH-1:0]    launch_early;
+  logic [EARLY_WIDTH-1:0]    early_q;
   logic                      above_inside;
-  logic                      load_q;
   logic                      settings_clk;
-  logic [POSITION_WIDTH-1:0] luma_position;
-  logic [PHASE_BITS-1:0]     luma_position_phase;
   logic [POSITION_WIDTH-1:0] edge_position;
-
-  // count the word slots
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      cycle_phase <= '0;
-    end else begin
-      cycle_phase <= cycle_phase + 1'b1;
-    end
-  end
+  logic [GROUP_BITS-1:0]     edge_group;
+  logic                      edge_input;
+  logic                      early_load;
+  logic                      early_shift;
 
   // track the strip
   always_ff @(posedge clk) begin
@@ -169,7 +196,7 @@ module mlaa_ctrl #(
 
   // Count the lines left to the end of the flush beside the line itself, so
   // that each line is classified by comparing a counter with a constant.
-  // Output line o is y - 8, or y - 9 for the trailing words.
+  // Output line o is y - 8, or y - 9 for the trailing groups.
   assign line_blank = lines_left <= LINE_BITS'(8);
   assign output_high = (line >= LINE_BITS'(8)) & (lines_left != '0);
   assign output_low = line >= LINE_BITS'(9);
@@ -179,57 +206,71 @@ module mlaa_ctrl #(
   assign bottom_low = lines_left != '0;
   assign flush_end = lines_left == '0;
   assign line_first = line == '0;
+  assign group_last = group == GROUP_BITS'(LAST_GROUP);
 
-  assign trailing = word < 6'(TRAIL_WORDS);
-  assign word_output = trailing ? output_low : output_high;
+  // place the output group
+  assign trailing = group < GROUP_BITS'(TRAIL);
+  assign out_group = trailing ? group + GROUP_BITS'(GROUPS - TRAIL) : group - GROUP_BITS'(TRAIL);
+  assign group_output = trailing ? output_low : output_high;
 
-  // launch a whole word in the slot that starts a word
-  assign continuing = phase != '0;
-  assign start_word = launch_active & (cycle_phase == PHASE_BITS'(WORD_GROUPS - 1))
-                      & (line_blank | word_ready) & (~word_output | credit_ok);
-  assign launch = continuing | start_word;
-  assign final_launch = flush_end & (word == 6'(TRAIL_WORDS - 1))
-                        & (phase == PHASE_BITS'(WORD_GROUPS - 1));
+  // Step the input at the groups that end in a new beat. The step of a
+  // last group that ends past pixel 511 pops no beat.
+  assign input_step = INPUT_STEPS[group[2:0]];
+  assign input_pop = input_step & ~(group_last & (LANES * GROUPS > WIDTH));
+  assign input_end = 10'(LANES * group + INPUT_REACH);
+  assign input_word = input_end[8:3];
+
+  // A group completes an output word where its span crosses a word end.
+  // The blender streams step there too, and in group 0 of each line.
+  assign word_done = OUTPUT_STEPS[out_group[2:0]];
+  assign center_step = word_done | (out_group == '0);
+  assign center_last = out_group == GROUP_BITS'(LAST_GROUP);
+  assign center_end = 10'(LANES * out_group + OUTPUT_REACH);
+  assign center_word = center_end[8:3];
+
+  // Line o lies in bank y + 2, or y + 1 for the trailing groups, modulo 10.
+  assign output_bank = trailing ? ((line_bank >= 4'd9) ? line_bank - 4'd9 : line_bank + 4'd1)
+                                : ((line_bank >= 4'd8) ? line_bank - 4'd8 : line_bank + 4'd2);
+
+  assign top_inside = trailing ? top_low : top_high;
+  assign bottom_inside = trailing ? bottom_low : bottom_high;
+
+  // launch a group when its input is held and its output has room
+  assign needs_input = ~line_blank & input_pop;
+  assign needs_credit = group_output & word_done;
+  assign launch = launch_active & (~needs_input | word_ready) & (~needs_credit | credit_ok);
+  assign final_launch = flush_end & (group == GROUP_BITS'(TRAIL - 1));
+
+  assign claim = launch & needs_input;
+  assign reserve = launch & needs_credit;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       launch_active <= 1'b0;
       line <= '0;
       lines_left <= '0;
-      word <= '0;
-      phase <= '0;
+      group <= '0;
       line_bank <= '0;
     end else if (strip_start) begin
       launch_active <= 1'b1;
       line <= '0;
       lines_left <= LINE_BITS'(start_height) + LINE_BITS'(8);
-      word <= '0;
-      phase <= '0;
+      group <= '0;
       line_bank <= '0;
     end else if (launch) begin
-      phase <= phase + 1'b1;
-      if (phase == PHASE_BITS'(WORD_GROUPS - 1)) begin
-        word <= word + 6'd1;
-        if (word == 6'd63) begin
-          line <= line + 1'b1;
-          lines_left <= lines_left - 1'b1;
-          line_bank <= (line_bank == 4'd9) ? 4'd0 : line_bank + 4'd1;
-        end
+      if (group_last) begin
+        group <= '0;
+        line <= line + 1'b1;
+        lines_left <= lines_left - 1'b1;
+        line_bank <= (line_bank == 4'd9) ? 4'd0 : line_bank + 4'd1;
+      end else begin
+        group <= group + 1'b1;
       end
       if (final_launch) begin
         launch_active <= 1'b0;
       end
     end
   end
-
-  // Line o lies in bank y + 2, or y + 1 for the trailing words, modulo 10.
-  assign output_bank = trailing ? ((line_bank >= 4'd9) ? line_bank - 4'd9 : line_bank + 4'd1)
-                                : ((line_bank >= 4'd8) ? line_bank - 4'd8 : line_bank + 4'd2);
-  assign output_word = word - 6'(TRAIL_WORDS);
-
-  assign top_inside = trailing ? top_low : top_high;
-  assign bottom_inside = trailing ? bottom_low : bottom_high;
-  assign center_inside = (word == 6'd0) ? output_low : output_high;
 
   // register the launch
   always_ff @(posedge clk) begin
@@ -248,22 +289,18 @@ module mlaa_ctrl #(
   );
 
   always_ff @(posedge launch_clk) begin
-    launch_first <= ~continuing;
-    launch_input <= ~line_blank;
-    launch_output <= word_output;
-    above_inside <= ~continuing & ~line_blank & ~line_first;
+    above_inside <= needs_input & ~line_first;
     above_bank <= (line_bank == 4'd0) ? 4'd9 : line_bank - 4'd1;
-    above_word <= word;
-    launch_position <= {~line_blank, line, word, phase, line_bank};
-    launch_read_info <= {phase, word_output, word_output & top_inside, word_output & bottom_inside, center_inside,
-                         output_bank, output_word};
+    above_word <= input_word;
+    launch_early <= {needs_input, input_step, group[2:0], line_bank, input_word};
+    launch_position <= {~line_blank, line, group};
+    launch_read_info <= {group_output, group_output & top_inside, group_output & bottom_inside,
+                         group_output & center_step & ~center_last, center_step,
+                         out_group == '0, center_last, out_group[2:0], output_bank, center_word};
   end
 
   assign position[0] = launch_position;
   assign read_info[0] = launch_read_info;
-
-  assign claim = stage_valid[0] & launch_first & launch_input;
-  assign reserve = stage_valid[0] & launch_first & launch_output;
   assign above_read = stage_valid[0] & above_inside;
 
   // carry the launch down the pipeline
@@ -304,42 +341,56 @@ module mlaa_ctrl #(
     assign read_info[stage] = read_info_q;
   end
 
-  // take the word out of the input buffer
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      load_q <= 1'b0;
-    end else begin
-      load_q <= claim;
+  // move the input and the line above to the group
+  mlaa_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0] | core_rst),
+    .test_enable (test_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early_q <= launch_early;
+  end
+
+  assign {early_load, early_shift, group_phase, write_bank, write_word} = early_q;
+
+  assign group_valid = stage_valid[1];
+  assign group_load = stage_valid[1] & early_load;
+  assign group_shift = stage_valid[1] & early_shift;
+
+  assign luma_valid = stage_valid[LUMA_STAGE];
+
+  // mark the strip borders and the lanes past pixel 511 for the edge flags
+  assign edge_position = position[EDGE_STAGE];
+  assign edge_input = edge_position[POSITION_WIDTH-1];
+  assign edge_group = edge_position[GROUP_BITS-1:0];
+
+  assign has_above = edge_position[GROUP_BITS +: LINE_BITS] != '0;
+  assign has_left = edge_group != '0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_blank
+    if (lane < LAST_LANES) begin : g_inside
+      assign is_blank[lane] = ~edge_input;
+    end else begin : g_past_end
+      assign is_blank[lane] = ~edge_input | (edge_group == GROUP_BITS'(LAST_GROUP));
     end
   end
 
-  assign word_load = load_q;
-  assign above_load = stage_valid[1] & (read_info[1][READ_WIDTH-1 -: PHASE_BITS] == '0);
-
-  // drive the luma stage and the line write
-  assign luma_position = position[LUMA_STAGE];
-  assign luma_position_phase = luma_position[4 +: PHASE_BITS];
-
-  assign luma_valid = stage_valid[LUMA_STAGE];
-  assign luma_phase = luma_position_phase;
-  assign line_write = stage_valid[LUMA_STAGE] & luma_position[POSITION_WIDTH-1]
-                      & (luma_position_phase == PHASE_BITS'(WORD_GROUPS - 1));
-  assign write_bank = luma_position[3:0];
-  assign write_word = luma_position[4+PHASE_BITS +: 6];
-
-  // mark the strip borders for the edge flags
-  assign edge_position = position[EDGE_STAGE];
-
-  assign is_blank = ~edge_position[POSITION_WIDTH-1];
-  assign has_above = edge_position[4+GROUP_BITS +: LINE_BITS] != '0;
-  assign has_left = edge_position[4 +: GROUP_BITS] != '0;
-
   // hand the position to the search
-  assign f_line = position[FLAG_STAGE][4+GROUP_BITS +: LINE_BITS];
-  assign f_group = position[FLAG_STAGE][4 +: GROUP_BITS];
+  assign f_line = position[FLAG_STAGE][GROUP_BITS +: LINE_BITS];
+  assign f_group = position[FLAG_STAGE][GROUP_BITS-1:0];
 
   // unpack the blender reads
   assign read_valid = stage_valid[READ_STAGE];
-  assign {read_phase, read_output, read_top, read_bottom, read_center, read_bank, read_word} = read_info[READ_STAGE];
+  assign {read_output, read_top, read_bottom, read_center, read_shift, read_first, read_last,
+          read_phase, read_bank, read_word} = read_info[READ_STAGE];
+
+  // Every word that a stream reads or writes lies inside the line, so the
+  // six bits of the word index never wrap.
+  input_inside: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    launch && input_pop |-> input_end < 10'(WIDTH));
+  center_inside: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    launch && center_step && !center_last |-> center_end < 10'(WIDTH));
 
 endmodule

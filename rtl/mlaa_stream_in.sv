@@ -1,46 +1,44 @@
 // Pixel input port
 
 module mlaa_stream_in #(
-  parameter int LANES = mlaa_pkg::LANES,
-  localparam int PHASE_BITS = $clog2(8 / LANES)
+  parameter int LANES = mlaa_pkg::LANES
 ) (
-  input  logic                  clk,
-  input  logic                  core_rst,
-  input  logic                  port_rst,
-  input  logic                  test_en,
+  input  logic                clk,
+  input  logic                core_rst,
+  input  logic                port_rst,
+  input  logic                test_en,
 
   // AXI4-Stream slave
-  input  logic [255:0]          pix_in_tdata,
-  input  logic                  pix_in_tvalid,
-  output logic                  pix_in_tready,
-  input  logic                  pix_in_tlast,
-  input  logic                  pix_in_tuser,
+  input  logic [255:0]        pix_in_tdata,
+  input  logic                pix_in_tvalid,
+  output logic                pix_in_tready,
+  input  logic                pix_in_tlast,
+  input  logic                pix_in_tuser,
 
   // shadow settings
-  input  logic                  settings_valid,
-  input  logic                  set_enable,
-  input  logic [11:0]           set_height,
+  input  logic                settings_valid,
+  input  logic                set_enable,
+  input  logic [11:0]         set_height,
 
   // strip control
-  input  logic                  strip_done,
-  output logic                  strip_start,
-  output logic                  frame_error,
+  input  logic                strip_done,
+  output logic                strip_start,
+  output logic                frame_error,
 
   // launch side
-  output logic                  word_ready,
-  input  logic                  claim,
-  input  logic                  load,
-  input  logic                  group_valid,
-  input  logic [PHASE_BITS-1:0] phase,
-  output logic [LANES*32-1:0]   group_pixels,
-  output logic [255:0]          word_pixels
+  output logic                word_ready,
+  input  logic                claim,
+  input  logic                group_valid,
+  input  logic                load,
+  input  logic                shift,
+  input  logic [2:0]          phase,
+  output logic [LANES*32-1:0] group_pixels,
+  output logic [255:0]        load_pixels
 );
 
   localparam int DEPTH = 4;
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int WORD_GROUPS = 8 / LANES;
   localparam int GROUP_WIDTH = LANES * 32;
-  localparam int LAST_TURN = (WORD_GROUPS - 1) * GROUP_WIDTH;
 
   logic                    tready_q;
   logic                    port_clk;
@@ -70,9 +68,12 @@ module mlaa_stream_in #(
   logic                    space_ok;
   logic                    beats_left;
   logic                    tready_next;
-  logic                    rotate;
-  logic                    word_clk;
-  logic [255:0]            word_q;
+  logic                    latest_clk;
+  logic                    group_clk;
+  logic [255:0]            latest_q;
+  logic [511:0]            window;
+  logic [GROUP_WIDTH-1:0]  candidate [8];
+  logic [GROUP_WIDTH-1:0]  group_q;
 
   // register the port
   mlaa_clock_gate u_port_gate (
@@ -205,28 +206,41 @@ module mlaa_stream_in #(
 
   assign word_ready = available != '0;
 
-  // Rotate the launched word by one group a cycle, so that each group
-  // leaves from the low lanes and no select sits in front of the luma.
-  assign rotate = group_valid & (phase != PHASE_BITS'(WORD_GROUPS - 1));
+  // Keep the latest beat. A group that ends in a new beat takes its pixels
+  // from the new beat and the latest one, any other group from the latest
+  // alone, so no older beat is kept. Past pixel 511 the step takes zeros.
+  assign load_pixels = entry[read_pointer];
+  assign window = {shift ? (load ? load_pixels : 256'd0) : latest_q, latest_q};
 
-  mlaa_clock_gate u_word_gate (
+  mlaa_clock_gate u_latest_gate (
     .clk         (clk),
-    .enable      (load | rotate | core_rst),
+    .enable      (shift | core_rst),
     .test_enable (test_en),
-    .gated_clk   (word_clk)
+    .gated_clk   (latest_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    if (load) begin
-      word_q <= entry[read_pointer];
-    end else begin
-      word_q <= {word_q[GROUP_WIDTH-1:0], word_q[255:GROUP_WIDTH]};
-    end
+  always_ff @(posedge latest_clk) begin
+    latest_q <= window[511:256];
   end
 
-  assign group_pixels = word_q[GROUP_WIDTH-1:0];
+  // pick the group at its place in the window
+  for (genvar group_phase = 0; group_phase < 8; group_phase++) begin : g_phase
+    localparam int OFFSET = mlaa_pkg::word_offset(LANES, group_phase, LANES - 1);
 
-  // The line write takes the word in its last group, turned back by wiring.
-  assign word_pixels = {word_q[255-LAST_TURN:0], word_q[255:256-LAST_TURN]};
+    assign candidate[group_phase] = window[OFFSET*32 +: GROUP_WIDTH];
+  end
+
+  mlaa_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_valid | core_rst),
+    .test_enable (test_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_q <= candidate[phase];
+  end
+
+  assign group_pixels = group_q;
 
 endmodule

@@ -29,31 +29,48 @@ module mlaa_stream_out #(
   output logic                pix_out_tuser
 );
 
-  localparam int WORD_GROUPS = 8 / LANES;
-  localparam int PHASE_BITS = $clog2(WORD_GROUPS);
-  localparam int GROUP_WIDTH = LANES * 32;
+  localparam int GROUPS = (mlaa_pkg::STRIP_WIDTH + LANES - 1) / LANES;
+  localparam int GROUP_BITS = $clog2(GROUPS);
 
   // A group reaches the buffer this many cycles after its launch: two for
   // the input and line buffers, then luma, flags, search, weights and blend.
   localparam int LATENCY = 2 + mlaa_pkg::LUMA_LAT + mlaa_pkg::EDGE_LAT + mlaa_pkg::SEARCH_LAT
                            + mlaa_pkg::AREA_LAT + mlaa_pkg::BLEND_LAT;
 
-  // A credit returns LATENCY + WORD_GROUPS + 2 cycles after the launch
-  // decision that took it. The last group of the word comes WORD_GROUPS - 1
-  // cycles after the first, then spends a cycle in the buffer and one more
-  // before the count shows it. Hold a word for every launch slot in that
-  // time, 11 words at four lanes and 6 at two.
-  localparam int RETURN_CYCLES = LATENCY + WORD_GROUPS + 2;
-  localparam int WORDS = (RETURN_CYCLES + WORD_GROUPS - 1) / WORD_GROUPS;
+  // A credit taken by a launch decision is free again for the decision
+  // LATENCY + 3 cycles later: one cycle to the launch register, LATENCY to
+  // the buffer, one in the buffer and one before the count shows the pop.
+  // Hold a word for every word that the launches in that time can complete,
+  // 15 at six lanes, 10 at four and 5 at two.
+  localparam int RETURN_CYCLES = LATENCY + 3;
+  localparam int WORDS = words_needed();
   localparam int COUNT_BITS = $clog2(WORDS + 1);
+
+  function automatic int words_needed();
+    int most;
+    int count;
+    most = 0;
+    for (int first = 0; first < GROUPS; first++) begin
+      count = 0;
+      for (int index = first; index < first + RETURN_CYCLES; index++) begin
+        if (mlaa_pkg::word_step(LANES, (index % GROUPS) % 8, LANES)) begin
+          count++;
+        end
+      end
+      most = (count > most) ? count : most;
+    end
+    return most;
+  endfunction
 
   logic [255:0]            entry [WORDS];
   logic [WORDS-1:0]        write_select;
-  logic [PHASE_BITS-1:0]   write_phase;
   logic [WORDS-1:0]        read_select;
   logic [255:0]            head;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   credits;
+  logic [GROUP_BITS-1:0]   group;
+  logic [31:0]             pending_next [8];
+  logic [255:0]            word;
   logic                    word_done;
   logic                    pop;
 
@@ -64,42 +81,101 @@ module mlaa_stream_out #(
   logic [11:0]             line;
   logic                    first_pending;
 
-  // write each group into its place in a word
-  for (genvar index = 0; index < WORDS; index++) begin : g_entry
-    for (genvar slot = 0; slot < WORD_GROUPS; slot++) begin : g_slot
-      logic slot_clk;
+  // Place of the group's first pixel in its word, and where the group ends
+  // a word, for each group index modulo 8
+  function automatic int group_start(input int phase);
+    return (LANES * phase) % 8;
+  endfunction
 
-      mlaa_clock_gate u_gate (
-        .clk         (clk),
-        .enable      ((in_valid & write_select[index] & (write_phase == PHASE_BITS'(slot))) | core_rst),
-        .test_enable (test_en),
-        .gated_clk   (slot_clk)
-      );
+  function automatic logic [7:0] done_mask();
+    logic [7:0] mask;
+    for (int phase = 0; phase < 8; phase++) begin
+      mask[phase] = mlaa_pkg::word_step(LANES, phase, LANES);
+    end
+    return mask;
+  endfunction
 
-      logic [GROUP_WIDTH-1:0] slot_q;
+  localparam logic [7:0] DONE_PHASES = done_mask();
 
-      always_ff @(posedge slot_clk) begin
-        slot_q <= in_pixels;
-      end
-
-      assign entry[index][slot*GROUP_WIDTH +: GROUP_WIDTH] = slot_q;
+  // count the groups of the output line
+  always_ff @(posedge clk) begin
+    if (core_rst | strip_start) begin
+      group <= '0;
+    end else if (in_valid) begin
+      group <= (group == GROUP_BITS'(GROUPS - 1)) ? '0 : group + 1'b1;
     end
   end
 
-  assign word_done = in_valid & (write_phase == PHASE_BITS'(WORD_GROUPS - 1));
+  assign word_done = in_valid & DONE_PHASES[group[2:0]];
+
+  // Lay each lane on its pixel of the word. A lane that runs past the word
+  // end starts the next word in the same items.
+  for (genvar item = 0; item < 8; item++) begin : g_item
+    logic [7:0]  item_phases;
+    logic [7:0]  item_kept;
+    logic [31:0] item_source [8];
+    logic        item_clk;
+    logic [31:0] pending_q;
+
+    for (genvar phase = 0; phase < 8; phase++) begin : g_phase
+      localparam int LANE = (item - group_start(phase) + 8) % 8;
+
+      assign item_kept[phase] = item < group_start(phase);
+
+      if (LANE < LANES) begin : g_taken
+        assign item_phases[phase] = 1'b1;
+        assign item_source[phase] = in_pixels[LANE*32 +: 32];
+      end else begin : g_idle
+        assign item_phases[phase] = 1'b0;
+        assign item_source[phase] = '0;
+      end
+    end
+
+    assign pending_next[item] = item_source[group[2:0]];
+
+    mlaa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((in_valid & item_phases[group[2:0]]) | core_rst),
+      .test_enable (test_en),
+      .gated_clk   (item_clk)
+    );
+
+    always_ff @(posedge item_clk) begin
+      pending_q <= pending_next[item];
+    end
+
+    // Items before the group's start come from the word so far.
+    assign word[item*32 +: 32] = item_kept[group[2:0]] ? pending_q : pending_next[item];
+  end
+
+  // buffer the finished words
+  for (genvar index = 0; index < WORDS; index++) begin : g_entry
+    logic         entry_clk;
+    logic [255:0] entry_q;
+
+    mlaa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((word_done & write_select[index]) | core_rst),
+      .test_enable (test_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= word;
+    end
+
+    assign entry[index] = entry_q;
+  end
+
   assign pop = (count != '0) & (~out_valid | pix_out_tready);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       write_select <= WORDS'(1);
-      write_phase <= '0;
       read_select <= WORDS'(1);
       count <= '0;
       credits <= COUNT_BITS'(WORDS);
     end else begin
-      if (in_valid) begin
-        write_phase <= write_phase + 1'b1;
-      end
       if (word_done) begin
         write_select <= {write_select[WORDS-2:0], write_select[WORDS-1]};
       end
