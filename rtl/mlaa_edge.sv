@@ -12,7 +12,7 @@ module mlaa_edge #(
   input  logic [N*8-1:0] luma_above,
   input  logic           has_left,
   input  logic           has_above,
-  input  logic           is_blank,
+  input  logic [N-1:0]   is_blank,
   input  logic [7:0]     threshold,
   output logic           out_valid,
   output logic [N-1:0]   flag_left,
@@ -62,9 +62,9 @@ module mlaa_edge #(
     assign top_edge[lane] = exceeds(here, above, threshold) | exceeds(above, here, threshold);
   end
 
-  // clear flags at the strip border and on blank lines
-  assign left_next = left_edge & {{(N-1){~is_blank}}, has_left & ~is_blank};
-  assign top_next = top_edge & {N{has_above & ~is_blank}};
+  // clear flags at the strip border and in blank lanes
+  assign left_next = left_edge & ~is_blank & {{(N-1){1'b1}}, has_left};
+  assign top_next = top_edge & ~is_blank & {N{has_above}};
 
   // gate the flag register
   mlaa_clock_gate u_gate (

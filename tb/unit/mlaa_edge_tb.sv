@@ -17,7 +17,7 @@ module mlaa_edge_tb #(
   logic [N*8-1:0] luma_above;
   logic           has_left;
   logic           has_above;
-  logic           is_blank;
+  logic [N-1:0]   is_blank;
   logic [7:0]     threshold;
   logic           out_valid;
   logic [N-1:0]   flag_left;
@@ -31,6 +31,7 @@ module mlaa_edge_tb #(
   int             checked;
   int             left_set;
   int             top_set;
+  int             blank_cleared;
 
   mlaa_edge #(.N(N)) dut (
     .clk        (clk),
@@ -87,8 +88,11 @@ module mlaa_edge_tb #(
     test_en = ($urandom_range(0, 15) == 0);
     for (int lane = 0; lane < N; lane++) begin
       neighbor = (lane == 0) ? luma_left : luma[(lane-1)*8 +: 8];
-      left[lane] = contrast(luma[lane*8 +: 8], neighbor, threshold) && (lane > 0 || has_left) && !is_blank;
-      above[lane] = contrast(luma[lane*8 +: 8], luma_above[lane*8 +: 8], threshold) && has_above && !is_blank;
+      if (valid && !reset && is_blank[lane] && contrast(luma[lane*8 +: 8], luma_above[lane*8 +: 8], threshold)) begin
+        blank_cleared++;
+      end
+      left[lane] = contrast(luma[lane*8 +: 8], neighbor, threshold) && (lane > 0 || has_left) && !is_blank[lane];
+      above[lane] = contrast(luma[lane*8 +: 8], luma_above[lane*8 +: 8], threshold) && has_above && !is_blank[lane];
     end
     for (int stage = LATENCY - 1; stage > 0; stage--) begin
       model_valid[stage] = model_valid[stage-1] & ~reset;
@@ -114,7 +118,18 @@ module mlaa_edge_tb #(
     threshold = 8'($urandom());
     has_left = $urandom_range(0, 3) != 0;
     has_above = $urandom_range(0, 3) != 0;
-    is_blank = $urandom_range(0, 7) == 0;
+    blank_lanes($urandom_range(0, 7));
+  endtask
+
+  // Blank every lane of a blank line, the lanes past pixel 511 of the last
+  // group, or single random lanes.
+  task automatic blank_lanes(int kind);
+    case (kind)
+      0: is_blank = '1;
+      1: is_blank = {N{1'b1}} << $urandom_range(1, N - 1);
+      2: is_blank = N'($urandom());
+      default: is_blank = '0;
+    endcase
   endtask
 
   // Either pause or apply the combination that the caller has placed on the
@@ -136,6 +151,7 @@ module mlaa_edge_tb #(
     checked = 0;
     left_set = 0;
     top_set = 0;
+    blank_cleared = 0;
     checking = 1'b0;
     core_rst = 1'b1;
     in_valid = 1'b0;
@@ -156,7 +172,7 @@ module mlaa_edge_tb #(
       @(negedge clk);
       randomize_inputs();
       has_above = $urandom_range(0, 15) != 0;
-      is_blank = $urandom_range(0, 31) == 0;
+      blank_lanes($urandom_range(0, 95));
       threshold = 8'(next >> 16);
       for (int lane = 0; lane < N; lane++) begin
         luma[lane*8 +: 8] = 8'((next + lane) >> 8);
@@ -176,7 +192,7 @@ module mlaa_edge_tb #(
       @(negedge clk);
       randomize_inputs();
       has_left = $urandom_range(0, 15) != 0;
-      is_blank = $urandom_range(0, 31) == 0;
+      blank_lanes($urandom_range(0, 95));
       threshold = 8'(next >> 16);
       luma[7:0] = 8'(next >> 8);
       luma_left = 8'(next);
@@ -211,10 +227,15 @@ module mlaa_edge_tb #(
       errors++;
       $display("ERROR: only %0d results checked", checked);
     end
+    if (blank_cleared == 0) begin
+      errors++;
+      $display("ERROR: no flag was cleared by a blank lane");
+    end
     if (errors != 0) begin
       $fatal(1, "edge: FAIL, %0d errors", errors);
     end
-    $display("edge: PASS, %0d results checked, %0d left and %0d top flags set", checked, left_set, top_set);
+    $display("edge: PASS, %0d results checked, %0d left and %0d top flags set, %0d cleared by blank lanes", checked,
+             left_set, top_set, blank_cleared);
     $finish;
   end
 
