@@ -2,7 +2,8 @@
 
 module mlaa_edgebuf #(
   parameter int LANES = mlaa_pkg::LANES,
-  localparam int GROUP_BITS = $clog2(mlaa_pkg::STRIP_WIDTH / LANES)
+  localparam int GROUPS = (mlaa_pkg::STRIP_WIDTH + LANES - 1) / LANES,
+  localparam int GROUP_BITS = $clog2(GROUPS)
 ) (
   input  logic                           clk,
   input  logic                           core_rst,
@@ -17,20 +18,19 @@ module mlaa_edgebuf #(
   output logic [LANES*8-1:0]             rd_records
 );
 
-  localparam int WORD_GROUPS = mlaa_pkg::BEAT_PIXELS / LANES;
-  localparam int PART_BITS = $clog2(WORD_GROUPS);
-  localparam int WORD_BITS = GROUP_BITS - PART_BITS;
+  localparam int WORD_RECORDS = 8;
+  localparam int WORDS = mlaa_pkg::STRIP_WIDTH / WORD_RECORDS;
+  localparam int LAST_PIXEL = mlaa_pkg::STRIP_WIDTH - 1;
   localparam int MACROS = 3;
   localparam int LAG = 8;
 
-  // Reads are issued four cycles after the flag stage and writes at the flag
-  // stage plus eight, both multiples of the word length, so that reads fall in
-  // the first cycle of a word and writes in the last.
+  // Reads are issued four cycles after the flag stage, writes at the flag
+  // stage plus eight.
   localparam int READ_STAGE = 4;
   localparam int STAGES = READ_STAGE + 2;
 
-  if (LANES != 2 && LANES != 4) begin : g_lanes_unsupported
-    $fatal(1, "mlaa_edgebuf supports 2 or 4 lanes");
+  if (LANES < 2 || LANES > WORD_RECORDS) begin : g_lanes_unsupported
+    $fatal(1, "mlaa_edgebuf supports 2 to 8 lanes");
   end
 
   logic                           line_valid;
@@ -38,20 +38,27 @@ module mlaa_edgebuf #(
   logic [GROUP_BITS-1:0]          line_group;
   logic                           first_gated_clk;
   logic [3:0]                     read_place;
+  logic [9:0]                     read_first;
+  logic [9:0]                     read_last;
+  logic                           read_crosses;
 
   logic [MACROS-1:0]              read_enable;
   logic [7:0]                     read_address;
   logic [63:0]                    read_data [MACROS];
+  logic [63:0]                    fetched;
   logic                           capture_gated_clk;
-  logic [63:0]                    read_word;
+  logic [63:0]                    latest;
+  logic [63:0]                    previous;
+  logic [127:0]                   buffered;
   logic                           select_gated_clk;
 
+  logic [9:0]                     write_first;
   logic [3:0]                     write_place;
-  logic [PART_BITS-1:0]           write_part;
-  logic [63:0]                    write_data;
+  logic [WORD_RECORDS*16-1:0]     assembly;
   logic                           write_pending;
   logic [1:0]                     write_macro;
   logic [7:0]                     write_address;
+  logic                           write_half;
   logic                           address_gated_clk;
   logic [MACROS-1:0]              write_enable;
 
@@ -95,24 +102,27 @@ module mlaa_edgebuf #(
   // place line y - 8, which is y + 4 modulo 12, among the twelve record slots
   assign read_place = place(line_number, 2'd1);
 
+  // A group reads the word of its last pixel when no earlier group of the
+  // line has read it. Past pixel 511 that is word 64, which is not read but
+  // enters the buffer as zeros, so the buffer keeps its pattern.
+  assign read_first = 10'(LANES) * 10'(line_group);
+  assign read_last = read_first + 10'(LANES - 1);
+  assign read_crosses = read_first[2:0] > 3'(WORD_RECORDS - LANES);
+
   // carry the read address to the read stage and the group on to the select
   for (genvar stage = 2; stage <= STAGES; stage++) begin : g_stage
-    logic                 prior_valid;
-    logic [PART_BITS-1:0] prior_part;
-    logic                 prior_known;
-    logic                 valid;
-    logic [PART_BITS-1:0] part;
-    logic                 known;
-    logic                 gated_clk;
+    logic       prior_valid;
+    logic [3:0] prior_offset;
+    logic       valid;
+    logic [3:0] offset;
+    logic       gated_clk;
 
     if (stage == 2) begin : g_take
       assign prior_valid = line_valid;
-      assign prior_part = line_group[PART_BITS-1:0];
-      assign prior_known = line_number >= mlaa_pkg::LINE_BITS'(LAG);
+      assign prior_offset = {~read_crosses, read_first[2:0]};
     end else begin : g_pass
       assign prior_valid = g_stage[stage-1].valid;
-      assign prior_part = g_stage[stage-1].part;
-      assign prior_known = g_stage[stage-1].known;
+      assign prior_offset = g_stage[stage-1].offset;
     end
 
     mlaa_clock_gate u_gate (
@@ -123,8 +133,7 @@ module mlaa_edgebuf #(
     );
 
     always_ff @(posedge gated_clk) begin
-      part <= prior_part;
-      known <= prior_known;
+      offset <= prior_offset;
     end
 
     always_ff @(posedge clk) begin
@@ -135,67 +144,88 @@ module mlaa_edgebuf #(
       end
     end
 
-    if (stage <= READ_STAGE) begin : g_address
-      logic [1:0]           prior_macro;
-      logic [1:0]           prior_slot;
-      logic [WORD_BITS-1:0] prior_word;
-      logic [1:0]           macro;
-      logic [1:0]           slot;
-      logic [WORD_BITS-1:0] word;
+    if (stage <= READ_STAGE + 1) begin : g_fetch
+      logic       prior_fetch;
+      logic       prior_readable;
+      logic [1:0] prior_macro;
+      logic       fetch;
+      logic       readable;
+      logic [1:0] macro;
 
       if (stage == 2) begin : g_take
+        assign prior_fetch = (read_first[2:0] == 3'd0) | read_crosses;
+        assign prior_readable = (read_last[9:3] < 7'(WORDS)) & (line_number >= mlaa_pkg::LINE_BITS'(LAG));
         assign prior_macro = read_place[1:0];
-        assign prior_slot = read_place[3:2];
-        assign prior_word = line_group[GROUP_BITS-1:PART_BITS];
       end else begin : g_pass
-        assign prior_macro = g_stage[stage-1].g_address.macro;
+        assign prior_fetch = g_stage[stage-1].g_fetch.fetch;
+        assign prior_readable = g_stage[stage-1].g_fetch.readable;
+        assign prior_macro = g_stage[stage-1].g_fetch.macro;
+      end
+
+      always_ff @(posedge gated_clk) begin
+        fetch <= prior_fetch;
+        readable <= prior_readable;
+        macro <= prior_macro;
+      end
+    end
+
+    if (stage <= READ_STAGE) begin : g_address
+      logic [1:0] prior_slot;
+      logic [5:0] prior_word;
+      logic [1:0] slot;
+      logic [5:0] word;
+
+      if (stage == 2) begin : g_take
+        assign prior_slot = read_place[3:2];
+        assign prior_word = read_last[8:3];
+      end else begin : g_pass
         assign prior_slot = g_stage[stage-1].g_address.slot;
         assign prior_word = g_stage[stage-1].g_address.word;
       end
 
       always_ff @(posedge gated_clk) begin
-        macro <= prior_macro;
         slot <= prior_slot;
         word <= prior_word;
-      end
-    end else if (stage == READ_STAGE + 1) begin : g_capture
-      logic [1:0] macro;
-
-      always_ff @(posedge gated_clk) begin
-        macro <= g_stage[stage-1].g_address.macro;
       end
     end
   end
 
-  // Read the word of line y - 8 with the first group of a word. The macros
-  // are kept idle during reset, when the valid bits may still hold their
-  // power-up values.
+  // Read line y - 8 for the group that first needs the word. The macros are
+  // kept idle during reset, when the valid bits may still hold their power-up
+  // values.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_read_enable
-    assign read_enable[macro] = g_stage[READ_STAGE].valid & ~core_rst & g_stage[READ_STAGE].known
-                                & (g_stage[READ_STAGE].part == '0)
-                                & (g_stage[READ_STAGE].g_address.macro == 2'(macro));
+    assign read_enable[macro] = g_stage[READ_STAGE].valid & ~core_rst & g_stage[READ_STAGE].g_fetch.fetch
+                                & g_stage[READ_STAGE].g_fetch.readable
+                                & (g_stage[READ_STAGE].g_fetch.macro == 2'(macro));
   end
 
   assign read_address = {g_stage[READ_STAGE].g_address.slot, g_stage[READ_STAGE].g_address.word};
 
-  // hold the word for the other groups of the word
+  // shift the word into the buffer, zeros for lines before the strip
+  always_comb begin
+    case (g_stage[READ_STAGE+1].g_fetch.macro)
+      2'd0: fetched = read_data[0];
+      2'd1: fetched = read_data[1];
+      default: fetched = read_data[2];
+    endcase
+    fetched = fetched & {64{g_stage[READ_STAGE+1].g_fetch.readable}};
+  end
+
   mlaa_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      ((g_stage[READ_STAGE+1].valid & g_stage[READ_STAGE+1].known & (g_stage[READ_STAGE+1].part == '0))
-                  | core_rst),
+    .enable      ((g_stage[READ_STAGE+1].valid & g_stage[READ_STAGE+1].g_fetch.fetch) | core_rst),
     .test_enable (test_en),
     .gated_clk   (capture_gated_clk)
   );
 
   always_ff @(posedge capture_gated_clk) begin
-    case (g_stage[READ_STAGE+1].g_capture.macro)
-      2'd0: read_word <= read_data[0];
-      2'd1: read_word <= read_data[1];
-      default: read_word <= read_data[2];
-    endcase
+    latest <= fetched;
+    previous <= latest;
   end
 
-  // select the group, nothing for lines before the strip
+  // select the group from the previous and latest words
+  assign buffered = {latest, previous};
+
   mlaa_clock_gate u_select_gate (
     .clk         (clk),
     .enable      (g_stage[STAGES].valid | core_rst),
@@ -204,30 +234,51 @@ module mlaa_edgebuf #(
   );
 
   always_ff @(posedge select_gated_clk) begin
-    rd_records <= read_word[g_stage[STAGES].part*LANES*8 +: LANES*8] & {LANES*8{g_stage[STAGES].known}};
+    rd_records <= buffered[g_stage[STAGES].offset*8 +: LANES*8];
   end
 
-  // gather line y into its word
-  assign write_place = place(wr_line, 2'd0);
-  assign write_part = wr_group[PART_BITS-1:0];
+  // Gather line y by pixel mod 16, which puts word w in half w mod 2. A word
+  // is written in the cycle after its last record arrives. The next group may
+  // overwrite that half with the word two ahead on the same edge, which the
+  // macro does not see.
+  assign write_first = 10'(LANES) * 10'(wr_group);
 
-  for (genvar part = 0; part < WORD_GROUPS; part++) begin : g_gather
-    logic [LANES*8-1:0] records;
-    logic               gated_clk;
+  for (genvar position = 0; position < 2 * WORD_RECORDS; position++) begin : g_gather
+    logic [3:0] lane_index;
+    logic       taken;
+    logic [7:0] record;
+    logic [7:0] kept;
+    logic       gated_clk;
+
+    assign lane_index = 4'(position) - write_first[3:0];
+    assign taken = (lane_index < 4'(LANES)) && (write_first + 10'(lane_index) <= 10'(LAST_PIXEL));
+
+    always_comb begin
+      record = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_index == 4'(lane)) begin
+          record = wr_records[lane*8 +: 8];
+        end
+      end
+    end
 
     mlaa_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((wr_valid & (write_part == PART_BITS'(part))) | core_rst),
+      .enable      ((wr_valid & taken) | core_rst),
       .test_enable (test_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      records <= wr_records;
+      kept <= record;
     end
 
-    assign write_data[part*LANES*8 +: LANES*8] = records;
+    assign assembly[position*8 +: 8] = kept;
   end
+
+  // A group completes the word of its first pixel when it holds the last
+  // pixel of that word.
+  assign write_place = place(wr_line, 2'd0);
 
   mlaa_clock_gate u_address_gate (
     .clk         (clk),
@@ -238,15 +289,15 @@ module mlaa_edgebuf #(
 
   always_ff @(posedge address_gated_clk) begin
     write_macro <= write_place[1:0];
-    write_address <= {write_place[3:2], wr_group[GROUP_BITS-1:PART_BITS]};
+    write_address <= {write_place[3:2], write_first[8:3]};
+    write_half <= write_first[3];
   end
 
-  // write once the last group of the word is in
   always_ff @(posedge clk) begin
     if (core_rst) begin
       write_pending <= 1'b0;
     end else begin
-      write_pending <= wr_valid & (write_part == PART_BITS'(WORD_GROUPS - 1));
+      write_pending <= wr_valid & (write_first[2:0] >= 3'(WORD_RECORDS - LANES));
     end
   end
 
@@ -259,20 +310,20 @@ module mlaa_edgebuf #(
       .rd_addr (read_address),
       .wr_en   (write_enable[macro]),
       .wr_addr (write_address),
-      .wr_data (write_data),
+      .wr_data (write_half ? assembly[127:64] : assembly[63:0]),
       .rd_data (read_data[macro])
     );
+
+    // In any cycle the write belongs to a launch at most four launches before
+    // the read's, so to line y or y - 1, while the read is of line y - 8,
+    // which lies in neither of their macros.
+    one_access: assert property (@(posedge clk) disable iff (core_rst)
+      !(read_enable[macro] && write_enable[macro]));
   end
 
-  // Line y - 8 is read while lines y and y - 1 are written, and the three lie
-  // in different macros, so no macro sees both whatever the cycle.
-  macros_apart: assert property (@(posedge clk) disable iff (core_rst)
-    write_pending && g_stage[READ_STAGE].valid && g_stage[READ_STAGE].known
-    |-> write_macro != g_stage[READ_STAGE].g_address.macro);
-
-  // Groups of one word launch in consecutive cycles.
-  whole_words: assert property (@(posedge clk) disable iff (core_rst)
-    f_valid && (f_group[PART_BITS-1:0] != '0)
-    |-> line_valid && (f_group == line_group + GROUP_BITS'(1)));
+  // Groups of a line launch in order, because the buffer holds the words read
+  // by the groups before.
+  groups_in_order: assert property (@(posedge clk) disable iff (core_rst)
+    f_valid && (f_group != '0) |-> (int'(f_group) < GROUPS) && (f_group == line_group + GROUP_BITS'(1)));
 
 endmodule

@@ -2,7 +2,8 @@
 
 module mlaa_hsearch #(
   parameter int LANES = mlaa_pkg::LANES,
-  localparam int GROUP_BITS = $clog2(mlaa_pkg::STRIP_WIDTH / LANES)
+  localparam int GROUPS = (mlaa_pkg::STRIP_WIDTH + LANES - 1) / LANES,
+  localparam int GROUP_BITS = $clog2(GROUPS)
 ) (
   input  logic                           clk,
   input  logic                           core_rst,
@@ -115,7 +116,9 @@ module mlaa_hsearch #(
       .shape (shapes[row])
     );
 
-    // fold the group into the run from the left
+    // Fold the group into the run from the left. This loop from state_length
+    // back to itself, a saturating add and a LANES-bit priority encode, is the
+    // longest path of the unit and the one that limits the lane count.
     assign base_length = start ? 4'd0 : state_length[row];
     assign base_shape = start ? shapes[row][1:0] : state_shape[row];
 

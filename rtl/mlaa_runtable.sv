@@ -2,7 +2,8 @@
 
 module mlaa_runtable #(
   parameter int LANES = mlaa_pkg::LANES,
-  localparam int GROUP_BITS = $clog2(mlaa_pkg::STRIP_WIDTH / LANES)
+  localparam int GROUPS = (mlaa_pkg::STRIP_WIDTH + LANES - 1) / LANES,
+  localparam int GROUP_BITS = $clog2(GROUPS)
 ) (
   input  logic                           clk,
   input  logic                           core_rst,
@@ -20,19 +21,33 @@ module mlaa_runtable #(
   output logic [LANES*8-1:0]             out_top
 );
 
-  localparam int WORD_COLUMNS = 4;
-  localparam int SPAN = WORD_COLUMNS / LANES;
   localparam int ENTRY_BITS = 16;
   localparam int DEPTH = 8;
+  localparam int MACROS = 2;
+  localparam int PAIR_COLUMNS = 8;
+  localparam int LAST_COLUMN = mlaa_pkg::STRIP_WIDTH - 1;
+  localparam int LAST_WORD = LAST_COLUMN / 4;
 
-  if (LANES != 2 && LANES != 4) begin : g_lanes_unsupported
-    $fatal(1, "mlaa_runtable supports 2 or 4 lanes");
+  // A group must span at most two words, one in each macro.
+  if (LANES != 2 && LANES != 4 && LANES != 6) begin : g_lanes_unsupported
+    $fatal(1, "mlaa_runtable supports 2, 4 or 6 lanes");
   end
 
-  logic                    read_macro;
-  logic [5:0]              read_address;
-  logic [1:0]              read_enable;
+  logic [9:0]              first_column;
+  logic [9:0]              last_column;
+  logic [7:0]              first_word;
+  logic [7:0]              next_word;
+  logic                    read_first_word;
+  logic                    read_next_word;
+  logic                    write_first_word;
+  logic                    write_next_word;
+  logic [MACROS-1:0]       read_enable;
+  logic [5:0]              read_address [MACROS];
+  logic [MACROS-1:0]       completes;
+  logic [5:0]              complete_address [MACROS];
+  logic [LANES-1:0]        in_strip;
   logic [DEPTH-1:0]        line_known;
+
   logic                    read_gated_clk;
   logic                    read_valid;
   logic [mlaa_pkg::LINE_BITS-1:0] read_line;
@@ -41,28 +56,64 @@ module mlaa_runtable #(
   logic [LANES-1:0]        read_left;
   logic [LANES-1:0]        read_top;
   logic [DEPTH-1:0]        read_known;
-  logic [1:0]              read_offset;
+  logic [2:0]              read_start;
+  logic [MACROS-1:0]       read_fresh;
+  logic [LANES-1:0]        read_in_strip;
+  logic [MACROS-1:0]       read_completes;
+  logic [5:0]              read_complete_address [MACROS];
   logic [2:0]              phase;
-  logic [63:0]             read_data [2];
-  logic [63:0]             word;
+  logic [63:0]             read_data [MACROS];
+  logic [63:0]             held [MACROS];
+  logic [PAIR_COLUMNS*ENTRY_BITS-1:0] columns;
   logic [LANES*9-1:0]      window_left;
   logic [LANES*8-1:0]      window_top;
-  logic [LANES*ENTRY_BITS-1:0] merged;
+  logic [PAIR_COLUMNS-1:0] lane_left;
+  logic [PAIR_COLUMNS-1:0] lane_top;
+  logic [PAIR_COLUMNS-1:0] lane_in_strip;
+  logic [PAIR_COLUMNS*ENTRY_BITS-1:0] pending;
+
   logic                    window_gated_clk;
-  logic [LANES*ENTRY_BITS-1:0] write_group;
-  logic [WORD_COLUMNS*ENTRY_BITS-1:0] write_data;
-  logic                    write_macro;
-  logic [5:0]              write_address;
-  logic                    write_last;
-  logic [1:0]              write_enable;
+  logic [MACROS-1:0]       window_completes;
+  logic [5:0]              write_address [MACROS];
+  logic [MACROS-1:0]       write_enable;
 
-  // Address the word of the arriving group. The macros are kept idle during
-  // reset, when the valid bits may still hold their power-up values.
-  assign read_macro = in_group[GROUP_BITS-1];
-  assign read_address = in_group[GROUP_BITS-2 -: 6];
+  // Place the group among the table words. Word w is in macro w mod 2 at
+  // address w / 2, so the two words of a group are always in different macros.
+  assign first_column = 10'(LANES) * 10'(in_group);
+  assign last_column = (first_column > 10'(LAST_COLUMN - LANES + 1)) ? 10'(LAST_COLUMN)
+                                                                      : first_column + 10'(LANES - 1);
+  assign first_word = first_column[9:2];
+  assign next_word = first_word + 8'd1;
 
-  for (genvar macro = 0; macro < 2; macro++) begin : g_read_enable
-    assign read_enable[macro] = in_valid & ~core_rst & (read_macro == 1'(macro));
+  // read the words that no earlier group of the line has read
+  assign read_first_word = first_column[1:0] == 2'd0;
+  assign read_next_word = next_word <= last_column[9:2];
+
+  // write the words whose last column this group merges
+  assign write_first_word = {first_word, 2'd3} <= last_column;
+  assign write_next_word = {next_word, 2'd3} <= last_column;
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_access
+    logic       takes_next;
+    logic [7:0] word;
+
+    assign takes_next = first_word[0] != 1'(macro);
+    assign word = takes_next ? next_word : first_word;
+
+    // The macros are kept idle during reset, when the valid bits may still
+    // hold their power-up values. Line 0 reads nothing, because the first
+    // groups of a strip would otherwise read the words that the last groups
+    // of the strip before are writing.
+    assign read_enable[macro] = in_valid & ~core_rst & line_known[0]
+                                & (takes_next ? read_next_word : read_first_word);
+    assign read_address[macro] = word[6:1];
+    assign completes[macro] = takes_next ? write_next_word : write_first_word;
+    assign complete_address[macro] = word[6:1];
+  end
+
+  // clear the lanes past the last column
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_in_strip
+    assign in_strip[lane] = first_column + 10'(lane) <= 10'(LAST_COLUMN);
   end
 
   // mask lines before the first line of the strip
@@ -85,6 +136,11 @@ module mlaa_runtable #(
     read_top <= in_top;
     read_known <= line_known;
     read_first <= in_group == '0;
+    read_start <= first_column[2:0];
+    read_fresh <= read_enable;
+    read_in_strip <= in_strip;
+    read_completes <= completes;
+    read_complete_address <= complete_address;
   end
 
   always_ff @(posedge clk) begin
@@ -95,29 +151,49 @@ module mlaa_runtable #(
     end
   end
 
-  // run table macros, columns 0 to 255 and 256 to 511
-  for (genvar macro = 0; macro < 2; macro++) begin : g_macro
+  // run table macros, interleaved by word
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    logic [63:0] word;
+    logic        gated_clk;
+
     mlaa_rf_64x64 u_rf (
       .clk     (clk),
       .rd_en   (read_enable[macro]),
-      .rd_addr (read_address),
+      .rd_addr (read_address[macro]),
       .rd_data (read_data[macro]),
       .wr_en   (write_enable[macro]),
-      .wr_addr (write_address),
-      .wr_data (write_data)
+      .wr_addr (write_address[macro]),
+      .wr_data (pending[macro*64 +: 64])
     );
+
+    // Hold each word read for the next group, which shares it. The held word
+    // lacks the merge of the group that read it, but the next group takes
+    // only its own columns from it.
+    mlaa_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      ((read_valid & read_fresh[macro]) | core_rst),
+      .test_enable (test_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= read_data[macro];
+    end
+
+    assign held[macro] = word;
+
+    assign columns[macro*64 +: 64] = read_fresh[macro] ? read_data[macro] : held[macro];
   end
 
-  // pick the macro and line up the window, line y - k in bit k
+  // line up the window, line y - k in bit k
   assign phase = read_line[2:0];
-  assign word = read_group[GROUP_BITS-1] ? read_data[1] : read_data[0];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [1:0]            position;
+    logic [2:0]            position;
     logic [ENTRY_BITS-1:0] entry;
 
-    assign position = read_offset + 2'(lane);
-    assign entry = word[position*ENTRY_BITS +: ENTRY_BITS];
+    assign position = read_start + 3'(lane);
+    assign entry = columns[position*ENTRY_BITS +: ENTRY_BITS] & {ENTRY_BITS{read_in_strip[lane]}};
 
     assign window_left[lane*9] = read_left[lane];
     assign window_top[lane*8] = read_top[lane];
@@ -133,11 +209,6 @@ module mlaa_runtable #(
       end
     end
 
-    // put line y in place of line y - 8
-    for (genvar bit_index = 0; bit_index < DEPTH; bit_index++) begin : g_merge
-      assign merged[lane*ENTRY_BITS+bit_index] = (phase == 3'(bit_index)) ? read_left[lane] : entry[bit_index];
-      assign merged[lane*ENTRY_BITS+DEPTH+bit_index] = (phase == 3'(bit_index)) ? read_top[lane] : entry[DEPTH+bit_index];
-    end
   end
 
   // window stage registers
@@ -154,7 +225,8 @@ module mlaa_runtable #(
     out_first <= read_first;
     out_left <= window_left;
     out_top <= window_top;
-    write_group <= merged;
+    window_completes <= read_completes;
+    write_address <= read_complete_address;
   end
 
   always_ff @(posedge clk) begin
@@ -165,31 +237,60 @@ module mlaa_runtable #(
     end
   end
 
-  // gather the groups of one table word
-  if (SPAN == 1) begin : g_whole_word
-    assign read_offset = 2'd0;
-    assign write_data = write_group;
-    assign write_last = 1'b1;
-  end else begin : g_half_word
-    logic [LANES*ENTRY_BITS-1:0] write_first;
+  // Collect merged columns by column mod 8, which puts word w in half w mod 2
+  // beside its macro. A word is written from here in the cycle after its last
+  // column arrives. The next group may overwrite that half with the word two
+  // ahead on the same edge, which the macro does not see.
+  assign lane_left = PAIR_COLUMNS'(read_left);
+  assign lane_top = PAIR_COLUMNS'(read_top);
+  assign lane_in_strip = PAIR_COLUMNS'(read_in_strip);
 
-    // The first half of a word is the group launched just before, because
-    // groups launch in whole memory words.
-    always_ff @(posedge window_gated_clk) begin
-      write_first <= write_group;
+  for (genvar column = 0; column < PAIR_COLUMNS; column++) begin : g_pending
+    logic [2:0]            lane_index;
+    logic                  taken;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [ENTRY_BITS-1:0] merged;
+    logic [ENTRY_BITS-1:0] kept;
+    logic                  gated_clk;
+
+    assign lane_index = 3'(column) - read_start;
+    assign taken = lane_in_strip[lane_index];
+    assign entry = columns[column*ENTRY_BITS +: ENTRY_BITS];
+
+    // put line y in place of line y - 8
+    for (genvar bit_index = 0; bit_index < DEPTH; bit_index++) begin : g_merge
+      assign merged[bit_index] = (phase == 3'(bit_index)) ? lane_left[lane_index] : entry[bit_index];
+      assign merged[DEPTH+bit_index] = (phase == 3'(bit_index)) ? lane_top[lane_index] : entry[DEPTH+bit_index];
     end
 
-    assign read_offset = {read_group[0], 1'b0};
-    assign write_data = {write_group, write_first};
-    assign write_last = out_group[0];
+    mlaa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((read_valid & taken) | core_rst),
+      .test_enable (test_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      kept <= merged;
+    end
+
+    assign pending[column*ENTRY_BITS +: ENTRY_BITS] = kept;
   end
 
   // write back two cycles after the read
-  assign write_macro = out_group[GROUP_BITS-1];
-  assign write_address = out_group[GROUP_BITS-2 -: 6];
-
-  for (genvar macro = 0; macro < 2; macro++) begin : g_write_enable
-    assign write_enable[macro] = out_valid & ~core_rst & write_last & (write_macro == 1'(macro));
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_write_enable
+    assign write_enable[macro] = out_valid & ~core_rst & window_completes[macro];
   end
+
+  // Groups of a line arrive in order, because a group takes the word that it
+  // shares with the group before from that group's read.
+  groups_in_order: assert property (@(posedge clk) disable iff (core_rst)
+    in_valid && (in_group != '0) |-> (int'(in_group) < GROUPS) && (in_group == read_group + GROUP_BITS'(1)));
+
+  // no access beyond the last column
+  words_inside: assert property (@(posedge clk) disable iff (core_rst)
+    in_valid |-> (first_word <= 8'(LAST_WORD))
+                 && !(read_next_word && next_word > 8'(LAST_WORD))
+                 && !(write_next_word && next_word > 8'(LAST_WORD)));
 
 endmodule

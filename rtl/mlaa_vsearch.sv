@@ -2,7 +2,8 @@
 
 module mlaa_vsearch #(
   parameter int LANES = mlaa_pkg::LANES,
-  localparam int GROUP_BITS = $clog2(mlaa_pkg::STRIP_WIDTH / LANES)
+  localparam int GROUPS = (mlaa_pkg::STRIP_WIDTH + LANES - 1) / LANES,
+  localparam int GROUP_BITS = $clog2(GROUPS)
 ) (
   input  logic                           clk,
   input  logic                           core_rst,
@@ -23,8 +24,8 @@ module mlaa_vsearch #(
 );
 
   // The run table is read four cycles after the flag stage, which brings the
-  // search out at the flag stage plus seven and the edge record writes onto
-  // the last cycle of a word.
+  // search out at the flag stage plus seven and leaves the record buffer its
+  // read of line y - 8 ahead of the horizontal search.
   localparam int PAD = 4;
   localparam int DEPTH = 8;
 

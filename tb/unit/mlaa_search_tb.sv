@@ -8,9 +8,9 @@ module mlaa_search_tb #(
 );
 
   localparam int WIDTH = mlaa_pkg::STRIP_WIDTH;
-  localparam int GROUPS = WIDTH / LANES;
+  localparam int GROUPS = (WIDTH + LANES - 1) / LANES;
   localparam int GROUP_BITS = $clog2(GROUPS);
-  localparam int WORD_GROUPS = mlaa_pkg::BEAT_PIXELS / LANES;
+  localparam int PHASES = 8;
   localparam int AHEAD = (16 + LANES - 1) / LANES;
   localparam int LATENCY = mlaa_pkg::SEARCH_LAT;
   localparam int LINE_BITS = mlaa_pkg::LINE_BITS;
@@ -57,6 +57,10 @@ module mlaa_search_tb #(
   longint                 open_right;
   longint                 present_edges;
   longint                 unknown_outputs;
+  longint                 border_runs;
+  longint                 blank_lanes;
+  longint                 gaps [PHASES];
+  longint                 line_gaps;
   int                     resets;
 
   mlaa_vsearch #(.LANES(LANES)) u_vsearch (
@@ -182,7 +186,7 @@ module mlaa_search_tb #(
       int tall;
       int value;
       int kind;
-      kind = $urandom_range(0, 9);
+      kind = $urandom_range(0, 11);
       left = $urandom_range(0, WIDTH - 1) - 20;
       top = $urandom_range(0, height + 4) - 4;
       value = $urandom_range(1, 3);
@@ -195,10 +199,15 @@ module mlaa_search_tb #(
       end else if (kind < 9) begin
         width = $urandom_range(1, 3);
         tall = $urandom_range(6, MAX_HEIGHT);
-      end else begin
+      end else if (kind < 10) begin
         left = -1;
         width = WIDTH + 2;
         tall = $urandom_range(1, 3);
+      end else begin
+        // narrow tall blocks on the first and last four columns
+        left = (kind == 10) ? $urandom_range(0, 4) - 2 : WIDTH - $urandom_range(1, 6);
+        width = $urandom_range(1, 4);
+        tall = $urandom_range(2, MAX_HEIGHT);
       end
       for (int y = top; y < top + tall; y++) begin
         for (int x = left; x < left + width; x++) begin
@@ -240,6 +249,8 @@ module mlaa_search_tb #(
       if (expected[50:47] == 4'd15) open_left++;
       if (expected[46:43] == 4'd15) open_right++;
       present_edges += int'(expected[51]) + int'(expected[38]) + int'(expected[25]) + int'(expected[12]);
+      if ((x < 4 || (x >= WIDTH - 4 && x < WIDTH)) && expected[25] && expected[24:17] != 8'd0) border_runs++;
+      if (x >= WIDTH) blank_lanes++;
 
       for (int edge_index = 0; edge_index < 4; edge_index++) begin
         logic [12:0] mask;
@@ -319,6 +330,7 @@ module mlaa_search_tb #(
     int height;
     int total;
     int image;
+    int gap_rate;
     bit aborted;
     errors = 0;
     cycle = 0;
@@ -329,15 +341,19 @@ module mlaa_search_tb #(
     open_right = 0;
     present_edges = 0;
     unknown_outputs = 0;
+    border_runs = 0;
+    blank_lanes = 0;
+    line_gaps = 0;
+    for (int phase = 0; phase < PHASES; phase++) gaps[phase] = 0;
     resets = 0;
     test_en = 1'b0;
     heights[0] = 1;
     heights[1] = 1;
     for (int index = 0; index < HISTORY; index++) launched[index] = 1'b0;
 
-    // hold reset for a few words
-    idle(4 * WORD_GROUPS, 1'b1);
-    idle(2 * WORD_GROUPS, 1'b0);
+    // hold reset for a few cycles
+    idle(8, 1'b1);
+    idle(4, 1'b0);
 
     for (int strip = 0; strip < STRIPS; strip++) begin
       image = strip % 2;
@@ -355,44 +371,62 @@ module mlaa_search_tb #(
       // record memories full of that strip's lines.
       aborted = $urandom_range(0, 4) == 0;
       if (aborted) begin
-        total = WORD_GROUPS * $urandom_range(1, total / WORD_GROUPS - 1);
+        total = $urandom_range(1, total - 1);
         $display("search: strip %0d is cut short after %0d launches", strip, total);
       end
 
-      // launch whole words, with random gaps of whole words
-      for (int launch = 0; launch < total; launch += WORD_GROUPS) begin
-        while ($urandom_range(0, 3) == 0) idle(WORD_GROUPS * $urandom_range(1, 2), 1'b0);
-        for (int part = 0; part < WORD_GROUPS; part++) begin
-          @(negedge clk);
-          step(1'b1, image, (launch + part) / GROUPS, (launch + part) % GROUPS, 1'b0);
+      // Launch one group at a time. Some strips run without gaps, the others
+      // have gaps of one to three cycles before any group.
+      gap_rate = $urandom_range(0, 3) * 4;
+      for (int launch = 0; launch < total; launch++) begin
+        int group;
+        group = launch % GROUPS;
+        if (gap_rate != 0 && $urandom_range(0, 15) < gap_rate) begin
+          idle($urandom_range(1, 3), 1'b0);
+          gaps[group % PHASES]++;
+          if (group == 0 || group == GROUPS - 1) line_gaps++;
         end
+        @(negedge clk);
+        step(1'b1, image, launch / GROUPS, group, 1'b0);
       end
 
       // reset at once after a cut, and sometimes drain and reset between strips
       if (aborted) begin
-        idle(WORD_GROUPS * $urandom_range(1, 3), 1'b1);
+        idle($urandom_range(1, 6), 1'b1);
         resets++;
       end else if ($urandom_range(0, 3) == 0) begin
-        idle(LATENCY + 2 * WORD_GROUPS, 1'b0);
-        idle(WORD_GROUPS * $urandom_range(1, 3), 1'b1);
+        idle(LATENCY + 4, 1'b0);
+        idle($urandom_range(1, 6), 1'b1);
         resets++;
       end else begin
-        idle(WORD_GROUPS * $urandom_range(0, 2), 1'b0);
+        idle($urandom_range(0, 4), 1'b0);
       end
       $display("search: %0d pixels and %0d descriptors compared, %0d errors", pixels, descriptors, errors);
     end
 
     // drain the pipeline
-    idle(LATENCY + 2 * WORD_GROUPS, 1'b0);
+    idle(LATENCY + 4, 1'b0);
 
     if (unknown_outputs != 0) begin
       errors++;
       $display("ERROR: %0d launches gave unknown descriptors", unknown_outputs);
     end
-    if (pixels == 0 || open_left == 0 || open_right == 0) begin
+    if (pixels == 0 || open_left == 0 || open_right == 0 || border_runs < 8 * STRIPS) begin
       errors++;
       $display("ERROR: too little was compared");
     end
+    if (WIDTH % LANES != 0 && blank_lanes == 0) begin
+      errors++;
+      $display("ERROR: no blank lane of the last group was compared");
+    end
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (gaps[phase] == 0 || line_gaps == 0) begin
+        errors++;
+        $display("ERROR: no launch gap before a group %0d modulo %0d or at a line end", phase, PHASES);
+      end
+    end
+    $display("search: %0d vertical runs in the outer four columns, %0d blank lanes, %0d gaps at line ends",
+             border_runs, blank_lanes, line_gaps);
     $display("search: %0d launches, %0d resets, %0d present edges, %0d open left and %0d open right runs",
              launches, resets, present_edges, open_left, open_right);
     if (errors != 0) begin
