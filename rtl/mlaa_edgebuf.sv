@@ -49,7 +49,7 @@ module mlaa_edgebuf #(
   logic                           capture_gated_clk;
   logic [63:0]                    latest;
   logic [63:0]                    previous;
-  logic [127:0]                   buffered;
+  logic [128+LANES*8-1:0]         buffered;
   logic                           select_gated_clk;
 
   logic [9:0]                     write_first;
@@ -223,8 +223,9 @@ module mlaa_edgebuf #(
     previous <= latest;
   end
 
-  // select the group from the previous and latest words
-  assign buffered = {latest, previous};
+  // Select the group from the previous and latest words. The zero pad covers
+  // offsets that no group uses.
+  assign buffered = {(LANES*8)'(0), latest, previous};
 
   mlaa_clock_gate u_select_gate (
     .clk         (clk),
