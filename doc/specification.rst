@@ -151,37 +151,122 @@ Dataflow
 --------
 
 The engine works on groups of ``LANES`` adjacent pixels (parameter ``LANES``
-in ``mlaa_pkg``, 4 by default). A line has ``G = 512 / LANES`` groups. The RTL
-supports ``LANES`` of 2 and 4, which divide a memory word of 8 pixels; the
-launch reservation that 3, 5 and 6 would need is not built, and elaboration
-stops on those values.
+in ``mlaa_pkg``, 6 by default). A line has ``G = ceil(512 / LANES)`` groups,
+86 at six lanes. Group ``g`` holds pixels ``LANES * g`` to
+``LANES * g + LANES - 1``. At six lanes group 85 holds pixels 510 and 511 in
+lanes 0 and 1, and its lanes 2 to 5 are blank: they get no flags, no edges
+and no output. The RTL also builds with 4 and 2 lanes, and elaboration stops
+on any other value.
 
 A launch takes one group of the arriving line ``y`` into the pipeline and, at
 a fixed latency, delivers one group of output line ``y - 8``. The output group
-trails the launched group by ``D = ceil(16 / LANES)`` groups (16 pixels), so
-that the horizontal search can look 15 pixels ahead, plus one pixel for the
+trails the launched group by ``D = ceil(16 / LANES)`` groups (3 at six lanes),
+so that the horizontal search can look 15 pixels ahead, plus one pixel for the
 right end's shape. The output delivered by launch (line ``y``, group ``g``) is
 therefore group ``g - D`` of line ``y - 8`` when ``g >= D``, and group
 ``G + g - D`` of line ``y - 9`` otherwise.
 
 A strip takes ``(H + 8) * G + D`` launches. Launches with ``y >= H`` are blank:
 they carry no input and all their flags are 0. Launches with ``y < 8`` (and the
-first ``D`` of line 8) deliver no output. At 4 lanes a 1600-line strip takes
-1608 line slots of 128 cycles, plus 4.
+first ``D`` of line 8) deliver no output. At six lanes a 1600-line strip takes
+1608 line slots of 86 cycles, plus 3.
+
+Every group passes the same stages. Stage 0 is the cycle after the launch
+decision:
+
+=========  ==================================================================
+stage      what happens
+=========  ==================================================================
+decision   the group is launched; its input beat is claimed and its output
+           word reserved
+0          the line-above read is issued
+1          the input beat is popped and the line-above word arrives; both
+           streams pick the group's pixels; the popped beat enters the write
+           queue
+2          luma
+3          edge flags, with the per-lane blank vector
+4          flags and position (``f_line``, ``f_group``) to the search
+12         descriptors arrive; the blender's top, center and bottom reads are
+           issued
+13         the blender's words arrive and its window is picked
+14         weights and window at the blender
+17         the blended group enters the output assembly
+=========  ==================================================================
+
+Word streams
+~~~~~~~~~~~~
+
+A memory word and a pixel beat hold 8 pixels, which six lanes do not divide.
+Every stream of color words is therefore decoupled from the groups by its own
+word register. A stream that needs pixels ``L * g`` to ``L * g + E`` of group
+``g`` (``L = LANES``) steps to word ``floor((L * g + E) / 8)`` in group 0 and
+in every group in which ``(L * g + E) mod 8 < L``, because that is where the
+group's span ends in a new word. The input gearbox and the line above use
+``E = L - 1``. The blender's top, center and bottom streams use ``E = L``, so
+the center stream also holds the right neighbor. A step past pixel 511 would
+take word 64. It shifts in a zero word instead and accesses no memory.
+
+A stream keeps only its latest word. You can think of the stream's view as 16
+pixels: the word before the step in pixels 0 to 7 and the new word in pixels
+8 to 15, or the latest word in pixels 8 to 15 when the group does not step.
+The group's pixels start at a place that depends only on ``g mod 8``, so each
+stream picks its group with a multiplexer over at most eight fixed places. At
+six lanes the pattern repeats every four groups:
+
+===========  ==================  ==================  ===============
+``g mod 4``  input, line above   blender (E = L)     output word
+             (E = L - 1)                             completed
+===========  ==================  ==================  ===============
+0            step, place 8       no step, place 8    no
+1            step, place 6       step, place 6       yes
+2            step, place 4       step, place 4       yes
+3            no step, place 10   step, place 2       yes
+===========  ==================  ==================  ===============
+
+Group 0 of every line steps in every stream. Group 85 steps to a zero word
+in every stream, with its pixels at place 6, and completes output word 63.
+The input gearbox pops beat ``w`` in exactly the group in which the line-above
+stream reads word ``w``, so both run on one pattern, and the gearbox restarts
+at every line, so group 0 starts on pixel 0.
+
+The output assembly lays each blended group at place ``(L * g) mod 8`` of its
+8-pixel word and sends the word when the group's span crosses the word's end.
+Lanes past pixel 511 are never laid.
+
+The left neighbor of a group is the last center pixel of the group before it.
+A neighbor outside the strip (left of pixel 0, right of pixel 511, above line
+0 or below line ``H - 1``) is replaced by the center pixel.
 
 Launch rule
 ~~~~~~~~~~~
 
-Groups are launched as whole memory words: the ``8 / LANES`` groups of one
-word launch in consecutive cycles, starting on a cycle whose count is a
-multiple of ``8 / LANES``. A word is launched only when the input holds all its
-pixels (or the word is blank) and the output FIFO holds a free slot for every
-group that the word will deliver. Once launched, a group flows to the output
-FIFO at a fixed latency: no stage ever stalls.
+One group is launched in a cycle when both of these hold:
 
-Every memory access is issued at a fixed offset from its launch. Writes fall
-in the last cycle of a word, reads in the first, so that the two streams that
-meet in one single-port bank at a line boundary never use the same cycle.
+- The input holds the whole group: on a line ``y < H``, a group that steps to
+  a new beat needs an input beat that no earlier launch has claimed. Blank
+  lines and groups that do not step need nothing.
+- The output has room for what the launch delivers: a launch that delivers
+  output and completes a word needs a free word in the output buffer.
+
+The beat and the word are claimed at the decision itself, so the decision in
+the next cycle already sees them taken. Once launched, a group flows to the
+output assembly at a fixed latency: no stage stalls, and no launch waits for
+a memory. The only run-time arbitration is the write queue (see Memories).
+
+The input buffer holds 4 beats. A word reserved by a launch decision is free
+again for the decision 20 cycles later: one cycle to stage 0, 17 to the
+output assembly, one in the buffer and one before its count shows the pop.
+The output buffer therefore holds the most words that 20 consecutive launches
+can complete:
+
+=======  ======  =================  ===================
+LANES    ``G``   words completed    output buffer
+                 per launch         (words)
+=======  ======  =================  ===================
+6        86      3 in 4             15
+4        128     1 in 2             10
+2        256     1 in 4             5
+=======  ======  =================  ===================
 
 Memories
 ~~~~~~~~
@@ -199,14 +284,112 @@ macro                  count  contents
                               second
 =====================  =====  ===============================================
 
-Line indices count from the first line of the strip. The color streams of
-launch line ``y`` are the write of line ``y``, the read of line ``y - 1`` for
-the luma above, and the reads of lines ``y - 9``, ``y - 8`` and ``y - 7`` for
-the blender (their output line and its neighbors above and below). Each of
-these lies in its own bank. At a line boundary the blender's tail reads of
-line ``y - 10`` meet the head writes of line ``y`` in one bank, and the tail
-writes of line ``y - 1`` meet the head reads of the same line for the luma
-above; the launch rule keeps them on different cycles.
+Line indices count from the first line of the strip. Every access lies at a
+fixed stage of the group that needs or completes it, so its cycle follows
+from the group index alone. Schedules count pixels 0 to 511 only: group 85
+touches color word 63 and never word 64.
+
+Color streams
+^^^^^^^^^^^^^
+
+During launch line ``y`` the color banks carry these streams. Output line
+``o`` is ``y - 8`` for groups ``g >= D`` and ``y - 9`` for ``g < D``. Each
+stream takes 64 of the 86 cycles of a line slot.
+
+================  ==========  ==========  ======  ============================
+stream            line        bank        stage   cycles
+================  ==========  ==========  ======  ============================
+line write        ``y``       ``y``       1       queued at stage 1, written
+                                                  in a free cycle of the bank
+line above        ``y - 1``   ``y - 1``   0       input pattern
+blender top       ``o - 1``   ``o - 1``   12      blender pattern, while
+                                                  ``o >= 1``
+blender center    ``o``       ``o``       12      blender pattern
+blender bottom    ``o + 1``   ``o + 1``   12      blender pattern, while
+                                                  ``o + 1 < H``
+================  ==========  ==========  ======  ============================
+
+Banks are taken modulo 10. The blender reads only for launches that deliver
+output, and the line above only for lines ``1 <= y < H``.
+
+Two pairs of streams meet in one bank, both at a line boundary:
+
+- The blender's tail reads of line ``y - 10``, as the top of output line
+  ``y - 9``, meet the head writes of line ``y`` in bank ``y``. They come from
+  the stage-12 reads of the last launches of line ``y - 1`` and of launches
+  ``(y, 0)`` to ``(y, D - 1)``.
+- The tail writes of line ``y - 1`` meet the head reads of the same line for
+  the line above, in bank ``y - 1``.
+
+No two reads meet. The line above reads line ``y - 1`` and the blender lines
+``y - 7`` to ``y - 10``. A blender read of line ``y - 11``, in the bank of
+``y - 1``, belongs to a launch ``(y - 1, g < D)``, which comes
+``G - D = 83`` launches, far more than 12, before any launch of line ``y``.
+
+Write queue
+^^^^^^^^^^^
+
+Reads keep their fixed cycles. Each popped beat is already a whole color
+word, so it enters the write queue at the end of stage 1 with its bank and
+word index. The queue writes its oldest word, from the next cycle on, in any
+cycle in which that word's bank has no read.
+
+The queue is deepest at the start of a line. With no launch gaps and launch
+``(y, 0)`` in cycle 0, the first words of line ``y`` meet the top reads of
+line ``y - 10`` (words 55 to 63) in bank ``y``, and the last word of line
+``y - 1`` meets the line-above reads of words 0 to 2 in bank ``y - 1``:
+
+=======  ======================  ========================  ============  =======
+cycle    bank ``y`` reads,       bank ``y - 1`` reads,     written       words
+         words of ``y - 10``     words of ``y - 1``                      waiting
+=======  ======================  ========================  ============  =======
+0        54                      0                                       1
+1                                1                                       2
+2        55                      2                                       3
+3        56                                                ``y - 1``:63  3
+4        57                      3                                       3
+5                                4                         ``y``:0       3
+6-8      58, 59, 60              5, 6                                    5
+9                                7                         ``y``:1       5
+10-12    61, 62, 63              8, 9                                    7
+13 on                            3 in every 4 cycles       one a cycle   7, then
+                                                                         1 less
+                                                                         every 4
+=======  ======================  ========================  ============  =======
+
+Words enter in 3 cycles of every 4 while bank ``y`` is free in only 2 of the
+11 cycles from cycle 2 to 12, so 7 words wait at cycles 11 to 15. From cycle
+13 the queue writes one word a cycle and shrinks by one word every four
+cycles, and it is empty at cycle 40. The queue therefore holds 7 words at six
+lanes. At four and two lanes words enter in 1 of 2 or 1 of 4 cycles, and each is
+written before the next one enters, so one word would do, and the queue keeps
+2. ``mlaa_linebuf``
+runs this gap-free schedule at elaboration to size the queue.
+
+Gaps and stalls need no more room. The reads of bank ``y`` in the window are a
+fixed set of at most 9 launches, all before or at ``(y, 0)``. A gap between
+them and the launches of line ``y`` moves the reads earlier relative to the
+writes, and a gap inside line ``y`` spreads the writes apart, so neither
+raises the number waiting.
+
+No read reaches a word that is still queued. A word of line ``y`` is first
+read as the line above of launch ``(y + 1, g)``, where ``g`` is the group that
+popped it, so at least 86 cycles after it entered the queue. The head word
+waits only while its bank is read. The top reads of bank ``y`` block it for at
+most 9 cycles in all. The line-above reads of bank ``y - 1`` block it for at
+most 3 cycles at a time, because every fourth group of a line and every
+cycle without a launch reads no line above. With at most 7 words ahead, each
+word is written within ``9 + 7 * 4 = 37`` cycles.
+
+The RTL checks the schedule with assertions: at most one read a bank in a
+cycle (``one_read``), no write into a full queue (``queue_room``), and no read
+of a bank word that is still queued (``queue_clear``), in ``mlaa_linebuf``.
+Each memory wrapper asserts one access a port in a cycle, and that every
+enabled address is known and below the macro's depth. ``mlaa_ctrl`` asserts
+that no stream's word index passes word 63.
+
+Record and run-table schedule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The edge record of pixel ``(x, l)`` is written once line ``l`` has been
 through the vertical search. It is read with the launch of pixel ``x`` of
