@@ -319,7 +319,7 @@ module mlaa_edgebuf #(
     // the read's, so to line y or y - 1, while the read is of line y - 8,
     // which lies in neither of their macros.
     one_access: assert property (@(posedge clk) disable iff (core_rst)
-      !(read_enable[macro] && write_enable[macro]));
+      !(read_enable[macro] === 1'b1 && write_enable[macro] === 1'b1));
   end
 
   // Groups of a line launch in order, because the buffer holds the words read
