@@ -84,12 +84,13 @@ include tools/tools.mk
 include tools/eq.mk
 include tools/checks.mk
 
-.PHONY: help platform synth floorplan place cts route final views signoff early test ci clean FORCE \
+.PHONY: help platform synth floorplan place cts route final views handoff signoff early test ci clean FORCE \
 	ci-design ci-synth ci-layout ci-early ci-floorplan
 FORCE:
 
 help:
-	@echo "make platform | synth | floorplan | place | cts | route | final | views"
+	@echo "make platform | synth | floorplan | place | cts | route | final | views | handoff"
+	@echo "make update-views | check-views | check-views-faults"
 	@echo "make signoff | early | eq-synth | eq-final | test | ci | clean"
 
 platform: $(PLATFORM_DIR)/platform.mk
@@ -120,6 +121,9 @@ views: final $(SDC_VIEWS)
 	@for corner in SS TT FF; do \
 	    $(call run_stage,$(VIEWS_DIR)/$$corner,$(FINAL_DEF) $(SDC_VIEWS) flow/views.tcl $(PLATFORM_DIR)/stamp,$(LAYOUT_TOOL_VERSION) $$corner,VIEW_CORNER=$$corner VIEW_SDC=$(SDC_VIEWS) $(RUN_LAYOUT) -log $(VIEWS_DIR)/$$corner/views.log flow/views.tcl); \
 	done
+
+# Hand-off folder, view check and committed views
+include flow/handoff.mk
 
 # Sign-off
 signoff: final
