@@ -127,3 +127,12 @@ reason = "resets asserted asynchronously and released through their own synchron
 scheme = "reset"
 from = ["u_cfg_reset.reset_4_n"]
 reason = "the register block's synchronous reset holds the settings request and the status acknowledge low at the inputs of their synchronizers into clk_core, and reaches that domain through those synchronizers alone"
+
+# Committed hand-off views
+[[rebuilt]]
+committed = "views/gourdon_mlaa.lef"
+built = "$build/handoff/gourdon_mlaa.lef"
+
+[[rebuilt]]
+committed = "views/gourdon_mlaa_*.lib"
+built = "$build/handoff/gourdon_mlaa_*.lib"
