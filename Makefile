@@ -90,7 +90,7 @@ FORCE:
 
 help:
 	@echo "make platform | synth | floorplan | place | cts | route | final | views | handoff"
-	@echo "make update-views | check-views | check-views-faults"
+	@echo "make update-views | pin-table | check-views | check-views-faults"
 	@echo "make signoff | early | eq-synth | eq-final | test | ci | clean"
 
 platform: $(PLATFORM_DIR)/platform.mk

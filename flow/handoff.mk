@@ -6,7 +6,7 @@ VIEW_CORNERS := SS TT FF
 COMMITTED_VIEWS_DIR := views
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-ports update-views check-views check-views-faults
+.PHONY: handoff handoff-ports update-views pin-table check-views check-views-faults
 
 # Port constraints of both modes
 PORTS_COMMAND = VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(RUN_LAYOUT) -log $(PORTS_DIR)/func.log flow/views.tcl && \
@@ -77,12 +77,23 @@ handoff: views handoff-ports
 check-views: handoff
 	$(call check_views_command,$(HANDOFF_DIR)/$(DESIGN).lef,$(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 
+# Write the pin tables of the integration guide from the hand-off's DEF,
+# naming the commit of its manifest
+PIN_TABLES := doc/pins.rst doc/supply_pins.rst
+
+pin-table: handoff
+	commit=$$(sed -n 's/^commit  *//p' $(HANDOFF_DIR)/MANIFEST.txt); \
+	tree=$$(sed -n 's/^tree  *\([a-z]*\).*/\1/p' $(HANDOFF_DIR)/MANIFEST.txt); \
+	test -n "$$commit" -a -n "$$tree" || { echo "pin-table: no commit in $(HANDOFF_DIR)/MANIFEST.txt"; exit 1; }; \
+	$(HANDOFF_PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/$(DESIGN).def --commit $$commit --tree $$tree \
+	    --pins doc/pins.rst --supply doc/supply_pins.rst
+
 # Copy the built abstract and timing models into the committed folder, with
-# the manifest that names their commit
-update-views: handoff
+# the manifest that names their commit, and write the pin tables
+update-views: handoff pin-table
 	mkdir -p $(COMMITTED_VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) MANIFEST.txt) $(COMMITTED_VIEWS_DIR)/
-	@echo "update-views: $(addprefix $(COMMITTED_VIEWS_DIR)/,$(HANDOFF_VIEWS)) written, commit them"
+	@echo "update-views: $(addprefix $(COMMITTED_VIEWS_DIR)/,$(HANDOFF_VIEWS)) and $(PIN_TABLES) written, commit them"
 
 # The whole sign-off holds the committed views to these, so it needs them built
 signoff: handoff
