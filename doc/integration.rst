@@ -1,112 +1,264 @@
-Integration notes
-=================
+Gourdon-MLAA integration guide
+==============================
 
-Gourdon-MLAA is delivered as one hard block, ``gourdon_mlaa``, for the GPU top.
-This guide tells you what you receive, how to connect it and what the block
-assumes of the top.
+Gourdon-MLAA is one hard block, ``gourdon_mlaa``, of 201.42 by 201.42 um on
+ASAP7 with the RVT and LVT cells only. Its signal pins lie on the four edges
+of the outline, on M4 to M6, and its supply pins are M9 straps across the
+block. Signals inside are routed on M1 to M7 and the supply uses M8 and M9.
+The abstract obstructs M1 to M9 over the whole outline, so your top routes
+no signal across the block and reaches its supply from the Pad layer. This
+guide tells you what you receive, where the pins are and what the block
+expects of the top.
 
 Hand-off views
 --------------
 
-``make final views`` builds every view from a clean checkout. The views are
-not committed, so you take them from the build folder of a tagged checkout.
+``make handoff`` builds the hand-off from a clean checkout into
+``build/handoff/``. The stage runs again when the content of its inputs
+changes, and it ends with the view check, which holds the abstract, the timing
+models, the netlist and the routed DEF to each other. ``MANIFEST.txt`` in that
+folder names every file with its corner, size and SHA-256, and the commit it
+was built from, and says whether the tree held uncommitted changes.
 
-=========================================  ======================================
-file                                       contents
-=========================================  ======================================
-``build/final/gourdon_mlaa.gds``           layout, kit cells merged
-``build/final/gourdon_mlaa.def``           routed database as DEF
-``build/final/gourdon_mlaa.odb``           routed database
-``build/final/gourdon_mlaa.v``             final netlist with scan
-``build/final/gourdon_mlaa.spef``          extracted parasitics
-``build/views/gourdon_mlaa.lef``           abstract
-``build/views/SS/gourdon_mlaa.lib``        timing model, slow corner
-``build/views/TT/gourdon_mlaa.lib``        timing model, typical corner
-``build/views/FF/gourdon_mlaa.lib``        timing model, fast corner
-``constraints/func.sdc``                   functional constraints
-``constraints/shift.sdc``                  scan shift constraints
-``flow/platform.sh``                       the RVT and LVT technology set-up
-=========================================  ======================================
+================================  ======  ==============================================
+file                              corner  contents
+================================  ======  ==============================================
+``gourdon_mlaa.odb``              all     routed database in the router's format
+``gourdon_mlaa.def``              all     routed database as DEF, for other tools
+``gourdon_mlaa.gds``              all     layout with the kit cells merged, macros empty
+``gourdon_mlaa.v``                all     final netlist with scan chains, fill and taps
+``gourdon_mlaa_SS.spef``          SS      extracted parasitics
+``gourdon_mlaa_TT.spef``          TT      extracted parasitics
+``gourdon_mlaa_FF.spef``          FF      extracted parasitics
+``gourdon_mlaa.lef``              all     abstract
+``gourdon_mlaa_SS.lib``           SS      timing model, 0.63 V and 100 C
+``gourdon_mlaa_TT.lib``           TT      timing model, 0.70 V and 25 C
+``gourdon_mlaa_FF.lib``           FF      timing model, 0.77 V and 0 C
+``gourdon_mlaa_func_ports.sdc``   all     functional constraints at the ports
+``gourdon_mlaa_shift_ports.sdc``  all     scan shift constraints at the ports
+``gourdon_mlaa_func.sdc``         all     functional constraints of the block
+``gourdon_mlaa_shift.sdc``        all     scan shift constraints of the block
+``platform.sh``                   all     technology set-up from the installed kit
+``check_views.log``               all     result of the view check
+================================  ======  ==============================================
 
-Each timing model is written in a session with only its own corner loaded,
-from the functional constraints without ``set_driving_cell``. With several
-corners loaded, the fast model would get the slow clock-to-output and hide
-hold misses at the top.
+The kit has one set of extraction rules, and the sign-off uses it at every
+corner, so the three SPEF files hold the same wires. Each is extracted in the
+session that writes the timing model of its corner.
 
-Clocks and resets
------------------
+Each timing model is written in a session with only its own corner's
+libraries loaded. With several corners loaded, the fast model would take the
+slow clock-to-output and hide hold misses at the top. The models are timed
+from the functional constraints without ``set_driving_cell``, because the
+driving cell of the clock port would otherwise be counted into every arc, and
+with ``scan_en`` and ``test_mode`` left free, so that they carry the arcs of
+these two inputs for your shift mode. The models also carry the insertion
+delay of each clock tree (``min_clock_tree_path`` and
+``max_clock_tree_path``), which you balance the top's trees against.
 
-The block takes three clocks that are asynchronous to each other:
-``clk_core`` at 952 ps, ``clk_l2`` at 1.0 ns and ``clk_cfg`` at 10 ns. It has
-no divided or generated clock, and no port is timed against a clock of
-another domain.
+``platform.sh`` writes the RVT and LVT platform (Liberty, LEF, GDS, extraction
+rules and layer files) from the ASAP7 kit under ``$FLOW_HOME``. You run it as
+``bash platform.sh FOLDER``. It refuses an SLVT or SRAM-flavour view.
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active low, and
-synchronized inside the block. At power-up you assert both, and hold each for
-at least two rising edges of its clock. Either can later be asserted alone.
-The interface document says what each reset alone does at the ports and in
-the registers.
+The port constraints are written in a layout session from the block's own
+constraints on the final netlist, before the clock tree, so every budget
+counts from the clock port. They name ports and clocks only. Times are in ps
+and loads in fF.
+
+=========  ==========================================================================
+mode       what the port constraints hold
+=========  ==========================================================================
+func       the three clocks with their periods and uncertainties, the input and
+           output delays of every port against its clock, ``scan_en`` and
+           ``test_mode`` at 0, the drive of a BUFx4 on every input and 5 fF on
+           every output, a maximum delay of 952 ps from each reset with no hold
+           check, and a maximum delay of 952 ps with no hold check each way
+           between ``clk_cfg`` and ``clk_core``
+shift      the same items with every clock at 10 ns and 300 ps of setup
+           uncertainty, 4 ns of input and output delay on every port, and
+           ``scan_en`` and ``test_mode`` at 1
+=========  ==========================================================================
+
+The block's own constraints are the files that the sign-off read. They also
+hold the derates and the early clock of the macros, and they source the
+sign-off's helper that places the port budgets at the mean clock arrival of
+the registers once the tree is built.
+
+The abstract and the three timing models are also committed. ``make
+update-views`` copies them with the manifest into the committed folder and
+writes the pin tables of this guide. The whole sign-off fails when the
+committed views differ from the built ones, so you rebuild and commit them
+with every layout.
 
 Pins
 ----
 
-=====================================  =====================================
-group                                  edge
-=====================================  =====================================
-``pix_in_*``                           south, west half
-``pix_out_*``                          south, east half
-``clk_core``, ``rst_core_n``           south, center
-``l2_w_*``                             west, bit ``i`` level with ``l2_e_*[i]``
-``l2_e_*``                             east
-``clk_l2``                             west, center
-``cfg_*``, ``clk_cfg``, ``rst_cfg_n``  north
-``scan_*``, ``test_mode``              north
-=====================================  =====================================
+The tables below give each pin group by edge, with the centre of bit 0 and of
+the last bit along the edge, in um from the lower left corner of the outline
+(x on the north and south edges, y on the west and east edges). The abstract
+holds the exact shapes.
 
-The L2 return bus passes through in exactly two ``clk_l2`` cycles. Bit ``i``
-of ``l2_w_data`` and ``l2_w_ctrl`` leaves on ``l2_e_data`` and ``l2_e_ctrl``
-at the same height, so you route the bus straight into the west pins and out
-of the east pins in bit order. Each port has one buffer, and the block uses
-500 ps of each cycle on either side of its two flop stages.
+.. include:: pins.rst
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other. No port is timed against a
+clock of another domain, and the block has no divided or generated clock. In
+scan shift every clock runs at 10 ns.
+
+============  ======  =====  =============================================
+clock         period  pin    drives
+============  ======  =====  =============================================
+``clk_core``  952 ps  south  the engine and its 15 memories
+``clk_l2``    1.0 ns  west   the two crossing columns of the L2 return bus
+``clk_cfg``   10 ns   north  the register block
+============  ======  =====  =============================================
+
+Both resets are active low and asserted asynchronously. Each passes through a
+synchronizer of two flops with an asynchronous clear and two plain flops, so
+it asserts and releases inside the block on its own clock's edges, and a
+reset of any width reaches the logic for at least two cycles. At power-up you
+assert both, because the acknowledge flops of the two handshakes between the
+domains have no reset. Hold ``rst_core_n`` low for at least two rising edges
+of ``clk_core`` and ``rst_cfg_n`` for at least two rising edges of
+``clk_cfg``. Later either reset can be asserted alone:
+
+==============  ============================================================================
+reset alone     effect
+==============  ============================================================================
+``rst_core_n``  The engine is cleared and a strip in progress is dropped.
+                ``pix_in_tready`` and ``pix_out_tvalid`` are low from the first
+                ``clk_core`` edge at which the core is in reset. The registers keep their
+                values except ERROR_COUNT, and no interrupt is raised. STATUS.CORE_RESET
+                reads 1 until the register block has sent the settings again, which it
+                does by itself, and no strip starts before that. A strip that ends within
+                about one ``clk_cfg`` period before the reset can lose its STRIP_DONE.
+``rst_cfg_n``   The registers return to their reset values, SETTINGS_PENDING is raised
+                and the reset values are sent to the core's shadow copy. A strip in
+                progress finishes with the settings it started with, and the next one
+                waits until the host sets ENABLE. ``cfg_ack`` is low from the first
+                ``clk_cfg`` edge at which the register block is in reset. While the
+                register block is in reset, its settings request and status acknowledge
+                are held low, so that the core sees no unknown state.
+==============  ============================================================================
+
+The L2 crossing has no reset. Its east pins carry unknown values until two
+``clk_l2`` edges have passed after power-up. The register map and the port
+protocols are in the Gourdon-MLAA interface, sections Ports and Resets alone.
+
+L2 return bus
+-------------
+
+The bus of 512 data and 64 control bits passes from the west pins to the east
+pins through two flop stages on ``clk_l2``, with one buffer at each pin and no
+logic. A word that the west pins take at a ``clk_l2`` edge leaves the east
+pins after the next edge, and the eastern neighbour takes it at the edge after
+that. The block thus adds two ``clk_l2`` cycles to the bus.
+
+Bit ``i`` of ``l2_w_data`` and ``l2_e_data`` (and of ``l2_w_ctrl`` and
+``l2_e_ctrl``) stand at the same height on M6, data bits from the bottom and
+control bits above them, one bit per placement row. You route the bus
+straight into the west pins and out of the east pins on M6, with the
+neighbouring blocks' pins at these heights. The bus steps over the rows beside
+the two run-table macros and over four rows for ``clk_l2``, as the gap table
+under Pins shows. The view check holds each pair to one height in bit order, and
+holds the timing models to have no arc from a west pin to an east pin.
 
 Port budgets
 ------------
 
-The block's port delays count from the mean clock arrival at its registers.
-You time the top against the timing model, and you budget the top's paths to
-these delays:
+The block was closed with the outside delays below, counted from the mean
+clock arrival at its registers. The minimum delay is 0 on every port, so an
+input must not change before the clock edge at the block's registers. You time
+the top against the timing models, which carry the block's share of each
+path, and budget the top's paths to these delays.
 
-======================  ==========  ===========
-ports                   input       output
-======================  ==========  ===========
-``pix_*``               380 ps      430 ps
-``l2_*``                500 ps      500 ps
-``cfg_*``               4 ns        4 ns
-scan and test ports     4 ns        4 ns
-======================  ==========  ===========
+=========================================  ========  ==========  ==========  ===========================
+ports                                      clock     input max   output max  time left inside the block
+=========================================  ========  ==========  ==========  ===========================
+``pix_*``                                  clk_core  380 ps      430 ps      543 ps in, 493 ps out
+``l2_w_*``, ``l2_e_*``                     clk_l2    500 ps      500 ps      470 ps each way
+``cfg_*``                                  clk_cfg   4 ns        4 ns        5.7 ns each way
+``scan_en``, ``test_mode``                 clk_core  380.8 ps
+``scan_in[12:0]``, ``scan_out[12:0]``      clk_core  380.8 ps    380.8 ps
+``scan_in[14:13]``, ``scan_out[14:13]``    clk_l2    400 ps      400 ps
+``scan_in[15]``, ``scan_out[15]``          clk_cfg   4 ns        4 ns
+``rst_core_n``, ``rst_cfg_n``              none      952 ps                  a maximum delay, no hold
+=========================================  ========  ==========  ==========  ===========================
 
-Every input is registered at its pin and every output comes from a flop, so
-the block's own share of each budget is one buffer and a short wire.
+The time left inside the block is the period less the outside delay and the
+setup uncertainty, which is 3% of the period (28.6 ps, 30 ps and 300 ps). In
+scan shift every port has 4 ns each way at 10 ns. Every pixel input is
+registered at its pin, and every pixel output comes from a flop through at
+most its reset gate.
 
-Power and routing
------------------
+The models give each input's capacitance and slew limit. Each input drives one
+buffer, and each output was closed with 5 fF of load.
 
-The block routes signals on M1 to M7 and carries its supply mesh on M8 and
-M9. Its ``VDD`` and ``VSS`` pins are the M9 straps of that mesh. You connect
-the top's M9 grid to them and route no signal over the block.
+Power
+-----
 
-The static IR-drop limit of 3% of the supply is shared between the levels,
-because the drop inside the block adds to the drop of the top's grid up to
-the block's pins. The block's own drop is reported by sign-off, fed at its
-pins. The top must keep its own drop to those pins within what is left of
-the 3%.
+``VDD`` and ``VSS`` are the block's M9 straps, 0.4 um wide, which run north
+to south in pairs at a pitch of 7.2 um. The short straps in the table below
+are part of the same pins.
+
+.. include:: supply_pins.rst
+
+The block's drop was found with every strap held at the supply along its whole
+length. Your grid must therefore reach every strap of both nets, the short
+ones included, through V9 from the Pad layer, and the drop along a strap
+between your vias counts as part of the top's share. The drop limit is 3% of the supply on
+each net, 18.9 mV at 0.63 V, shared by the block and the top:
+
+==========  =============  ======================  ===========================
+net         block's drop   left for the top        at 0.63 V
+==========  =============  ======================  ===========================
+``VDD``     1.93%          1.07%                   6.7 mV
+``VSS``     2.07%          0.93%                   5.9 mV
+==========  =============  ======================  ===========================
+
+.. note::
+
+   The block's drop above is of the four-lane layout, from the sign-off's
+   static analysis in the run "Fifth whole sign-off" (commit ``641fc51``),
+   with the macros at their full-rate power at SS. Replace both figures and
+   the top's share with those of the sign-off run on the six-lane layout.
+
+Estimates
+---------
+
+The macros have a typical timing view only. The sign-off times them at every
+corner from that view with a derate of 10%, where the cells have 5%, and adds
+the specification's full-rate power at SS to the view's own power. The
+following figures rest on it and are therefore estimates:
+
+- the block's internal setup and hold slack on paths into and out of the 15
+  macros, and the macros' 50 ps input hold
+- the block's power, and with it the block's IR drop and the top's share in
+  the table above
+
+The timing models are not among them. At SS on the four-lane layout, no timed
+path runs from an input to a macro pin or from a macro pin to an output, so
+no arc of the models passes through a macro.
 
 Test
 ----
 
-The block has 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` on the
-north edge. Chains 0 to 12 run on ``clk_core``, 13 and 14 on ``clk_l2`` (the
-two crossing stages) and 15 on ``clk_cfg``. In shift, ``scan_en`` and
-``test_mode`` are 1 and every clock runs at 10 ns. Every scan flop passes its
-bit on inverted, so a chain of odd length inverts the pattern. The chain
-order is written to ``build/place/scan_chains.txt``.
+The block has 16 scan chains with ``scan_in[i]`` and ``scan_out[i]`` on the
+north edge. In shift you hold ``scan_en`` and ``test_mode`` at 1 and run every
+clock at 10 ns.
+
+=====  ========  ===========================================
+chain  clock     flops
+=====  ========  ===========================================
+0-12   clk_core  the engine
+13     clk_l2    the west crossing column, in bit order
+14     clk_l2    the east crossing column, in bit order
+15     clk_cfg   the register block
+=====  ========  ===========================================
+
+Every scan flop passes its bit on inverted, so a chain of odd length inverts
+the pattern. The flow writes the chain order to
+``build/place/scan_chains.txt``. The two asynchronously cleared flops of each
+reset synchronizer are not on a chain.
