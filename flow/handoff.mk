@@ -34,7 +34,7 @@ HANDOFF_MANIFEST = \
 	--entry $(DESIGN).odb all "routed database in the router's own format" \
 	--entry $(DESIGN).def all "routed database as DEF 5.8" \
 	--entry $(DESIGN).gds all "layout with the kit cells merged and the macros as empty cells" \
-	--entry $(DESIGN).v all "final netlist with scan chains and fill" \
+	--entry $(DESIGN).v all "final netlist with scan chains and taps and fill" \
 	$(foreach corner,$(VIEW_CORNERS),--entry $(DESIGN)_$(corner).spef $(corner) "extracted parasitics of the kit's one set of rules") \
 	--entry $(DESIGN).lef all "abstract" \
 	$(foreach corner,$(VIEW_CORNERS),--entry $(DESIGN)_$(corner).lib $(corner) "timing model") \
@@ -106,7 +106,7 @@ FAULT_LIBS = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF_DIR)/$(DESIGN)
 
 define view_fault
 	@echo "check-views-faults: $(1)"
-	@$(HANDOFF_PYTHON) scripts/damage_views.py $(2)
+	$(if $(2),@$(HANDOFF_PYTHON) scripts/damage_views.py $(2))
 	@status=0; \
 	$(call check_views_command,$(3),$(4)) > $(FAULTS_DIR)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^  failed: ' $(FAULTS_DIR)/$(1).log | head -n 3; \
@@ -123,5 +123,5 @@ check-views-faults: handoff
 	$(call view_fault,arc_through_l2,through-arc $(HANDOFF_DIR)/$(DESIGN)_TT.lib $(FAULTS_DIR)/tt.lib --pin l2_e_ctrl[3] --from-pin l2_w_ctrl[3],$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out TT=%,$(FAULT_LIBS)) TT=$(FAULTS_DIR)/tt.lib,through the block to l2_e_ctrl\[3\])
 	$(call view_fault,lef_pin_moved,move-pin $(HANDOFF_DIR)/$(DESIGN).lef $(FAULTS_DIR)/moved.lef --pin l2_e_data[7] --dy 0.27,$(FAULTS_DIR)/moved.lef,$(FAULT_LIBS),l2 data\[7\]: west pin at y)
 	$(call view_fault,model_cut_short,truncate $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(FAULTS_DIR)/short.lib,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out SS=%,$(FAULT_LIBS)) SS=$(FAULTS_DIR)/short.lib,short.lib: unbalanced braces)
-	$(call view_fault,model_missing,truncate $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(FAULTS_DIR)/short.lib,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out FF=%,$(FAULT_LIBS)) FF=$(FAULTS_DIR)/none.lib,none.lib: missing or empty)
+	$(call view_fault,model_missing,,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out FF=%,$(FAULT_LIBS)) FF=$(FAULTS_DIR)/none.lib,none.lib: missing or empty)
 	@echo "check-views-faults: every fault caught"
