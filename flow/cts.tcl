@@ -78,12 +78,15 @@ unset_clock_latency [lmap item $macro_pins {
     get_pins "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"
 }]
 
-# Hang each source's macros on a buffer of their own, beside the source's
-# driver, and let the tree builder spread that branch
-set groups [dict create]
-foreach item $macro_pins {
-    lassign $item iterm net
-    dict lappend groups [$net getName] $iterm
+# Early clock arrival at a pin at a corner, as {clock ps}
+proc early_arrival {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):} $text -> clock time]} {
+        error "cts: no rising clock arrival at [get_full_name $pin]"
+    }
+    return [list $clock $time]
 }
 
 proc driver_location {net} {
@@ -100,117 +103,257 @@ proc driver_location {net} {
     error "cts: [$net getName] has no driver"
 }
 
-set branch 0
-set branch_nets {}
-dict for {source_name iterms} $groups {
-    set source [$block findNet $source_name]
-    set buffer [odb::dbInst_create $block [$db findMaster $cts(macro_buffer)] "macro_clock_root_$branch"]
-    $buffer setLocation {*}[driver_location $source]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "macro_clock_$branch"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $source
-    foreach iterm $iterms {
-        $iterm connect $net
+proc driver_pin {net} {
+    foreach bterm [$net getBTerms] {
+        return [get_ports [$bterm getName]]
     }
-    lappend branch_nets $net $buffer $source [[lindex $iterms 0] getInst]
-    incr branch
+    return [sta::db_to_sta_pin [lindex [signal_iterms $net OUTPUT] 0]]
 }
-global_connect
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(macro_buffer) \
-    -clk_nets [lmap {net buffer source macro} $branch_nets {$net getName}]
-flow_read_sdc
-set_wire_rc -clock -layer $cts(wire_layer)
-estimate_parasitics -placement
 
-# Move each branch up or down its source's tree until the macros lead by
-# the set amount
-foreach {net buffer source macro} $branch_nets {
-    set arrivals [register_arrivals slow]
-    if {![dict exists $arrivals [$macro getName]]} {
-        error "cts: [$macro getName] has no timed inputs"
-    }
-    set clock [lindex [dict get $arrivals [$macro getName]] 0]
-    set target [expr {[mean_arrival $arrivals $clock] - $cts(macro_lead)}]
-    set input [$buffer findITerm A]
-    set candidates [list $source]
-    set tap $source
-    while 1 {
-        set next "NULL"
-        foreach load [signal_iterms $tap INPUT] {
+# Nets of a source's tree above its clock gates, each as {net ps x y} with
+# the early arrival at the fast corner
+proc tree_taps {source} {
+    set taps {}
+    set queue [list $source]
+    while {$queue ne {}} {
+        set queue [lassign $queue net]
+        lappend taps [list $net [lindex [early_arrival [driver_pin $net] fast] 1] {*}[driver_location $net]]
+        foreach load [signal_iterms $net INPUT] {
             set inst [$load getInst]
-            if {[is_buffer $inst] && [$inst getName] ne [$buffer getName]} {
-                set next [output_net $inst]
-                break
+            if {[is_buffer $inst] && ![string match macro_clock_* [$inst getName]]} {
+                lappend queue [output_net $inst]
             }
         }
-        if {$next eq "NULL"} { break }
-        lappend candidates $next
-        set tap $next
     }
-    set best ""
-    foreach candidate $candidates {
-        $input disconnect
-        $input connect $candidate
-        $buffer setLocation {*}[driver_location $candidate]
-        estimate_parasitics -placement
-        set arrival [mean_arrival [register_arrivals slow] $clock macros]
-        set error [expr {abs($arrival - $target)}]
-        flow_note [format "macro branch on %s: macros at %.1f ps, aim %.1f ps" [$candidate getName] $arrival $target]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $candidate $arrival]
-        }
-    }
-    # Where even the root is too late for the macros, tap the root and
-    # delay the register tree behind it instead, one buffer at a time. The
-    # lead is set at the fast corner, where the macros' hold binds.
-    set tap [lindex $best 1]
-    if {[lindex $best 2] > $target + 10} {
-        set tap $source
-    }
-    $input disconnect
-    $input connect $tap
-    $buffer setLocation {*}[driver_location $tap]
-    set register_root "NULL"
-    foreach load [signal_iterms $source INPUT] {
-        if {[$load getInst] ne $buffer} { set register_root $load }
-    }
-    set added 0
-    while {$tap eq $source && $register_root ne "NULL"} {
-        estimate_parasitics -placement
-        set arrivals [register_arrivals fast]
-        set lead [expr {[mean_arrival $arrivals $clock] - [mean_arrival $arrivals $clock macros]}]
-        flow_note [format "register tree of %s behind %d delay buffers, macros %.1f ps ahead" $clock $added $lead]
-        if {$lead >= $cts(macro_lead) - 10 || $added >= 8} { break }
-        set box [[$register_root getInst] getBBox]
-        insert_buffer -buffer_cell $cts(delay_buffer) -load_pins [sta::db_to_sta_pin $register_root] \
-            -buffer_name "clock_delay_$added" -net_name "clock_delay_$added" \
-            -location [list [um [$box xMin]] [um [$box yMin]]]
-        set last [[lindex [signal_iterms [$register_root getNet] OUTPUT] 0] getInst]
-        incr added
-    }
-
-    # Size the last delay buffer for the lead nearest the aim. A whole
-    # buffer adds about 15 ps at FF, which can leave the lead near either
-    # end of its window.
-    if {$added > 0} {
-        set best ""
-        foreach master_name $cts(delay_sizes) {
-            $last swapMaster [$db findMaster $master_name]
-            estimate_parasitics -placement
-            set arrivals [register_arrivals fast]
-            set lead [expr {[mean_arrival $arrivals $clock] - [mean_arrival $arrivals $clock macros]}]
-            flow_note [format "last delay buffer %s, macros %.1f ps ahead" $master_name $lead]
-            set error [expr {abs($lead - $cts(macro_lead))}]
-            if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $master_name]
-            }
-        }
-        $last swapMaster [$db findMaster [lindex $best 1]]
-    }
-    flow_note "macro branch tapped at [$tap getName]"
+    return $taps
 }
+
+# Move a point off the macros and their halos, to the nearest edge
+proc clear_of_macros {x y} {
+    set halo [dbu $::macros(halo)]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} { continue }
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+proc buffer_count {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    return [expr {1 + max(1, int(ceil(double($length) / [dbu $::cts(branch_span)])))}]
+}
+
+# Run a chain of buffers from the tap net to the macro's clock pins, the
+# first beside the tap's driver and the last beside the pins, so that the
+# tree's net takes one input and no buffer drives more than the span. A net
+# must not share its buffer's name, or extraction files its wires under the
+# instance and the sign-off's timer reads the net without them.
+proc build_branch {name tap count iterms} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::cts(macro_buffer)]
+    set box [[lindex $iterms 0] getBBox]
+    lassign [driver_location $tap] x0 y0
+    set x1 [$box xCenter]
+    set y1 [$box yCenter]
+    set input $tap
+    set made {}
+    for {set k 0} {$k < $count} {incr k} {
+        set x [expr {$x0 + ($x1 - $x0) * $k / ($count - 1)}]
+        set y [expr {$y0 + ($y1 - $y0) * $k / ($count - 1)}]
+        set buffer [odb::dbInst_create $block $master "${name}_$k"]
+        $buffer setLocation {*}[clear_of_macros $x $y]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${name}_net_$k"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        lappend made $buffer $net
+        set input $net
+    }
+    foreach iterm $iterms {
+        $iterm connect $input
+    }
+    return $made
+}
+
+proc remove_branch {made} {
+    foreach {buffer net} $made {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+proc macro_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [lindex [early_arrival [sta::db_to_sta_pin $iterm] fast] 1]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Input of the register tree's root on a source net
+proc register_root {source} {
+    foreach load [signal_iterms $source INPUT] {
+        if {![string match macro_clock_* [[$load getInst] getName]]} { return $load }
+    }
+    error "cts: [$source getName] drives no register tree"
+}
+
+# Group the macro clock pins by macro and source
+set branches [dict create]
+foreach item $macro_pins {
+    lassign $item iterm net
+    dict lappend branches "[[$iterm getInst] getName] [$net getName]" $iterm
+}
+set index 0
+dict for {key iterms} $branches {
+    dict set name_of $key "macro_clock_$index"
+    incr index
+}
+
+# Take the median step from a tree net to the nets below it as the first
+# guess of a branch buffer's delay
+set steps {}
+foreach source_name [lsort -unique [lmap key [dict keys $branches] {lindex $key 1}]] {
+    set taps [tree_taps [$block findNet $source_name]]
+    set arrival_of [dict create]
+    foreach tap $taps { dict set arrival_of [[lindex $tap 0] getName] [lindex $tap 1] }
+    foreach tap $taps {
+        lassign $tap net time
+        set driver [lindex [signal_iterms $net OUTPUT] 0]
+        if {$driver eq ""} { continue }
+        set above [[[$driver getInst] findITerm A] getNet]
+        if {[dict exists $arrival_of [$above getName]]} {
+            lappend steps [expr {$time - [dict get $arrival_of [$above getName]]}]
+        }
+    }
+}
+set first_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+flow_note [format "first guess of a branch buffer's delay %.1f ps at FF" $first_step]
+set buffer_delay [dict create]
+dict for {key iterms} $branches {
+    dict set buffer_delay $key $first_step
+}
+
+# Aim each macro at the mean register arrival of its clock, less the lead,
+# at the fast corner, where the macros' hold binds. Each round builds the
+# best untried branch for every macro that misses its aim and measures it.
+# Among taps within the tolerance the shortest branch wins, because it
+# shares the most of the register tree. Where a macro cannot come early
+# enough even from the source, the register tree is delayed behind its root
+# by one buffer and the branches are tried afresh.
+set made_of [dict create]
+set tap_of [dict create]
+set error_of [dict create]
+set tried [dict create]
+set delays [dict create]
+for {set round 0} {$round < 12} {incr round} {
+    set arrivals [register_arrivals fast]
+    set taps_of [dict create]
+    set late {}
+    set rebuilt 0
+    dict for {key iterms} $branches {
+        set source_name [lindex $key 1]
+        if {![dict exists $taps_of $source_name]} {
+            set source [$block findNet $source_name]
+            dict set taps_of $source_name [tree_taps $source]
+            lassign [early_arrival [driver_pin $source] fast] clock
+            dict set mean_of $source_name [mean_arrival $arrivals $clock]
+        }
+        if {[dict exists $error_of $key] && abs([dict get $error_of $key]) <= $cts(lead_tolerance)} { continue }
+        set aim [expr {[dict get $mean_of $source_name] - $cts(macro_lead)}]
+        set box [[lindex $iterms 0] getBBox]
+        set to [list [$box xCenter] [$box yCenter]]
+        set step [dict get $buffer_delay $key]
+        set best ""
+        set earliest ""
+        foreach tap [dict get $taps_of $source_name] {
+            lassign $tap net time x y
+            set shortest [buffer_count [list $x $y] $to]
+            for {set count $shortest} {$count <= $shortest + 2} {incr count} {
+                set error [expr {$time + $step * $count - $aim}]
+                if {$earliest eq "" || $error < $earliest} { set earliest $error }
+                if {[dict exists $tried $key [$net getName] $count]} { continue }
+                set outside [expr {abs($error) > $cts(lead_tolerance)}]
+                set cost [list $outside [expr {$outside ? abs($error) : $count}]]
+                if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0] ||
+                    ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+                    set best [list $cost $net $count]
+                }
+            }
+        }
+        if {$earliest > $cts(lead_tolerance)} {
+            lappend late $source_name
+        }
+        if {$best eq ""} { continue }
+        lassign $best cost net count
+        if {[dict exists $made_of $key]} {
+            remove_branch [dict get $made_of $key]
+        }
+        dict set made_of $key [build_branch [dict get $name_of $key] $net $count $iterms]
+        dict set tap_of $key [list [$net getName] $count]
+        incr rebuilt
+    }
+    foreach source_name [lsort -unique $late] {
+        set root [register_root [$block findNet $source_name]]
+        set added [expr {[dict exists $delays $source_name] ? [dict get $delays $source_name] : 0}]
+        set box [[$root getInst] getBBox]
+        insert_buffer -buffer_cell $cts(delay_buffer) -load_pins [sta::db_to_sta_pin $root] \
+            -buffer_name "clock_delay_${source_name}_$added" -net_name "clock_delay_${source_name}_net_$added" \
+            -location [list [um [$box xMin]] [um [$box yMin]]]
+        dict set delays $source_name [incr added]
+        flow_note "register tree of $source_name behind $added delay buffers"
+        set tried [dict create]
+        set error_of [dict create]
+    }
+    flow_note "macro branch round $round: $rebuilt rebuilt"
+    if {$rebuilt == 0 && $late eq {}} { break }
+    estimate_parasitics -placement
+    if {$late ne {}} { continue }
+    dict for {key iterms} $branches {
+        set arrival [macro_arrival $iterms]
+        lassign [dict get $tap_of $key] net_name count
+        set net [$block findNet $net_name]
+        set time [lindex [early_arrival [driver_pin $net] fast] 1]
+        set error [expr {$arrival - [dict get $mean_of [lindex $key 1]] + $cts(macro_lead)}]
+        dict set buffer_delay $key [expr {($arrival - $time) / $count}]
+        dict set error_of $key $error
+        dict set tried $key $net_name $count $error
+    }
+}
+
+# Keep the branch of each macro that came nearest its aim
+set rebuilt 0
+dict for {key iterms} $branches {
+    set best ""
+    dict for {net_name counts} [dict get $tried $key] {
+        dict for {count error} $counts {
+            if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+                set best [list $net_name $count $error]
+            }
+        }
+    }
+    lassign $best net_name count error
+    if {[dict get $tap_of $key] ne [list $net_name $count]} {
+        remove_branch [dict get $made_of $key]
+        dict set made_of $key [build_branch [dict get $name_of $key] [$block findNet $net_name] $count $iterms]
+        dict set tap_of $key [list $net_name $count]
+        incr rebuilt
+    }
+    flow_note [format "%s: tapped at %s, %d buffers, %+.1f ps from its aim" [lindex $key 0] $net_name $count $error]
+}
+flow_note "$rebuilt branches taken back to a better round"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 

@@ -94,9 +94,9 @@ set cts(macro_buffer) BUFx12f_ASAP7_75t_R
 set cts(wire_layer) M5
 set cts(clock_gates) {ICG*}
 set cts(macro_lead) 60
-set cts(delay_buffer) BUFx4_ASAP7_75t_R
-set cts(delay_sizes) {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
-    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set cts(lead_tolerance) 5
+set cts(delay_buffer) BUFx4_ASAP7_75t_L
+set cts(branch_span) 70.0
 set cts(port_window) 30
 set cts(hold_margin) 5
 
