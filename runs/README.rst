@@ -31,6 +31,8 @@ own grid over run tables       31b27f3  route         +32.0      +8.5      0    
 same, fourth whole run         31b27f3  sign-off      +41.3 (s)  +7.7 (s)  0         0    8,587          fourth whole sign-off
 run-table stacks, seven rows   641fc51  route         +49.4      +5.9      0         0    8,760          fourth whole sign-off
 same, fifth whole run          641fc51  sign-off      +59.7 (s)  +5.4 (s)  0         0    8,562          fifth whole sign-off
+macro chains off the tree      2bfb4dc  route         +13.4      +7.8      0         0    8,843          macro clock lead
+same, electrical and slack     2bfb4dc  sign-off      +24.2 (s)  +7.3 (s)                                macro clock lead
 =============================  =======  ============  =========  ========  ========  ===  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
