@@ -280,8 +280,8 @@ macro                  count  contents
                               line ``l`` in macro ``l mod 3`` at slot
                               ``floor(l / 3) mod 4`` (words ``64 * slot + w``)
 ``fakeregfile_64x64``  2      run table, 16 bits a column, 4 columns a word;
-                              columns 0 to 255 in the first, 256 to 511 in the
-                              second
+                              word ``w`` (columns ``4w`` to ``4w + 3``) in
+                              macro ``w mod 2`` at address ``floor(w / 2)``
 =====================  =====  ===============================================
 
 Line indices count from the first line of the strip. Every access lies at a
@@ -385,17 +385,94 @@ The RTL checks the schedule with assertions: at most one read a bank in a
 cycle (``one_read``), no write into a full queue (``queue_room``), and no read
 of a bank word that is still queued (``queue_clear``), in ``mlaa_linebuf``.
 Each memory wrapper asserts one access a port in a cycle, and that every
-enabled address is known and below the macro's depth. ``mlaa_ctrl`` asserts
+enabled address is known and below the macro's depth. The run-table wrapper
+also asserts that no word is read on the edge that writes it
+(``no_read_of_write``). ``mlaa_ctrl`` asserts
 that no stream's word index passes word 63.
 
 Record and run-table schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+The run table and the edge records are scheduled from the group index
+alone. Every access is issued a fixed number of cycles after the flag stage
+(stage 4) of the launch that needs or completes it, so a gap between
+launches delays the access with its group and never changes its order. The
+groups of a line must arrive in order, 0 to ``G - 1``, which both units
+assert (``groups_in_order``).
+
+================================  ====================  ==========================
+access                            cycles after the      issued by
+                                  flag stage
+================================  ====================  ==========================
+run-table read                    4                     the group that first needs
+                                                        the word
+run-table write                   6                     the group that merges the
+                                                        word's last column
+edge-record read of line ``y-8``  4                     the group that first needs
+                                                        the word
+edge-record write of line ``y``   8                     the group that holds the
+                                                        word's last record
+================================  ====================  ==========================
+
+Run table
+"""""""""
+
+The entry of column ``x`` holds ``L(x, l)`` in bit ``l mod 8`` and
+``T(x, l)`` in bit ``8 + (l mod 8)`` for the last eight lines. It lies in
+bits ``16 * (x mod 4) + 15 .. 16 * (x mod 4)`` of word ``floor(x / 4)``.
+When line ``y`` arrives, each entry is read, the window of lines ``y - 8`` to
+``y`` gives ``du`` and ``su`` for line ``y`` and ``dd`` and ``sd`` for line
+``y - 8``, and the entry is written back with line ``y`` in place of line
+``y - 8``. Lines before the first line of the strip read as 0, whatever the
+table holds.
+
+Group ``g`` covers columns ``L * g`` to ``L * g + L - 1``, clipped to 511.
+It reads the words that no earlier group of its line has read, takes the
+word that it shares with the group before from a copy held from that
+group's read, and writes every word whose last column it merges. The held
+copy lacks the merge of the group that read it, but the next group takes
+only its own columns from it. At six lanes the pattern repeats every two
+groups:
+
+===========  ====================  ===================  ======================
+group        columns               reads                writes
+===========  ====================  ===================  ======================
+``2k``       ``12k`` to ``12k+5``  words ``3k``,        word ``3k``
+                                   ``3k+1``
+``2k + 1``   ``12k+6`` to          word ``3k+2``        words ``3k+1``,
+             ``12k+11``                                 ``3k+2``
+85           510 and 511           none                 word 127
+===========  ====================  ===================  ======================
+
+The two words of a group are consecutive, so they lie in different macros,
+and each macro sees at most one read and one write a cycle. Columns 512 to
+515 of group 85 are never read or written, and their entries read as 0. At
+four lanes every group reads and writes one word, and at two lanes the even
+group reads the word and the odd group writes it.
+
+The read of a cycle belongs to the launch four cycles before and the write
+to the launch six cycles before. Within a line the words that a group reads
+lie after every word that the two groups before it complete. At a line
+boundary group 0 reads words 0 and 1 while words 126 and 127 are written,
+so no read meets a write of the same address, which the macro does not
+define. Line 0 issues no read, because at six lanes its first groups would
+otherwise read words 0 and 1 in the same cycle as the last flush groups of
+the strip before write them. Line 0 needs no table data, since lines before
+the first line of the strip read as 0.
+
+No read reaches a word still to be written. A word is read for line ``y``
+by the first group that touches it, and it was last written for line
+``y - 1`` at least ``G - 1`` launches earlier.
+
+Edge records
+""""""""""""
+
 The edge record of pixel ``(x, l)`` is written once line ``l`` has been
-through the vertical search. It is read with the launch of pixel ``x`` of
-line ``l + 8``, 16 pixels ahead of its output, where the horizontal
-look-ahead needs it. A read issued with the output group instead would meet
-the first writes of line ``l + 9`` in one macro. The record holds:
+through the vertical search. Its word is read with the first launch of line
+``l + 8`` that reaches the word, ``D`` groups ahead of the output, where the
+horizontal look-ahead needs it. A read issued with the output group instead
+would meet the first writes of line ``l + 9`` in one macro. The record
+holds:
 
 =====  ===============================================
 bits   field
@@ -409,14 +486,40 @@ bits   field
 
 Pixel ``x`` of a record word is in bits ``8 * (x mod 8) + 7 .. 8 * (x mod 8)``.
 
-The run-table entry of column ``x`` holds ``L(x, l)`` in bit ``l mod 8`` and
-``T(x, l)`` in bit ``8 + (l mod 8)`` for the last eight lines. Column ``x`` is
-in word ``(x mod 256) / 4`` at bits ``16 * (x mod 4) + 15 .. 16 * (x mod 4)``.
-When line ``y`` arrives, each entry is read, the window of lines ``y - 8`` to
-``y`` gives ``du`` and ``su`` for line ``y`` and ``dd`` and ``sd`` for line
-``y - 8``, and the entry is written back with line ``y`` in place of line
-``y - 8``. Lines before the first line of the strip read as 0, whatever the
-table holds.
+The records of line ``y`` are gathered into 8-record words, and each word is
+written once its last record is in. Group 85 completes word 63. The records
+of line ``y - 8`` are read as whole words into a buffer of the latest and
+the previous word. Group ``g`` reads the word of its last pixel when no
+earlier group of the line has read it, and takes its records from the
+16-record buffer at offset ``L * g - 8 * (latest - 1)``, where ``latest`` is
+the index of the latest word. Group 85 would need word 64, which does not
+exist. A word of zeros is shifted into the buffer without a read instead, so
+the offsets keep their pattern and lanes 2 to 5 read as 0. At six lanes the
+schedule repeats every four groups:
+
+==========  ========================  ===================  ======  ==============
+group       pixels                    read                 offset  write
+==========  ========================  ===================  ======  ==============
+``4k``      ``24k`` to ``24k+5``      word ``3k``          8       none
+``4k + 1``  ``24k+6`` to ``24k+11``   word ``3k+1``        6       word ``3k``
+``4k + 2``  ``24k+12`` to ``24k+17``  word ``3k+2``        4       word ``3k+1``
+``4k + 3``  ``24k+18`` to ``24k+23``  none                 10      word ``3k+2``
+85          510 and 511               zeros, no read       6       word 63
+==========  ========================  ===================  ======  ==============
+
+Reads of lines before the first line of the strip are not issued, and zeros
+enter the buffer in their place.
+
+The write of a cycle belongs to the launch eight cycles before and the read
+to the launch four cycles before. The two launches are at most four apart,
+so the write is of line ``y`` or ``y - 1`` while the read is of line
+``y - 8``. The three lines are in macros ``y mod 3``, ``(y - 1) mod 3`` and
+``(y + 1) mod 3``, so a write never meets a read in one macro, with or
+without launch gaps, and no write queue is needed.
+
+No read reaches a word still to be written. The last word of line ``y - 8``
+is written eight cycles after the flag stage of the line's last group, and
+its slot is next written by line ``y + 4``.
 
 Settings and control
 --------------------
