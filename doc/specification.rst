@@ -724,25 +724,28 @@ Plan about 450 ps of logic after the tap multiplexer.
 Memory streams
 ~~~~~~~~~~~~~~
 
-At 4 lanes a memory word (8 pixels) passes every two cycles, so every stream
-of the color and record macros uses one cycle in two. The launch rule puts
-reads in the first cycle of a word and writes in the last, so the two
-streams that share a single-port macro at a line boundary are always on
-opposite cycles.
+At six lanes a line of 64 words passes in 86 cycles, so every stream of the
+color and record macros uses 64 cycles of a line slot, three in four within
+the line. Each run-table macro takes half of the line's 128 words, so it
+also sees 64 reads and 64 writes a line. Reads keep the fixed cycles of
+their groups. Only the color banks need a write queue, because a line write
+can meet a read in the same single-port bank.
 
 =====================  ======  ===================================  =========================================
 macro                  ports   streams during launch line ``y``     streams that meet
 =====================  ======  ===================================  =========================================
-``fakeram7_64x256``    1       one each: write ``y``, read          read of the tail of ``y - 10`` with the
-                               ``y - 1``, ``y - 7``, ``y - 8``,     write of the head of ``y``, and write of
-                               ``y - 9``                            the tail of ``y - 1`` with its own head
-                                                                    read, on opposite cycles
-``fakeram_256x64``     1       write ``y``, read ``y - 8``          none, because line ``y - 1`` is written
-                                                                    to macro ``(y - 1) mod 3`` while line
-                                                                    ``y - 8`` is read from ``(y + 1) mod 3``
-``fakeregfile_64x64``  1R, 1W  read and rewrite of the columns      none, because reads and writes have
-                               that it holds, one word a cycle      their own ports
-                               during its half of the line
+``fakeram7_64x256``    1       write ``y``, read ``y - 1`` (line    read of the tail of ``y - 10`` with the
+                               above) and ``y - 7`` to ``y - 10``   write of the head of ``y``, and write of
+                               (blender)                            the tail of ``y - 1`` with its own head
+                                                                    read, resolved by the write queue
+``fakeram_256x64``     1       write ``y`` and the tail of          none, because lines ``y`` and ``y - 1``
+                               ``y - 1``, read ``y - 8``            are written to macros ``y mod 3`` and
+                                                                    ``(y - 1) mod 3`` while line ``y - 8``
+                                                                    is read from ``(y + 1) mod 3``
+``fakeregfile_64x64``  1R, 1W  read and rewrite of every word,      none, because reads and writes have
+                               word ``w`` in macro ``w mod 2``,     their own ports and never share an
+                               at most one read and one write a     address in a cycle
+                               cycle in each macro
 =====================  ======  ===================================  =========================================
 
 Strip, flush and frame times
@@ -757,12 +760,15 @@ is always ready and that tile fetch keeps the input full.
 =====  ==============  ===  ============  =================  ==========
 LANES  cycles a line   D    flush         strip of 1600      frame
 =====  ==============  ===  ============  =================  ==========
-2      256             8    2,056         411,656 cycles     2.35 ms
+6      86              3    691           138,291 cycles     0.79 ms
 4      128             4    1,028         205,828 cycles     1.18 ms
+2      256             8    2,056         411,656 cycles     2.35 ms
 =====  ==============  ===  ============  =================  ==========
 
-At 4 lanes the engine takes and delivers one line every 128 cycles, which is
-one 256-bit beat every two cycles on each stream.
+At six lanes the engine takes and delivers one line every 86 cycles, which
+is 64 beats of 256 bits in 86 cycles on each stream. The frame column counts
+six strips of 1600 lines at 1.05 GHz, which is 829,746 cycles at six lanes.
+The four- and two-lane builds take 128 and 256 cycles a line.
 
 Floorplan
 ---------
