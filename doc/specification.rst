@@ -610,12 +610,13 @@ LANES    cells         registers  cycles a line    state
 4        38,940        11,074     128              built, the chosen value
 =======  ============  =========  ===============  ==========================
 
-Neither comes near the estimate of 75,000 cells. A count of 6 would come
-nearer, but the RTL does not build it, because the memory word of 8 pixels
-holds no whole number of 6-pixel groups and the per-macro launch reservation
-that such a count needs is not written. ``LANES`` therefore stays at 4, which
-meets the throughput of one strip line per 128 cycles. The layout is sized
-from the synthesized cells, not from the estimate.
+Neither comes near the estimate of 75,000 cells. ``LANES`` is 6, which comes
+nearer and meets the required throughput of one strip line per 86
+cycles. The memory word of 8 pixels holds no whole number of 6-pixel groups,
+so every color stream has its own word register (see Word streams). The
+six-lane engine has not been through trial synthesis, and the table has no
+row for it yet. The layout is sized from the synthesized cells, not from the
+estimate.
 
 Core size
 ~~~~~~~~~
