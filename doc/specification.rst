@@ -705,9 +705,9 @@ logic, about                                     655
 
 The flop-to-SRAM budget is 650 ps. The macros' 50 ps input hold is covered by
 the early clock at every corner, without delay buffers. The lead is set to
-60 ps at FF, where hold binds, and grows to about 140 ps at SS (see Clock
-structure), so at SS the paths into the macros have about 80 ps less than
-this table and the read paths about 80 ps more. The routed layouts close
+60 ps at FF, where hold binds, and grows to about 118 ps at SS (see Clock
+structure), so at SS the paths into the macros have about 58 ps less than
+this table and the read paths about 58 ps more. The routed layouts close
 setup with it.
 
 ===============================================  ======
@@ -929,30 +929,41 @@ The three clocks are asynchronous to each other and each has its own tree.
 opposite edges, and ``clk_cfg`` the register block.
 
 The clock pins of the fifteen macros are taken off the ``clk_core`` register
-tree and driven from a branch of their own that arrives ahead of the
-registers that feed them. This covers the macros' 50 ps input hold without
-delay buffers, which would otherwise be needed, about five on each of the
-3,100 macro inputs, and the channels have no room for them.
+tree so that the macros are clocked ahead of the registers that feed them.
+This covers the macros' 50 ps input hold without delay buffers, which would
+otherwise be needed, about five on each of the 3,018 macro inputs, and the
+channels have no room for them.
 
-The branch taps the clock port, and the register tree is delayed behind its
-root by buffers until the lead is about 60 ps at FF. The lead is set at the
-fast corner because the macros' hold binds there. Every stage of both
-branches is slower at SS, so the lead, which is the difference of their
-arrivals, grows to a little over twice its value at FF:
+Each macro is clocked from its own chain of BUFx12f buffers, the register
+tree's own buffer, with at most 70 um of wire a stage. The chain starts at a
+net of the register tree above the clock gates. The clock tree stage picks
+the tap whose arrival plus the chain puts the macro 60 ps ahead of the mean
+register arrival at FF, within 5 ps, and among such taps the one with the
+shortest chain. The lead is set at the fast corner because the macros' hold
+binds there. The far banks cannot lead a balanced tree by 60 ps, so the
+register tree is delayed behind its root by LVT BUFx4 buffers, two on the
+four-lane layout.
+
+The chains are built of the same stages as the trunk that they run beside,
+so the lead grows from FF to SS about as the register arrival does. A
+branch from the clock port would be mostly wire, whose delay is the same at
+every corner, and its lead would grow to more than twice the FF value at SS.
+The routed four-lane layout of commit ``2bfb4dc`` gives these leads (run
+record "Macro clock lead across corners"):
 
 ==========  ==============  ==============================
 corner      lead (ps)       held to
 ==========  ==============  ==============================
-FF          50 to 70        the 50 ps macro hold, and the
-                            60 ps of the memory budgets
-SS          about 140       reported, no limit
+FF          63.7, each      the 50 ps macro hold, and the
+            macro 54.6 to   60 ps of the memory budgets
+            74.4
+TT          82.8            reported, no limit
+SS          117.7           reported, no limit
 ==========  ==============  ==============================
 
-The larger lead at SS takes about 80 ps more than the memory budgets assume
-from the paths into the macros and gives it to the read paths. On the
-layout of the run record "Layout at 62% utilization" the lead is 63.3 ps at
-FF and 141.3 ps at SS. The clock tree stage sizes the last delay buffer for
-the lead nearest 60 ps at FF, because a whole buffer adds about 15 ps.
+The six-lane figures follow from the six-lane layout. At SS the lead takes
+about 58 ps more than the memory budgets assume from the paths into the
+macros and gives it to the read paths.
 
 The port budgets assume that a port register sees its clock at the tree's
 mean arrival. You therefore balance the pixel port registers and both crossing
