@@ -66,9 +66,31 @@ accepted.
 The output carries all 512 pixels of every line, in order, in the same
 framing: ``tlast`` on the last beat of each line and ``tuser`` on the first
 beat of the strip. Writeback crops the aprons. While ``pix_out_tvalid`` is
-high and ``pix_out_tready`` low, the beat does not change. The engine holds
-back input only when its output FIFO is full, so a writeback that is always
-ready sees one line every 128 cycles at 4 lanes once the strip is running.
+high and ``pix_out_tready`` low, the beat does not change.
+
+Throughput and latency
+----------------------
+
+The engine works on one group of six pixels a cycle, so a line of 64 beats
+passes in 86 cycles. When tile fetch always has a beat valid and writeback
+is always ready, ``pix_in_tready`` and ``pix_out_tvalid`` are each high in
+64 of every 86 cycles on average once the strip is running, and one line
+leaves every 86 cycles. A slower source or sink sets the pace instead.
+
+The engine holds 4 input beats and 15 output words. Each launch that
+completes an output word reserves a place for it, so when writeback holds
+``pix_out_tready`` low, launches stop once all 15 places are taken, and
+``pix_in_tready`` falls once the 4 input beats are full. No beat is dropped,
+and the engine resumes at full rate when writeback is ready again. The
+output buffer covers the 20 cycles that a reserved place takes to return, so
+a writeback that is always ready never holds back the input.
+
+Output line ``o`` is formed while input line ``o + 8`` arrives, and its
+words trail the input by about three beats of that line. After the strip's
+last input beat, the engine makes about 8 * 86 + 3 = 691 more launches, one
+a cycle, to deliver its last eight lines, and the last output beat leaves
+20 cycles after the last launch. With a ready writeback, ``pix_in_tready``
+is therefore low for about 715 cycles between two strips.
 
 Registers
 ---------
