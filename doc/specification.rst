@@ -280,8 +280,8 @@ macro                  count  contents
                               line ``l`` in macro ``l mod 3`` at slot
                               ``floor(l / 3) mod 4`` (words ``64 * slot + w``)
 ``fakeregfile_64x64``  2      run table, 16 bits a column, 4 columns a word;
-                              columns 0 to 255 in the first, 256 to 511 in the
-                              second
+                              word ``w`` (columns ``4w`` to ``4w + 3``) in
+                              macro ``w mod 2`` at address ``floor(w / 2)``
 =====================  =====  ===============================================
 
 Line indices count from the first line of the strip. Every access lies at a
@@ -385,17 +385,94 @@ The RTL checks the schedule with assertions: at most one read a bank in a
 cycle (``one_read``), no write into a full queue (``queue_room``), and no read
 of a bank word that is still queued (``queue_clear``), in ``mlaa_linebuf``.
 Each memory wrapper asserts one access a port in a cycle, and that every
-enabled address is known and below the macro's depth. ``mlaa_ctrl`` asserts
+enabled address is known and below the macro's depth. The run-table wrapper
+also asserts that no word is read on the edge that writes it
+(``no_read_of_write``). ``mlaa_ctrl`` asserts
 that no stream's word index passes word 63.
 
 Record and run-table schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+The run table and the edge records are scheduled from the group index
+alone. Every access is issued a fixed number of cycles after the flag stage
+(stage 4) of the launch that needs or completes it, so a gap between
+launches delays the access with its group and never changes its order. The
+groups of a line must arrive in order, 0 to ``G - 1``, which both units
+assert (``groups_in_order``).
+
+================================  ====================  ==========================
+access                            cycles after the      issued by
+                                  flag stage
+================================  ====================  ==========================
+run-table read                    4                     the group that first needs
+                                                        the word
+run-table write                   6                     the group that merges the
+                                                        word's last column
+edge-record read of line ``y-8``  4                     the group that first needs
+                                                        the word
+edge-record write of line ``y``   8                     the group that holds the
+                                                        word's last record
+================================  ====================  ==========================
+
+Run table
+"""""""""
+
+The entry of column ``x`` holds ``L(x, l)`` in bit ``l mod 8`` and
+``T(x, l)`` in bit ``8 + (l mod 8)`` for the last eight lines. It lies in
+bits ``16 * (x mod 4) + 15 .. 16 * (x mod 4)`` of word ``floor(x / 4)``.
+When line ``y`` arrives, each entry is read, the window of lines ``y - 8`` to
+``y`` gives ``du`` and ``su`` for line ``y`` and ``dd`` and ``sd`` for line
+``y - 8``, and the entry is written back with line ``y`` in place of line
+``y - 8``. Lines before the first line of the strip read as 0, whatever the
+table holds.
+
+Group ``g`` covers columns ``L * g`` to ``L * g + L - 1``, clipped to 511.
+It reads the words that no earlier group of its line has read, takes the
+word that it shares with the group before from a copy held from that
+group's read, and writes every word whose last column it merges. The held
+copy lacks the merge of the group that read it, but the next group takes
+only its own columns from it. At six lanes the pattern repeats every two
+groups:
+
+===========  ====================  ===================  ======================
+group        columns               reads                writes
+===========  ====================  ===================  ======================
+``2k``       ``12k`` to ``12k+5``  words ``3k``,        word ``3k``
+                                   ``3k+1``
+``2k + 1``   ``12k+6`` to          word ``3k+2``        words ``3k+1``,
+             ``12k+11``                                 ``3k+2``
+85           510 and 511           none                 word 127
+===========  ====================  ===================  ======================
+
+The two words of a group are consecutive, so they lie in different macros,
+and each macro sees at most one read and one write a cycle. Columns 512 to
+515 of group 85 are never read or written, and their entries read as 0. At
+four lanes every group reads and writes one word, and at two lanes the even
+group reads the word and the odd group writes it.
+
+The read of a cycle belongs to the launch four cycles before and the write
+to the launch six cycles before. Within a line the words that a group reads
+lie after every word that the two groups before it complete. At a line
+boundary group 0 reads words 0 and 1 while words 126 and 127 are written,
+so no read meets a write of the same address, which the macro does not
+define. Line 0 issues no read, because at six lanes its first groups would
+otherwise read words 0 and 1 in the same cycle as the last flush groups of
+the strip before write them. Line 0 needs no table data, since lines before
+the first line of the strip read as 0.
+
+No read reaches a word still to be written. A word is read for line ``y``
+by the first group that touches it, and it was last written for line
+``y - 1`` at least ``G - 1`` launches earlier.
+
+Edge records
+""""""""""""
+
 The edge record of pixel ``(x, l)`` is written once line ``l`` has been
-through the vertical search. It is read with the launch of pixel ``x`` of
-line ``l + 8``, 16 pixels ahead of its output, where the horizontal
-look-ahead needs it. A read issued with the output group instead would meet
-the first writes of line ``l + 9`` in one macro. The record holds:
+through the vertical search. Its word is read with the first launch of line
+``l + 8`` that reaches the word, ``D`` groups ahead of the output, where the
+horizontal look-ahead needs it. A read issued with the output group instead
+would meet the first writes of line ``l + 9`` in one macro. The record
+holds:
 
 =====  ===============================================
 bits   field
@@ -409,14 +486,40 @@ bits   field
 
 Pixel ``x`` of a record word is in bits ``8 * (x mod 8) + 7 .. 8 * (x mod 8)``.
 
-The run-table entry of column ``x`` holds ``L(x, l)`` in bit ``l mod 8`` and
-``T(x, l)`` in bit ``8 + (l mod 8)`` for the last eight lines. Column ``x`` is
-in word ``(x mod 256) / 4`` at bits ``16 * (x mod 4) + 15 .. 16 * (x mod 4)``.
-When line ``y`` arrives, each entry is read, the window of lines ``y - 8`` to
-``y`` gives ``du`` and ``su`` for line ``y`` and ``dd`` and ``sd`` for line
-``y - 8``, and the entry is written back with line ``y`` in place of line
-``y - 8``. Lines before the first line of the strip read as 0, whatever the
-table holds.
+The records of line ``y`` are gathered into 8-record words, and each word is
+written once its last record is in. Group 85 completes word 63. The records
+of line ``y - 8`` are read as whole words into a buffer of the latest and
+the previous word. Group ``g`` reads the word of its last pixel when no
+earlier group of the line has read it, and takes its records from the
+16-record buffer at offset ``L * g - 8 * (latest - 1)``, where ``latest`` is
+the index of the latest word. Group 85 would need word 64, which does not
+exist. A word of zeros is shifted into the buffer without a read instead, so
+the offsets keep their pattern and lanes 2 to 5 read as 0. At six lanes the
+schedule repeats every four groups:
+
+==========  ========================  ===================  ======  ==============
+group       pixels                    read                 offset  write
+==========  ========================  ===================  ======  ==============
+``4k``      ``24k`` to ``24k+5``      word ``3k``          8       none
+``4k + 1``  ``24k+6`` to ``24k+11``   word ``3k+1``        6       word ``3k``
+``4k + 2``  ``24k+12`` to ``24k+17``  word ``3k+2``        4       word ``3k+1``
+``4k + 3``  ``24k+18`` to ``24k+23``  none                 10      word ``3k+2``
+85          510 and 511               zeros, no read       6       word 63
+==========  ========================  ===================  ======  ==============
+
+Reads of lines before the first line of the strip are not issued, and zeros
+enter the buffer in their place.
+
+The write of a cycle belongs to the launch eight cycles before and the read
+to the launch four cycles before. The two launches are at most four apart,
+so the write is of line ``y`` or ``y - 1`` while the read is of line
+``y - 8``. The three lines are in macros ``y mod 3``, ``(y - 1) mod 3`` and
+``(y + 1) mod 3``, so a write never meets a read in one macro, with or
+without launch gaps, and no write queue is needed.
+
+No read reaches a word still to be written. The last word of line ``y - 8``
+is written eight cycles after the flag stage of the line's last group, and
+its slot is next written by line ``y + 4``.
 
 Settings and control
 --------------------
@@ -507,12 +610,13 @@ LANES    cells         registers  cycles a line    state
 4        38,940        11,074     128              built, the chosen value
 =======  ============  =========  ===============  ==========================
 
-Neither comes near the estimate of 75,000 cells. A count of 6 would come
-nearer, but the RTL does not build it, because the memory word of 8 pixels
-holds no whole number of 6-pixel groups and the per-macro launch reservation
-that such a count needs is not written. ``LANES`` therefore stays at 4, which
-meets the throughput of one strip line per 128 cycles. The layout is sized
-from the synthesized cells, not from the estimate.
+Neither comes near the estimate of 75,000 cells. ``LANES`` is 6, which comes
+nearer and meets the required throughput of one strip line per 86
+cycles. The memory word of 8 pixels holds no whole number of 6-pixel groups,
+so every color stream has its own word register (see Word streams). The
+six-lane engine has not been through trial synthesis, and the table has no
+row for it yet. The layout is sized from the synthesized cells, not from the
+estimate.
 
 Core size
 ~~~~~~~~~
@@ -601,9 +705,9 @@ logic, about                                     655
 
 The flop-to-SRAM budget is 650 ps. The macros' 50 ps input hold is covered by
 the early clock at every corner, without delay buffers. The lead is set to
-60 ps at FF, where hold binds, and grows to about 140 ps at SS (see Clock
-structure), so at SS the paths into the macros have about 80 ps less than
-this table and the read paths about 80 ps more. The routed layouts close
+60 ps at FF, where hold binds, and grows to about 118 ps at SS (see Clock
+structure), so at SS the paths into the macros have about 58 ps less than
+this table and the read paths about 58 ps more. The routed layouts close
 setup with it.
 
 ===============================================  ======
@@ -621,25 +725,28 @@ Plan about 450 ps of logic after the tap multiplexer.
 Memory streams
 ~~~~~~~~~~~~~~
 
-At 4 lanes a memory word (8 pixels) passes every two cycles, so every stream
-of the color and record macros uses one cycle in two. The launch rule puts
-reads in the first cycle of a word and writes in the last, so the two
-streams that share a single-port macro at a line boundary are always on
-opposite cycles.
+At six lanes a line of 64 words passes in 86 cycles, so every stream of the
+color and record macros uses 64 cycles of a line slot, three in four within
+the line. Each run-table macro takes half of the line's 128 words, so it
+also sees 64 reads and 64 writes a line. Reads keep the fixed cycles of
+their groups. Only the color banks need a write queue, because a line write
+can meet a read in the same single-port bank.
 
 =====================  ======  ===================================  =========================================
 macro                  ports   streams during launch line ``y``     streams that meet
 =====================  ======  ===================================  =========================================
-``fakeram7_64x256``    1       one each: write ``y``, read          read of the tail of ``y - 10`` with the
-                               ``y - 1``, ``y - 7``, ``y - 8``,     write of the head of ``y``, and write of
-                               ``y - 9``                            the tail of ``y - 1`` with its own head
-                                                                    read, on opposite cycles
-``fakeram_256x64``     1       write ``y``, read ``y - 8``          none, because line ``y - 1`` is written
-                                                                    to macro ``(y - 1) mod 3`` while line
-                                                                    ``y - 8`` is read from ``(y + 1) mod 3``
-``fakeregfile_64x64``  1R, 1W  read and rewrite of the columns      none, because reads and writes have
-                               that it holds, one word a cycle      their own ports
-                               during its half of the line
+``fakeram7_64x256``    1       write ``y``, read ``y - 1`` (line    read of the tail of ``y - 10`` with the
+                               above) and ``y - 7`` to ``y - 10``   write of the head of ``y``, and write of
+                               (blender)                            the tail of ``y - 1`` with its own head
+                                                                    read, resolved by the write queue
+``fakeram_256x64``     1       write ``y`` and the tail of          none, because lines ``y`` and ``y - 1``
+                               ``y - 1``, read ``y - 8``            are written to macros ``y mod 3`` and
+                                                                    ``(y - 1) mod 3`` while line ``y - 8``
+                                                                    is read from ``(y + 1) mod 3``
+``fakeregfile_64x64``  1R, 1W  read and rewrite of every word,      none, because reads and writes have
+                               word ``w`` in macro ``w mod 2``,     their own ports and never share an
+                               at most one read and one write a     address in a cycle
+                               cycle in each macro
 =====================  ======  ===================================  =========================================
 
 Strip, flush and frame times
@@ -654,12 +761,15 @@ is always ready and that tile fetch keeps the input full.
 =====  ==============  ===  ============  =================  ==========
 LANES  cycles a line   D    flush         strip of 1600      frame
 =====  ==============  ===  ============  =================  ==========
-2      256             8    2,056         411,656 cycles     2.35 ms
+6      86              3    691           138,291 cycles     0.79 ms
 4      128             4    1,028         205,828 cycles     1.18 ms
+2      256             8    2,056         411,656 cycles     2.35 ms
 =====  ==============  ===  ============  =================  ==========
 
-At 4 lanes the engine takes and delivers one line every 128 cycles, which is
-one 256-bit beat every two cycles on each stream.
+At six lanes the engine takes and delivers one line every 86 cycles, which
+is 64 beats of 256 bits in 86 cycles on each stream. The frame column counts
+six strips of 1600 lines at 1.05 GHz, which is 829,746 cycles at six lanes.
+The four- and two-lane builds take 128 and 256 cycles a line.
 
 Floorplan
 ---------
@@ -819,30 +929,41 @@ The three clocks are asynchronous to each other and each has its own tree.
 opposite edges, and ``clk_cfg`` the register block.
 
 The clock pins of the fifteen macros are taken off the ``clk_core`` register
-tree and driven from a branch of their own that arrives ahead of the
-registers that feed them. This covers the macros' 50 ps input hold without
-delay buffers, which would otherwise be needed, about five on each of the
-3,100 macro inputs, and the channels have no room for them.
+tree so that the macros are clocked ahead of the registers that feed them.
+This covers the macros' 50 ps input hold without delay buffers, which would
+otherwise be needed, about five on each of the 3,018 macro inputs, and the
+channels have no room for them.
 
-The branch taps the clock port, and the register tree is delayed behind its
-root by buffers until the lead is about 60 ps at FF. The lead is set at the
-fast corner because the macros' hold binds there. Every stage of both
-branches is slower at SS, so the lead, which is the difference of their
-arrivals, grows to a little over twice its value at FF:
+Each macro is clocked from its own chain of BUFx12f buffers, the register
+tree's own buffer, with at most 70 um of wire a stage. The chain starts at a
+net of the register tree above the clock gates. The clock tree stage picks
+the tap whose arrival plus the chain puts the macro 60 ps ahead of the mean
+register arrival at FF, within 5 ps, and among such taps the one with the
+shortest chain. The lead is set at the fast corner because the macros' hold
+binds there. The far banks cannot lead a balanced tree by 60 ps, so the
+register tree is delayed behind its root by LVT BUFx4 buffers, two on the
+four-lane layout.
+
+The chains are built of the same stages as the trunk that they run beside,
+so the lead grows from FF to SS about as the register arrival does. A
+branch from the clock port would be mostly wire, whose delay is the same at
+every corner, and its lead would grow to more than twice the FF value at SS.
+The routed four-lane layout of commit ``2bfb4dc`` gives these leads (run
+record "Macro clock lead across corners"):
 
 ==========  ==============  ==============================
 corner      lead (ps)       held to
 ==========  ==============  ==============================
-FF          50 to 70        the 50 ps macro hold, and the
-                            60 ps of the memory budgets
-SS          about 140       reported, no limit
+FF          63.7, each      the 50 ps macro hold, and the
+            macro 54.6 to   60 ps of the memory budgets
+            74.4
+TT          82.8            reported, no limit
+SS          117.7           reported, no limit
 ==========  ==============  ==============================
 
-The larger lead at SS takes about 80 ps more than the memory budgets assume
-from the paths into the macros and gives it to the read paths. On the
-layout of the run record "Layout at 62% utilization" the lead is 63.3 ps at
-FF and 141.3 ps at SS. The clock tree stage sizes the last delay buffer for
-the lead nearest 60 ps at FF, because a whole buffer adds about 15 ps.
+The six-lane figures follow from the six-lane layout. At SS the lead takes
+about 58 ps more than the memory budgets assume from the paths into the
+macros and gives it to the read paths.
 
 The port budgets assume that a port register sees its clock at the tree's
 mean arrival. You therefore balance the pixel port registers and both crossing
