@@ -201,3 +201,57 @@ reviewed again in the same way.
        macro clock from the first synthesis on (Sizes and margins).
      - placed timing at SS, and the sign-off's slack check on every routed
        layout (run records)
+
+Review of the six-lane change
+-----------------------------
+
+The change to six lanes (specification, Dataflow, Launch rule and Memories)
+was reviewed in the same way, against the requirements, the plan and the
+four-lane memory schedule. The numbers continue those of the plan's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 9 25 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - Group 85 spans lane positions 510 to 515. A schedule that counts lanes
+       issues run-table word 128, which macro 0 decodes as address 0
+       (columns 0 to 3), so every line overwrites the flags of columns 0 to 3
+       with the zeros of the blank lanes and cuts the runs there. The same
+       rule reads a 65th color word, also decoded as word 0.
+     - medium
+     - Every schedule counts pixel positions 0 to 511 only, so group 85
+       touches color and record word 63 and run-table word 127, and a step
+       past pixel 511 shifts zeros into the word buffer with no access. Each
+       memory wrapper asserts that every address is below the macro's depth
+       (Memories).
+     - ``test=edges`` (edges in columns 0 to 3 and 508 to 511 over many
+       lines, checked pixel by pixel with the wrapper assertions on), and the
+       search unit bench with the run-table address assertion
+   * - 12
+     - About 49,600 synthesized cells and 18,136 um² of macros give a core of
+       about 206 um at 62%, but a row of five banks with its channels, the
+       crossing strips and the keep-outs needs about 209 um, so two rows of
+       five banks do not fit.
+     - low
+     - The banks stand in rows of four, four and two, as in the four-lane
+       layout, and the bank channels and the placement are derived again from
+       the placed density and the congestion map (Floorplan).
+     - placement and global route at six lanes with no overflow, read from
+       the congestion map and the layout picture (run record "Six-lane
+       layout")
+
+The review also recomputed, and found sound, 86 groups a line, a look-ahead
+of three groups, a flush of 691 launches and about 0.79 ms a frame, that only
+the two stated pairs of streams share a color bank and need a write queue of
+a few words that drains into the bank's free cycles, that no read reaches a
+queued word, that the record streams at a line boundary are in three
+different macros, that the interleaved run table gives each macro at most one
+read and one write a group, the beat rates of both gearboxes, the output
+credits and the flush with no following strip, the six-pixel recurrence
+within 720 ps, and about 4,000 flops of buffers and queues.
