@@ -94,8 +94,10 @@ foreach inst $held_cells {
 hold_crossing_nets
 flow_note "$bit_count crossing bits placed at both core edges"
 
-# Place the rest
-global_placement -timing_driven -density $place(density)
+# Place the rest, spreading cells where the global routes crowd. The
+# six-lane line buffer packed the bank channels so densely that detailed
+# routing left thousands of M6 shorts there.
+global_placement -timing_driven -routability_driven -density $place(density)
 
 # Stitch the scan chains by the placed locations
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -11,7 +11,8 @@ set macros(bank) fakeram7_64x256
 set macros(record) fakeram_256x64
 set macros(run_table) fakeregfile_64x64
 set macros(halo) 2.0
-set macros(bank_channel) 14.0
+# 16 um is the widest channel that still lies over a bank of the other row
+set macros(bank_channel) 16.0
 set macros(record_channel) 8.0
 set macros(bank_row_gap) 2.0
 set macros(bank_to_record) 10.8
