@@ -1,16 +1,12 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``7ba7fee031b2``.
+``make pin-table`` wrote this table from the routed DEF of commit ``64b60de2a161``.
 
 =======  =====  =====  ======  =============================  ==================
 net      layer  width  straps  x of centre                    y
 =======  =====  =====  ======  =============================  ==================
-``VDD``  M9     0.400  27      6.590 to 193.790, every 7.200  1.071 to 200.349
-``VDD``  M9     0.400  1       124.436                        49.370 to 96.430
-``VDD``  M9     0.400  1       198.036                        49.370 to 96.430
-``VDD``  M9     0.400  1       1.396                          151.191 to 200.349
-``VDD``  M9     0.400  1       198.916                        151.191 to 200.349
-``VSS``  M9     0.400  27      7.230 to 194.430, every 7.200  1.040 to 200.380
-``VSS``  M9     0.400  1       198.676                        49.401 to 96.399
-``VSS``  M9     0.400  1       148.996                        49.640 to 96.160
-``VSS``  M9     0.400  1       2.036                          151.160 to 200.380
-``VSS``  M9     0.400  1       199.396                        151.160 to 200.380
+``VDD``  M9     0.400  29      9.065 to 210.665, every 7.200  1.071 to 212.530
+``VDD``  M9     0.400  1       155.716                        61.551 to 108.549
+``VDD``  M9     0.400  1       1.396                          163.310 to 212.530
+``VSS``  M9     0.400  29      9.705 to 211.305, every 7.200  1.040 to 212.499
+``VSS``  M9     0.400  1       156.356                        61.520 to 108.580
+``VSS``  M9     0.400  1       2.036                          163.341 to 212.499
 =======  =====  =====  ======  =============================  ==================
