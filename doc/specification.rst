@@ -601,29 +601,40 @@ Lane count
 ~~~~~~~~~~
 
 ``LANES`` sets the size of the engine. It was set after trial synthesis of
-the whole top, with registers kept and the macros counted:
+the whole top at each value that the RTL builds, with registers kept and the
+macros counted, and a placement of each in the flow of commit ``64b60de``.
+Placed cells include scan, port and repair buffers and tap cells, and leave
+out fill.
 
-=======  ============  =========  ===============  ==========================
-LANES    cells         registers  cycles a line    state
-=======  ============  =========  ===============  ==========================
-2        28,239        8,521      256              built, bench passes
-4        38,940        11,074     128              built, the chosen value
-=======  ============  =========  ===============  ==========================
+=======  ===========  =========  ============  =============  ==========================
+LANES    synthesized  registers  placed        cycles a line  state
+=======  ===========  =========  ============  =============  ==========================
+2        30,720       9,265      no floorplan  256            bench passes (short runs)
+4        41,519       11,904     57,268 (1)    128            bench passes (short runs)
+6        57,483       16,097     73,498        86             the design
+=======  ===========  =========  ============  =============  ==========================
 
-Neither comes near the estimate of 75,000 cells. ``LANES`` is 6, which comes
-nearer and meets the required throughput of one strip line per 86
+(1) A trial with the placement's legality check lifted. At four lanes 87 of
+the east crossing flops overlap their neighbors after timing repair, so the
+flow stops at that check. At two lanes the core is too small for the bank
+channels to lie over the other row's banks, so the macro stage stops. Neither
+was pursued, because the design is built at six lanes.
+
+Six lanes come nearest the estimate of about 75,000 placed cells, so
+``LANES`` is 6. It meets the required throughput of one strip line per 86
 cycles. The memory word of 8 pixels holds no whole number of 6-pixel groups,
-so every color stream has its own word register (see Word streams). The
-six-lane engine has not been through trial synthesis, and the table has no
-row for it yet. The layout is sized from the synthesized cells, not from the
-estimate.
+so every color stream has its own word register (see Word streams).
 
 Core size
 ~~~~~~~~~
 
 You size the outline for 62% utilization, counting the macros and the standard
-cells together. The macro sizes are those of the kit's LEF views, and the cell
-area is the estimate of about 75,000 cells at about 0.145 um² each.
+cells together. The macro sizes are those of the kit's LEF views. The plan
+took about 75,000 cells at about 0.145 um² each. Six lanes synthesize to
+57,483 cells and 9,540.8 um², which is the area that the floorplan stage
+uses. Placement then adds scan, buffers and taps, to 73,498 cells and
+11,743 um², so the plan's count was close, but its area per cell was too
+small for the synthesized netlist.
 
 =====================  ======  ===============  ============
 item                   count   size (um)        area (um²)
@@ -631,14 +642,14 @@ item                   count   size (um)        area (um²)
 ``fakeram7_64x256``    10      33.25 x 46.8     15,561
 ``fakeram_256x64``     3       16.72 x 42.0     2,107
 ``fakeregfile_64x64``  2       8.36 x 28.0      468
-standard cells         75,000  0.145 um² each   10,875
-total                                           29,011
-core at 62%                    216.3 x 216.3    46,792
+synthesized cells      57,483  0.166 um² each   9,541
+total                                           27,677
+core at 62%                    211.41 x 211.41  44,694
 =====================  ======  ===============  ============
 
-When synthesis gives the real cell area, you recompute the side in the same
-way. The macros take 39% of the core, so the cells average about 38% of the
-area that the macros leave.
+The side is rounded to whole rows of 0.27 um, which gives 61.92%. With the
+margin of 1.08 um the die is 213.57 um on a side (45,612 um²). The macros
+take 41% of the core.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -776,9 +787,9 @@ Floorplan
 
 The outline is square. The floorplan stage sizes the core for 62%
 utilization from the synthesized cell area and the macros, as Core size
-describes, and rounds the side to whole rows. With 6,461 um² of cells and
-18,136 um² of macros the core is 199.26 um on a side, and the die is
-201.42 um with a margin of 1.08 um. The pixel streams have their pins on the
+describes, and rounds the side to whole rows. With 9,540.8 um² of cells and
+18,136 um² of macros the core is 211.41 um on a side, and the die is
+213.57 um with a margin of 1.08 um. The pixel streams have their pins on the
 south edge, the input in the west half and the output in the east half. The
 L2 bus enters on the west edge and leaves on the east edge, and the register
 and test ports are on the north edge. ``clk_core`` and ``rst_core_n`` are at
@@ -790,9 +801,10 @@ Macros
 
 The ten color banks stand as five mirrored pairs. One bank of a pair is
 flipped (MY), so that both pin edges (M4, on the west side of an unflipped
-bank) face a shared channel of 14 um, where the read multiplexers start. A
+bank) face a shared channel of 16 um, where the read multiplexers start. A
 row of five banks does not fit this core: with two pair channels, the single
-bank's own channel and the two crossing strips it needs 208.7 um. Two pairs
+bank's own channel and the two crossing strips it needs 214.7 um, against a
+core of 211.41 um. Two pairs
 therefore stand in the north row, two in the south row, and the fifth pair in
 the record row below them.
 
@@ -815,17 +827,24 @@ macro has a channel of 8 um in front of its pin edge.
 row      macros from west to east                        bank channels (um from the
                                                          core's west edge)
 =======  ==============================================  ===========================
-north    banks 0 and 1, register block, banks 2 and 3    37.7-51.7, 147.5-161.5
-south    banks 4 and 5, banks 6 and 7                    52.4-66.4, 132.9-146.9
-record   run tables 0 and 1, banks 8 and 9, edge         71.9-85.9
+north    banks 0 and 1, register block, banks 2 and 3    37.7-53.8, 157.7-173.7
+south    banks 4 and 5, banks 6 and 7                    56.4-72.5, 139.0-155.0
+record   run tables 0 and 1, banks 8 and 9, edge         77.0-93.0
          records 0 to 2
 =======  ==============================================  ===========================
 
 The north and south rows are 46.8 um high and stand 2 um apart, so that the
 router can reach the lowest pins of the north banks. The record row is
-187.4 um wide and 46.8 um high at the fifth pair. Every macro has a keep-out
-of 2 um. The macros take 46% of the core, so the cells average about 38% of
-the area that the macros and their keep-outs leave.
+189.4 um wide and 46.8 um high at the fifth pair. Every macro has a keep-out
+of 2 um. The macros take 41% of the core.
+
+The channels were 14 um wide at four lanes. At six lanes the line buffer's
+word registers and write queue filled them so densely that detailed routing
+still had 3,226 violations after nine passes, mostly M6 shorts in the two
+channels of the south row. The channels are now 16 um, the widest at which
+each channel of one row still lies over a bank of the other, and placement
+spreads cells where the global routes crowd (run record "Six-lane
+layout").
 
 Logic
 ~~~~~
