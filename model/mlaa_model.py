@@ -12,6 +12,18 @@ H_REACH = 15
 V_REACH = 7
 MAX_HEIGHT = 4095
 
+# engine size and clock, for the throughput figures
+LANES = 6
+LOOKAHEAD_PIXELS = 16
+OUTPUT_LAG = 8
+CLOCK_PERIOD_NS = 0.952
+FRAME_STRIPS = 6
+FRAME_HEIGHT = 1600
+
+# Lines of a repeated strip that are stored in full above and below its
+# period. An output line depends on the input lines up to 8 above and below.
+REPEAT_MARGIN = 10
+
 NONE = 0
 UP = 1
 DOWN = 2
@@ -47,6 +59,44 @@ def shape(a, b):
 def strip_height(height):
     height &= 0xFFF
     return height if height else 1
+
+
+# throughput at a lane count, one launch a cycle
+
+def groups(lanes=LANES):
+    return -(-WIDTH // lanes)
+
+
+def lookahead_groups(lanes=LANES):
+    return -(-LOOKAHEAD_PIXELS // lanes)
+
+
+def line_cycles(lanes=LANES):
+    return groups(lanes)
+
+
+def flush_launches(lanes=LANES):
+    return OUTPUT_LAG * groups(lanes) + lookahead_groups(lanes)
+
+
+def strip_launches(height, lanes=LANES):
+    return (strip_height(height) + OUTPUT_LAG) * groups(lanes) + lookahead_groups(lanes)
+
+
+def frame_ms(lanes=LANES, height=FRAME_HEIGHT, strips=FRAME_STRIPS, period_ns=CLOCK_PERIOD_NS):
+    return strips * strip_launches(height, lanes) * period_ns * 1e-6
+
+
+def figures(lanes=LANES):
+    return {
+        "lanes": lanes,
+        "groups": groups(lanes),
+        "line_cycles": line_cycles(lanes),
+        "lookahead_groups": lookahead_groups(lanes),
+        "flush_launches": flush_launches(lanes),
+        "strip_launches": strip_launches(FRAME_HEIGHT, lanes),
+        "frame_ms": frame_ms(lanes),
+    }
 
 
 def edge_flags(lines, threshold):
@@ -234,6 +284,46 @@ def antialias(image, settings):
     return output
 
 
+# strips stored as one period of input lines
+
+def expand_input(pattern, height):
+    """Return the input lines of a strip whose line y is pattern line y mod period."""
+    return [pattern[y % len(pattern)] for y in range(strip_height(height))]
+
+
+def compress_output(lines, period):
+    """Keep the margins and one period of a repeated strip's output, and check the rest repeats."""
+    height = len(lines)
+    head = REPEAT_MARGIN + period
+    if height < 2 * REPEAT_MARGIN + period:
+        raise ValueError(f"strip of {height} lines is too short to repeat a period of {period}")
+    for y in range(head, height - REPEAT_MARGIN):
+        if lines[y] != lines[REPEAT_MARGIN + (y - REPEAT_MARGIN) % period]:
+            raise ValueError(f"output line {y} does not repeat with period {period}")
+    return lines[:head] + lines[height - REPEAT_MARGIN:]
+
+
+def expand_output(stored, height, period):
+    height = strip_height(height)
+    head = REPEAT_MARGIN + period
+    lines = []
+    for y in range(height):
+        if y < head:
+            lines.append(stored[y])
+        elif y >= height - REPEAT_MARGIN:
+            lines.append(stored[head + y - (height - REPEAT_MARGIN)])
+        else:
+            lines.append(stored[REPEAT_MARGIN + (y - REPEAT_MARGIN) % period])
+    return lines
+
+
+def stored_lines(height, period):
+    """Return the input and output lines that a case file holds for one strip."""
+    if not period:
+        return strip_height(height), strip_height(height)
+    return period, 2 * REPEAT_MARGIN + period
+
+
 # hex files as the testbench reads them
 
 def read_words(path):
@@ -256,14 +346,15 @@ def read_settings(path):
     settings = []
     for word in words[1:]:
         height = (word >> 8) & 0xFFF
-        if not 1 <= height <= MAX_HEIGHT:
-            raise ValueError(f"{path}: strip height {height} out of range")
-        settings.append((height, word & 0xFF))
+        period = (word >> 20) & 0xFFF
+        if period and strip_height(height) < 2 * REPEAT_MARGIN + period:
+            raise ValueError(f"{path}: strip height {height} too short for a period of {period}")
+        settings.append((height, word & 0xFF, period))
     return settings
 
 
-def settings_word(height, threshold):
-    return ((height & 0xFFF) << 8) | (threshold & 0xFF)
+def settings_word(height, threshold, period=0):
+    return ((period & 0xFFF) << 20) | ((height & 0xFFF) << 8) | (threshold & 0xFF)
 
 
 def beats_to_lines(beats):
@@ -297,7 +388,7 @@ def write_beats(path, lines, writer):
 
 def write_settings(path, settings, writer):
     text = [HEADER.format(writer), f"{len(settings):08x}"]
-    text += [f"{settings_word(height, threshold):08x}" for height, threshold in settings]
+    text += [f"{settings_word(*strip):08x}" for strip in settings]
     Path(path).write_text("\n".join(text) + "\n")
 
 
@@ -320,6 +411,22 @@ def show_pixel(lines, result, strip, x, y):
     print("  weights top bottom left right", *result.weights[y][x])
 
 
+def write_lanes(path, lanes, writer):
+    """Write the lane count and the figures that follow from it, one word a line."""
+    names = ("lanes", "groups", "line_cycles", "lookahead_groups", "flush_launches")
+    values = figures(lanes)
+    text = [HEADER.format(writer)]
+    text += [f"{values[name]:08x}  // {name} {values[name]}" for name in names]
+    Path(path).write_text("\n".join(text) + "\n")
+
+
+def print_figures(lanes):
+    values = figures(lanes)
+    print(f"lanes {lanes}: {values['groups']} groups a line, {values['line_cycles']} cycles a line, "
+          f"D {values['lookahead_groups']}, flush {values['flush_launches']} launches, "
+          f"strip of {FRAME_HEIGHT} {values['strip_launches']} cycles, frame {values['frame_ms']:.2f} ms")
+
+
 def main(argv=None):
     try:
         return check_case(argv)
@@ -330,29 +437,42 @@ def main(argv=None):
 
 def check_case(argv):
     parser = argparse.ArgumentParser(description="Run the reference model on a test case.")
-    parser.add_argument("case", help="case path without suffix, e.g. tests/cases/random1")
+    parser.add_argument("case", nargs="?", help="case path without suffix, e.g. tests/cases/random1")
     parser.add_argument("--output", help="write the output beats here instead of checking NAME.out.hex")
     parser.add_argument("--pixel", action="append", default=[], metavar="S,X,Y",
                         help="print flags, runs and weights of pixel (X, Y) of strip S")
+    parser.add_argument("--lanes", type=int, default=LANES, help=f"lane count of the figures (default {LANES})")
+    parser.add_argument("--figures", action="store_true", help="print the throughput figures at --lanes")
     args = parser.parse_args(argv)
 
+    if args.lanes < 1:
+        raise ValueError(f"lane count {args.lanes} out of range")
+    if args.figures:
+        print_figures(args.lanes)
+    if not args.case:
+        if not args.figures:
+            parser.error("give a case or --figures")
+        return 0
+
     settings = read_settings(args.case + ".cfg.hex")
-    image = beats_to_lines(read_words(args.case + ".in.hex"))
-    total = sum(height for height, _ in settings)
-    if total != len(image):
-        raise ValueError(f"settings give {total} lines, input has {len(image)}")
+    stored = beats_to_lines(read_words(args.case + ".in.hex"))
+    total = sum(stored_lines(height, period)[0] for height, _, period in settings)
+    if total != len(stored):
+        raise ValueError(f"settings give {total} input lines, input has {len(stored)}")
 
     # run the strips
     results = []
     output = []
     start = 0
-    for number, (height, threshold) in enumerate(settings):
-        lines = image[start:start + height]
+    for number, (height, threshold, period) in enumerate(settings):
+        count = stored_lines(height, period)[0]
+        lines = expand_input(stored[start:start + count], height)
         result = run_strip(lines, height, threshold)
         results.append((lines, result))
-        output.extend(result.lines)
-        start += height
-        print(f"strip {number}: height {height} threshold {threshold} edges {result.edges} "
+        output.extend(compress_output(result.lines, period) if period else result.lines)
+        start += count
+        repeat = f" period {period}" if period else ""
+        print(f"strip {number}: height {strip_height(height)}{repeat} threshold {threshold} edges {result.edges} "
               f"weights {result.nonzero_weights} open {result.open_runs} clamped {result.clamped}")
 
     for text in args.pixel:

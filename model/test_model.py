@@ -175,6 +175,88 @@ def test_case_check_fails_on_corrupted_output():
         assert model.main([case]) == 1
 
 
+def test_lane_figures():
+    # the specification's table at 2 and 4 lanes, and six lanes with a partial last group
+    assert model.LANES == 6
+    expected = {
+        2: (256, 8, 2056, 411656, 2.35),
+        4: (128, 4, 1028, 205828, 1.18),
+        6: (86, 3, 691, 138291, 0.79),
+    }
+    for lanes, (cycles, lookahead, flush, strip, frame) in expected.items():
+        values = model.figures(lanes)
+        assert values["line_cycles"] == cycles, (lanes, values)
+        assert values["lookahead_groups"] == lookahead, (lanes, values)
+        assert values["flush_launches"] == flush, (lanes, values)
+        assert values["strip_launches"] == strip, (lanes, values)
+        assert round(values["frame_ms"], 2) == frame, (lanes, values)
+    assert model.figures() == model.figures(6)
+
+    # the last of 86 groups holds pixels 510 and 511
+    assert model.groups(6) * 6 - model.WIDTH == 4
+    assert model.strip_launches(0, 6) == model.strip_launches(1, 6) == 9 * 86 + 3
+
+
+def test_lanes_file():
+    with tempfile.TemporaryDirectory() as folder:
+        path = Path(folder) / "lanes.hex"
+        model.write_lanes(path, 6, "model/test_model.py")
+        assert model.read_words(path) == [6, 86, 86, 3, 691]
+        model.write_lanes(path, 4, "model/test_model.py")
+        assert model.read_words(path) == [4, 128, 128, 4, 1028]
+
+
+def repeated_lines(period, height):
+    pattern = blank(period)
+    for y in range(period):
+        for x in range(0, model.WIDTH, 7 + y % 5):
+            pattern[y][x] = WHITE
+        for x in range(3 * y, 3 * y + 20):
+            pattern[y][x] = model.pack(255, 0, 0)
+    return pattern, model.expand_input(pattern, height)
+
+
+def test_repeated_strip():
+    period = 12
+    height = 70
+    pattern, lines = repeated_lines(period, height)
+    assert lines[period + 5] == pattern[5]
+    output = model.run_strip(lines, height, 16).lines
+    stored = model.compress_output(output, period)
+    assert len(stored) == model.stored_lines(height, period)[1] == 2 * model.REPEAT_MARGIN + period
+    assert model.expand_output(stored, height, period) == output
+
+
+def test_repeat_check_fails_on_a_line_that_does_not_repeat():
+    period = 12
+    height = 70
+    _, lines = repeated_lines(period, height)
+    output = model.run_strip(lines, height, 16).lines
+    output[40] = list(output[40])
+    output[40][100] ^= 1
+    try:
+        model.compress_output(output, period)
+    except ValueError as error:
+        print(f"rejected as expected: {error}")
+    else:
+        raise AssertionError("an output line that does not repeat was accepted")
+
+
+def test_settings_word():
+    assert model.settings_word(4095, 16, 60) == 0x03CFFF10
+    with tempfile.TemporaryDirectory() as folder:
+        path = Path(folder) / "case.cfg.hex"
+        model.write_settings(path, [(0, 8, 0), (4095, 16, 60)], "model/test_model.py")
+        assert model.read_settings(path) == [(0, 8, 0), (4095, 16, 60)]
+        model.write_settings(path, [(30, 16, 60)], "model/test_model.py")
+        try:
+            model.read_settings(path)
+        except ValueError as error:
+            print(f"rejected as expected: {error}")
+        else:
+            raise AssertionError("a strip shorter than its period and margins was accepted")
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
     failed = 0
