@@ -262,10 +262,79 @@ def small_strips():
     return strips
 
 
+def edge_column_strip(seed, height):
+    rng = random.Random(seed)
+    canvas = Canvas(height)
+    canvas.gradient([rng.randint(40, 200) for _ in range(3)] + [255], [rng.randint(-2, 2) for _ in range(3)],
+                    [rng.randint(-1, 1) for _ in range(3)])
+    canvas.rect(40, 0, 100, height, color(rng))
+    canvas.rect(372, 0, 100, height, color(rng))
+
+    # draw bars one to four pixels wide on both strip edges, shorter and longer than a vertical run
+    y = 0
+    for width in (1, 2, 3, 4, 1, 3):
+        length = rng.choice((1, 2, 5, 7, 8, 9, 12))
+        canvas.rect(0, y, width, length, color(rng))
+        canvas.rect(WIDTH - width, y + 1, width, length, color(rng))
+        y = (y + length + rng.randint(0, 2)) % height
+
+    # draw horizontal runs that start or end in the first and last four columns
+    for start in range(4):
+        row = rng.randint(0, height - 1)
+        canvas.rect(start, row, rng.randint(1, 20), rng.randint(1, 3), tone(rng.choice((0, 255))))
+        row = rng.randint(0, height - 1)
+        length = rng.randint(1, 20)
+        canvas.rect(WIDTH - 4 + start - length + 1, row, length, rng.randint(1, 3), tone(rng.choice((0, 255))))
+
+    # draw steps that cross at both strip edges
+    canvas.staircase(0, rng.randint(-4, height // 3), 9, rng.choice((1, 2, 3, 4)), 1, color(rng))
+    canvas.staircase(WIDTH - 9, rng.randint(-4, height // 3), 9, rng.choice((1, 2, 3)), 2, color(rng))
+    for step in range(4):
+        row = rng.randint(1, height - 2)
+        canvas.rect(step, row, 1, 3, tone(250))
+        canvas.rect(WIDTH - 1 - step, row, 1, 3, tone(5))
+        canvas.rect(0, row + 2, step + 1, 1, tone(250))
+        canvas.rect(WIDTH - 1 - step, row - 1, step + 1, 1, tone(5))
+
+    # fill the edge columns with fine checkers and lone pixels
+    canvas.checkerboard(0, rng.randint(0, height - 6), 8, 6, rng.choice((1, 2, 3)), tone(0), tone(255))
+    canvas.checkerboard(WIDTH - 8, rng.randint(0, height - 6), 8, 6, rng.choice((1, 2, 3)), tone(255), tone(0))
+    for _ in range(height):
+        canvas.put(rng.randint(0, 3), rng.randint(0, height - 1), color(rng, extremes=0.8))
+        canvas.put(rng.randint(WIDTH - 4, WIDTH - 1), rng.randint(0, height - 1), color(rng, extremes=0.8))
+    place_clamp_motif(canvas, 17, rng.randint(1, height - 2), rng)
+    place_clamp_motif(canvas, WIDTH - 2, rng.randint(1, height - 2), rng)
+    return canvas.pixels
+
+
+def single_line_strip(seed):
+    rng = random.Random(seed)
+    canvas = Canvas(1, tone(128))
+    for x in list(range(8)) + list(range(WIDTH - 8, WIDTH)):
+        canvas.put(x, 0, color(rng, extremes=0.7))
+    canvas.rect(100, 0, 40, 1, tone(0))
+    return canvas.pixels
+
+
+def repeated_strip(seed, period):
+    rng = random.Random(seed)
+    pattern = random_strip(rng, period)
+    canvas = Canvas(period)
+    canvas.pixels = pattern
+
+    # keep some columns unchanged across the period boundary, so vertical runs are cut only by the strip
+    canvas.rect(60, 0, 3, period, tone(250))
+    canvas.rect(WIDTH - 2, 0, 2, period, tone(10))
+    return canvas.pixels
+
+
 def random_strips(seed, heights, thresholds):
     rng = random.Random(seed)
     return [(random_strip(rng, height), height, threshold) for height, threshold in zip(heights, thresholds)]
 
+
+TALL_HEIGHT = 4095
+TALL_PERIOD = 60
 
 CASES = {
     "workload": lambda: [(natural_strip(random.Random(1000), 24), 24, 16)],
@@ -274,40 +343,60 @@ CASES = {
     "small": small_strips,
     "frame_end": lambda: [(flush_strip(12, 21), 12, 16), (flush_strip(10, 22), 10, 12)],
     "threshold": lambda: [(threshold_strip(12, 31), 12, 0), (threshold_strip(12, 31), 12, 255)],
+    "edges": lambda: [(edge_column_strip(41, 20), 20, 16), (edge_column_strip(42, 20), 20, 6),
+                      (edge_column_strip(43, 24), 24, 24)],
+    "heights": lambda: [(small_strips()[0][0], 1, 16), (single_line_strip(51), 0, 8),
+                        (repeated_strip(52, TALL_PERIOD), TALL_HEIGHT, 16, TALL_PERIOD),
+                        (single_line_strip(53), 1, 0)],
 }
 
 
-def write_case(name, strips, directory):
+def edge_column_weights(result):
+    columns = list(range(4)) + list(range(WIDTH - 4, WIDTH))
+    return sum(1 for line in result.weights for x in columns for w in line[x] if w)
+
+
+def write_case(name, strips, directory, lanes=model.LANES):
     image = []
     output = []
     settings = []
-    totals = dict(edges=0, weights=0, open=0, clamped=0)
+    launches = 0
+    totals = dict(edges=0, weights=0, open=0, clamped=0, edge_columns=0)
     print(f"{name}:")
-    for number, (lines, height, threshold) in enumerate(strips):
-        result = model.run_strip(lines, height, threshold)
+    for number, strip in enumerate(strips):
+        lines, height, threshold = strip[:3]
+        period = strip[3] if len(strip) > 3 else 0
+        result = model.run_strip(model.expand_input(lines, height), height, threshold)
         image.extend(lines)
-        output.extend(result.lines)
-        settings.append((height, threshold))
+        output.extend(model.compress_output(result.lines, period) if period else result.lines)
+        settings.append((height, threshold, period))
+        launches += model.strip_launches(height, lanes)
         totals["edges"] += result.edges
         totals["weights"] += result.nonzero_weights
         totals["open"] += result.open_runs
         totals["clamped"] += result.clamped
-        print(f"  strip {number}  height {height:2d}  threshold {threshold:3d}  edges {result.edges:5d}  "
-              f"weights {result.nonzero_weights:5d}  open runs {result.open_runs:4d}  clamped {result.clamped:3d}")
+        totals["edge_columns"] += edge_column_weights(result)
+        repeat = f"  period {period}" if period else ""
+        print(f"  strip {number}  height {result.height:4d}  threshold {threshold:3d}  edges {result.edges:6d}  "
+              f"weights {result.nonzero_weights:6d}  open runs {result.open_runs:4d}  clamped {result.clamped:3d}  "
+              f"edge-column weights {edge_column_weights(result):4d}{repeat}")
 
     # write settings, input and expected output
     model.write_settings(directory / f"{name}.cfg.hex", settings, WRITER)
     model.write_beats(directory / f"{name}.in.hex", image, WRITER)
     model.write_beats(directory / f"{name}.out.hex", output, WRITER)
-    print(f"  total    strips {len(strips)}  lines {len(image)}  beats {len(image) * model.LINE_BEATS}  "
+    print(f"  total    strips {len(strips)}  stored lines {len(image)} in, {len(output)} out  "
           f"edges {totals['edges']}  weights {totals['weights']}  open runs {totals['open']}  "
-          f"clamped {totals['clamped']}")
+          f"clamped {totals['clamped']}  edge-column weights {totals['edge_columns']}")
+    print(f"  at {lanes} lanes: {launches} launches at full rate, {model.line_cycles(lanes)} cycles a line")
     return totals
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases with their expected output.")
     parser.add_argument("--dir", type=Path, default=CASES_DIR, help="output folder (default tests/cases)")
+    parser.add_argument("--lanes", type=int, default=model.LANES,
+                        help=f"lane count of the figures (default {model.LANES})")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     args = parser.parse_args(argv)
 
@@ -316,8 +405,10 @@ def main(argv=None):
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
     args.dir.mkdir(parents=True, exist_ok=True)
+    model.write_lanes(args.dir / "lanes.hex", args.lanes, WRITER)
+    model.print_figures(args.lanes)
     for name in names:
-        write_case(name, CASES[name](), args.dir)
+        write_case(name, CASES[name](), args.dir, args.lanes)
     return 0
 
 
