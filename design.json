@@ -42,7 +42,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -53,7 +53,9 @@
       "+test=framing",
       "+test=l2",
       "+test=frame_end",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=edges",
+      "+test=heights"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,8 +34,26 @@ module gourdon_mlaa_tb;
   // pacing
   localparam int PACE_FULL = 0;
   localparam int PACE_RANDOM = 1;
+  localparam int PACE_PHASED = 2;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_PHASED = 2;
+  localparam int READY_LONG = 3;
+
+  // Gaps come before every third beat of a line. The phase steps on every
+  // line and the length every three lines, so nine lines hold each pair of
+  // the three gearbox phases and the three lengths.
+  localparam int GEARBOX_BEATS = 3;
+  localparam int GAP_LENGTHS[3] = '{1, 2, 5};
+
+  // output stalls that fill the output FIFO, at output beats given as line and beat
+  localparam int LONG_STALL_CYCLES = 3000;
+  localparam int LONG_STALL_TAIL = 1000;
+  localparam int LONG_STALLS = 3;
+  localparam int LONG_STALL_AT[LONG_STALLS] = '{1 * LINE_BEATS + 30, 4 * LINE_BEATS + 63, 7 * LINE_BEATS};
+
+  // strips stored as one period, as the case generator writes them
+  localparam int REPEAT_MARGIN = 10;
 
   // framing faults
   localparam int FAULT_EARLY_LAST = 1;
@@ -121,6 +139,8 @@ module gourdon_mlaa_tb;
   int seed = 0;
   real core_period = 0.952;
   real watchdog_us = 400.0;
+  int lanes = 0;
+  int line_cycle_limit = 0;
 
   // run state
   bit checks_on = 0;
@@ -137,7 +157,9 @@ module gourdon_mlaa_tb;
   int strip_height[$];
   int strip_lines[$];
   int strip_threshold[$];
-  int strip_base[$];
+  int strip_period[$];
+  int input_base[$];
+  int expected_base[$];
   logic [255:0] input_beats[$];
   logic [255:0] expected_beats[$];
 
@@ -275,14 +297,53 @@ module gourdon_mlaa_tb;
   int strip_in_taken = 0;
   bit input_busy = 0;
   bit input_abort = 0;
+  bit input_cut = 0;
 
   // output back-pressure
   int ready_mode = 0;
   int ready_phase = 0;
   int ready_percent = 0;
 
+  // output stalls placed by output beat
+  longint output_serial = 0;
+  longint stall_key = -1;
+  int stall_left = 0;
+  bit long_stall_on = 0;
+  int long_stall_cycles = 0;
+  int long_stall_inputs = 0;
+  int long_stall_tail_inputs = 0;
+  int long_stalls_done = 0;
+
+  function automatic bit next_placed_ready();
+    int beat = current_strip >= 0 ? current_beat : 0;
+    int line = beat / LINE_BEATS;
+
+    if (stall_key != output_serial) begin
+      stall_key = output_serial;
+      if (ready_mode == READY_PHASED && (beat % LINE_BEATS) % GEARBOX_BEATS == line % GEARBOX_BEATS)
+        stall_left = GAP_LENGTHS[(line / GEARBOX_BEATS) % 3];
+      if (ready_mode == READY_LONG && current_strip >= 0) begin
+        for (int k = 0; k < LONG_STALLS; k++) begin
+          if (beat == LONG_STALL_AT[k]) begin
+            stall_left = LONG_STALL_CYCLES;
+            long_stall_on = 1;
+            long_stall_cycles = 0;
+            long_stall_inputs = 0;
+            long_stall_tail_inputs = 0;
+          end
+        end
+      end
+    end
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit next_output_ready();
     if (ready_mode == READY_ALWAYS) return 1'b1;
+    if (ready_mode == READY_PHASED || ready_mode == READY_LONG) return next_placed_ready();
     if (ready_phase == 0) begin
       int pick = random_range(0, 9);
       ready_phase = random_range(1, 200);
@@ -328,6 +389,7 @@ module gourdon_mlaa_tb;
       expected_queue.delete();
       input_closed = 0;
       drop_pending = 0;
+      if (input_abort) input_cut = 1;
     end
 
     if (!checks_on) begin
@@ -364,6 +426,24 @@ module gourdon_mlaa_tb;
       if (beat_first_of_strip) strips_started++;
       if (beat_last_of_strip) input_closed = 1;
     end
+
+    // the input must stop once the output FIFO is full
+    if (long_stall_on) begin
+      long_stall_cycles++;
+      if (in_transfer) begin
+        long_stall_inputs++;
+        if (long_stall_cycles > LONG_STALL_CYCLES - LONG_STALL_TAIL) long_stall_tail_inputs++;
+      end
+      if (long_stall_cycles == LONG_STALL_CYCLES) begin
+        long_stall_on = 0;
+        long_stalls_done++;
+        progress_cycle = core_cycle;
+        print_progress($sformatf("output stalled %0d cycles before beat %0d, %0d input beats taken, %0d late",
+                                 LONG_STALL_CYCLES, current_beat, long_stall_inputs, long_stall_tail_inputs));
+        if (!input_busy) note_error("input complete before the end of an output stall, the stall checks nothing");
+        if (long_stall_tail_inputs > 0) note_error("input beats taken late in an output stall");
+      end
+    end
   endtask
 
   task automatic check_output_beat();
@@ -383,7 +463,7 @@ module gourdon_mlaa_tb;
     end
     strip = current_strip;
     line = current_beat / LINE_BEATS;
-    index = strip_base[strip] + current_beat;
+    index = expected_index(strip, current_beat);
     expected = expected_beats[index];
 
     if (pix_out_tuser !== (current_beat == 0))
@@ -408,9 +488,10 @@ module gourdon_mlaa_tb;
       lines_done++;
       line_end_strip.push_back(strip);
       line_end_cycle.push_back(core_cycle);
-      if (lines_done % 16 == 0) print_progress($sformatf("%0d lines out", lines_done));
+      if (lines_done % (lines_done < 256 ? 16 : 512) == 0) print_progress($sformatf("%0d lines out", lines_done));
     end
     current_beat++;
+    output_serial++;
     if (current_beat == LINE_BEATS * strip_lines[strip]) begin
       strips_done++;
       current_strip = -1;
@@ -492,29 +573,83 @@ module gourdon_mlaa_tb;
     $fclose(fd);
   endtask
 
+  // A strip with a period stores that many input lines, repeated down the
+  // strip, and its output in full except for the repeated middle.
   task automatic load_case();
     logic [255:0] words[$];
     int beats;
+    int stored_in;
+    int stored_out;
 
     read_words({case_dir, "/", case_name, ".cfg.hex"}, words);
     if (words.size() < 2 || words[0] != 256'(words.size() - 1))
       fail_now($sformatf("%s.cfg.hex: strip count does not match its lines", case_name));
     strip_total = int'(words[0]);
     beats = 0;
+    stored_in = 0;
+    stored_out = 0;
     for (int s = 0; s < strip_total; s++) begin
       int height = int'(words[s + 1][19:8]);
+      int period = int'(words[s + 1][31:20]);
+      int lines = height == 0 ? 1 : height;
       strip_height.push_back(height);
-      strip_lines.push_back(height == 0 ? 1 : height);
+      strip_lines.push_back(lines);
       strip_threshold.push_back(int'(words[s + 1][7:0]));
-      strip_base.push_back(beats);
-      beats += LINE_BEATS * strip_lines[s];
+      strip_period.push_back(period);
+      input_base.push_back(stored_in);
+      expected_base.push_back(stored_out);
+      if (period > 0 && lines < 2 * REPEAT_MARGIN + period)
+        fail_now($sformatf("%s.cfg.hex: strip %0d of %0d lines is too short for a period of %0d", case_name, s, lines,
+                           period));
+      beats += LINE_BEATS * lines;
+      stored_in += LINE_BEATS * (period > 0 ? period : lines);
+      stored_out += LINE_BEATS * (period > 0 ? 2 * REPEAT_MARGIN + period : lines);
     end
     read_words({case_dir, "/", case_name, ".in.hex"}, input_beats);
     read_words({case_dir, "/", case_name, ".out.hex"}, expected_beats);
-    if (input_beats.size() != beats || expected_beats.size() != beats)
-      fail_now($sformatf("case %s: %0d strip beats, %0d input and %0d expected", case_name, beats, input_beats.size(),
-                         expected_beats.size()));
+    if (input_beats.size() != stored_in || expected_beats.size() != stored_out)
+      fail_now($sformatf("case %s: %0d input and %0d expected beats stored, %0d and %0d read", case_name, stored_in,
+                         stored_out, input_beats.size(), expected_beats.size()));
     $display("[%t] %s: case %s, %0d strips, %0d beats", $realtime, test_name, case_name, strip_total, beats);
+  endtask
+
+  function automatic int input_index(int strip, int beat);
+    int period = strip_period[strip];
+    if (period == 0) return input_base[strip] + beat;
+    return input_base[strip] + ((beat / LINE_BEATS) % period) * LINE_BEATS + beat % LINE_BEATS;
+  endfunction
+
+  function automatic int expected_index(int strip, int beat);
+    int period = strip_period[strip];
+    int lines = strip_lines[strip];
+    int line = beat / LINE_BEATS;
+    int stored;
+
+    if (period == 0) return expected_base[strip] + beat;
+    if (line < REPEAT_MARGIN + period) stored = line;
+    else if (line >= lines - REPEAT_MARGIN) stored = REPEAT_MARGIN + period + line - (lines - REPEAT_MARGIN);
+    else stored = REPEAT_MARGIN + (line - REPEAT_MARGIN) % period;
+    return expected_base[strip] + stored * LINE_BEATS + beat % LINE_BEATS;
+  endfunction
+
+  // lane count from the case folder, written with the model's default, or from +lanes
+  task automatic load_lanes();
+    logic [255:0] words[$];
+
+    if ($value$plusargs("lanes=%d", lanes)) begin
+      if (lanes < 1 || lanes > 512) fail_now($sformatf("+lanes=%0d out of range", lanes));
+      line_cycle_limit = (512 + lanes - 1) / lanes;
+    end else begin
+      read_words({case_dir, "/lanes.hex"}, words);
+      if (words.size() < 3) fail_now($sformatf("%s/lanes.hex holds %0d words, 3 or more expected", case_dir,
+                                               words.size()));
+      lanes = int'(words[0]);
+      line_cycle_limit = int'(words[2]);
+      if (lanes < 1 || lanes > 512 || line_cycle_limit != (512 + lanes - 1) / lanes)
+        fail_now($sformatf("%s/lanes.hex: %0d cycles a line do not follow from %0d lanes", case_dir,
+                           line_cycle_limit, lanes));
+    end
+    $display("[%t] %s: %0d lanes, at most %0d cycles a line", $realtime, test_name, lanes, line_cycle_limit);
   endtask
 
   // first strip whose settings differ from the reset values
@@ -650,6 +785,15 @@ module gourdon_mlaa_tb;
     end
   endtask
 
+  // A gap ends early once a core reset has cut the strip off, so that the
+  // sender never resumes a dropped strip after the reset.
+  task automatic input_gap(int count);
+    for (int k = 0; k < count && !input_cut; k++) begin
+      input_idle_beat();
+      @(negedge clk_core);
+    end
+  endtask
+
   // present one beat until it is taken, or until a core reset has cut the strip off
   task automatic put_beat(logic [255:0] data, logic last, logic user, output bit taken);
     pix_in_tvalid = 1'b1;
@@ -677,6 +821,7 @@ module gourdon_mlaa_tb;
 
     aborted = 0;
     input_abort = 0;
+    input_cut = 0;
     while (drop_pending) @(negedge clk_core);
     expected_queue.push_back(strip);
     for (int b = 0; b < beats; b++) begin
@@ -684,8 +829,17 @@ module gourdon_mlaa_tb;
       logic user = (b == 0);
 
       if (pace == PACE_RANDOM && b > 0 && !input_abort) begin
-        if (random_range(0, 199) == 0) idle_cycles(random_range(20, 150));
-        else if (random_range(0, 4) == 0) idle_cycles(random_range(1, 3));
+        if (random_range(0, 199) == 0) input_gap(random_range(20, 150));
+        else if (random_range(0, 4) == 0) input_gap(random_range(1, 3));
+      end
+      if (pace == PACE_PHASED && b > 0 && !input_abort) begin
+        int line = b / LINE_BEATS;
+        if ((b % LINE_BEATS) % GEARBOX_BEATS == line % GEARBOX_BEATS)
+          input_gap(GAP_LENGTHS[(line / GEARBOX_BEATS) % 3]);
+      end
+      if (input_cut) begin
+        aborted = 1;
+        break;
       end
       if (fault_kind.exists(b)) begin
         if (fault_kind[b] == FAULT_EARLY_LAST) last = 1;
@@ -694,7 +848,7 @@ module gourdon_mlaa_tb;
       end
       beat_first_of_strip = (b == 0);
       beat_last_of_strip = (b == beats - 1);
-      put_beat(input_beats[strip_base[strip] + b], last, user, taken);
+      put_beat(input_beats[input_index(strip, b)], last, user, taken);
       if (!taken) begin
         aborted = 1;
         break;
@@ -703,7 +857,7 @@ module gourdon_mlaa_tb;
 
       // keep offering beats until the core is in reset, so that its gating is tested
       if (input_abort) continue;
-      if (pace == PACE_RANDOM && b % LINE_BEATS == LINE_BEATS - 1) idle_cycles(random_range(0, 3) == 0 ? 2 : 1);
+      if (pace == PACE_RANDOM && b % LINE_BEATS == LINE_BEATS - 1) input_gap(random_range(0, 3) == 0 ? 2 : 1);
     end
     input_busy = 0;
   endtask
@@ -756,6 +910,12 @@ module gourdon_mlaa_tb;
     end
     wait_strips(target);
   endtask
+
+  // beat well inside a line, away from tlast and the next line's first beat
+  function automatic int mid_line_beat(int beats);
+    int line = random_range(0, beats / LINE_BEATS - 1);
+    return line * LINE_BEATS + random_range(LINE_BEATS / 4, 3 * LINE_BEATS / 4);
+  endfunction
 
   // reset pulses away from the clock edges
   task automatic core_off_edge();
@@ -827,6 +987,8 @@ module gourdon_mlaa_tb;
       longint period = (span + intervals - 1) / intervals;
       print_progress($sformatf("%0d cycles over %0d line periods", span, intervals));
       $display("FIGURE line_cycles %0d", period);
+      if (period > line_cycle_limit)
+        note_error($sformatf("%0d cycles a line, above the %0d that %0d lanes allow", period, line_cycle_limit, lanes));
     end
   endtask
 
@@ -859,6 +1021,41 @@ module gourdon_mlaa_tb;
     irq_quiet_until = -1;
     expect_counts(strip_total, 0, STRIP_DONE, "after the frame");
     expect_register(ADDR_STATUS, 0, "after the frame");
+  endtask
+
+  task automatic run_edges();
+    logic [31:0] control = ENABLE | IRQ_DONE_EN;
+
+    if (strip_total < 3) fail_now($sformatf("case %s has %0d strips, 3 needed", case_name, strip_total));
+
+    // edge columns at full rate
+    ready_mode = READY_ALWAYS;
+    run_strips(0, 1, PACE_FULL, control);
+    print_progress("edge columns at full rate checked");
+
+    // gaps and stalls at every gearbox phase
+    ready_mode = READY_PHASED;
+    run_strips(1, 1, PACE_PHASED, control);
+    print_progress("input gaps and output stalls at every gearbox phase checked");
+
+    // output stalls long enough to fill the output FIFO
+    ready_mode = READY_LONG;
+    run_strips(2, 1, PACE_FULL, control);
+    if (long_stalls_done != LONG_STALLS)
+      note_error($sformatf("%0d of %0d long output stalls made", long_stalls_done, LONG_STALLS));
+    ready_mode = READY_ALWAYS;
+    cfg_cycles(10);
+    expect_counts(3, 0, STRIP_DONE, "after the edge strips");
+  endtask
+
+  task automatic run_heights();
+    ready_mode = READY_ALWAYS;
+    for (int s = 0; s < strip_total; s++) begin
+      run_strips(s, 1, strip_lines[s] == 1 ? PACE_RANDOM : PACE_FULL, ENABLE | IRQ_DONE_EN);
+      print_progress($sformatf("strip %0d with STRIP_HEIGHT %0d checked", s, strip_height[s]));
+    end
+    cfg_cycles(10);
+    expect_counts(strip_total, 0, STRIP_DONE, "after the strips");
   endtask
 
   task automatic run_l2();
@@ -1089,12 +1286,12 @@ module gourdon_mlaa_tb;
 
     case (phase)
       0: begin
-        target = random_range(1, beats - 1);
+        target = mid_line_beat(beats);
         while (strip_in_taken < target && input_busy) @(negedge clk_core);
       end
       1: begin
         wait_input_done();
-        target = random_range(0, beats - 8);
+        target = mid_line_beat(beats);
         while (output_beats_now() < target) @(negedge clk_core);
       end
       default: begin
@@ -1176,13 +1373,13 @@ module gourdon_mlaa_tb;
         0: core_cycles(random_range(5, 50));
         1: begin
           start_strip(strip, PACE_FULL);
-          target = random_range(1, beats - 1);
+          target = mid_line_beat(beats);
           while (strip_in_taken < target && input_busy) @(negedge clk_core);
         end
         2: begin
           start_strip(strip, PACE_FULL);
           wait_input_done();
-          target = random_range(0, beats - 8);
+          target = mid_line_beat(beats);
           while (output_beats_now() < target) @(negedge clk_core);
         end
         default: begin
@@ -1226,7 +1423,7 @@ module gourdon_mlaa_tb;
     // register reset in mid-strip
     irq_quiet_until = 2;
     start_strip(strip, PACE_RANDOM);
-    target = random_range(1, LINE_BEATS * strip_lines[strip] / 2);
+    target = mid_line_beat(LINE_BEATS * ((strip_lines[strip] + 1) / 2));
     while (strip_in_taken < target) @(negedge clk_core);
     @(posedge clk_cfg);
     #(1.0 + random_range(0, 70) / 10.0);
@@ -1264,7 +1461,9 @@ module gourdon_mlaa_tb;
 
   // watchdog
   initial begin
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = name == "heights" ? 1200.0 : 400.0;
     #(watchdog_us * 1000.0);
     fail_now($sformatf("watchdog at %.0f us", watchdog_us));
   end
@@ -1288,6 +1487,8 @@ module gourdon_mlaa_tb;
         "l2": case_name = "small";
         "frame_end": case_name = "frame_end";
         "short_reset": case_name = "small";
+        "edges": case_name = "edges";
+        "heights": case_name = "heights";
         default: case_name = "workload";
       endcase
     end
@@ -1305,6 +1506,7 @@ module gourdon_mlaa_tb;
     ready_mode = READY_ALWAYS;
     input_idle_beat();
     cfg_idle_inputs();
+    load_lanes();
     load_case();
 
     // release the resets at unrelated phases
@@ -1330,6 +1532,8 @@ module gourdon_mlaa_tb;
       "l2": run_l2();
       "frame_end": run_frame_end();
       "short_reset": run_short_reset();
+      "edges": run_edges();
+      "heights": run_heights();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 
