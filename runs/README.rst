@@ -7,33 +7,36 @@ row says sign-off. TNS was 0 in every run. Area is the standard-cell area
 after routing. The records beside this file give the cause and the fix of
 each.
 
-=============================  =======  ============  =========  ========  ========  ===  =============  ========================
-run                            commit   stage         setup      hold      overflow  DRC  cell area um²  record
-=============================  =======  ============  =========  ========  ========  ===  =============  ========================
-first synthesized layout       (h)      route         +24.8      +7.8      0         0    8,630          first synthesized layout
-first whole sign-off           (h)      sign-off      +38.0 (s)  +4.8 (s)  0         0    8,442          first whole sign-off
-bank arrangement, five a row   (h)      global route                       0                             bank arrangement
-bank arrangement, 4/4/2 rows   (h)      global route                       0                             bank arrangement
-crossing on straight M6        (h)      route                              0         0                   crossing tracks
-62% layout                     (h)      route         +36.6      +1.5      0         0    8,751          62% layout
-62% layout, sign-off slack     (h)      sign-off      +48.1 (s)  +1.9 (s)                                62% layout
-crossing skips run-table rows  (h)      route         +46.4      +2.7      0         0    8,739          IR and slew
-long nets cut before routing   (h)      route         +9.7       +9.3      0         0    8,847          IR and slew
-second whole sign-off          (h)      sign-off      +21.4 (s)  +8.9 (s)  0         0    8,648          second whole sign-off
-test enable buffered, place    (h)      route         +34.7      +9.8      0         0    8,857          second whole sign-off
-same, electrical and slack     (h)      sign-off      +44.7 (s)  +8.7 (s)                                second whole sign-off
-test enable buffered, all      (h)      route         +9.6       +8.4      0         0    8,918          second whole sign-off
-same, electrical and slack     (h)      sign-off      +21.7 (s)  +8.0 (s)                                second whole sign-off
-same layout, third whole run   e259520  sign-off      +21.7 (s)  +8.0 (s)  0         0    8,720          third whole sign-off
-scan outputs buffered at port  d7e7171  route         +0.0       +6.8      0         0    8,770          third whole sign-off
-same, electrical and slack     d7e7171  sign-off      +16.0 (s)  +6.0 (s)                                third whole sign-off
-own grid over run tables       31b27f3  route         +32.0      +8.5      0         0    8,786          run-table grid
-same, fourth whole run         31b27f3  sign-off      +41.3 (s)  +7.7 (s)  0         0    8,587          fourth whole sign-off
-run-table stacks, seven rows   641fc51  route         +49.4      +5.9      0         0    8,760          fourth whole sign-off
-same, fifth whole run          641fc51  sign-off      +59.7 (s)  +5.4 (s)  0         0    8,562          fifth whole sign-off
-macro chains off the tree      2bfb4dc  route         +13.4      +7.8      0         0    8,843          macro clock lead
-same, electrical and slack     2bfb4dc  sign-off      +24.2 (s)  +7.3 (s)                                macro clock lead
-=============================  =======  ============  =========  ========  ========  ===  =============  ========================
+=============================  =======  ============  =========  ========  ========  =====  =============  ========================
+run                            commit   stage         setup      hold      overflow  DRC    cell area um²  record
+=============================  =======  ============  =========  ========  ========  =====  =============  ========================
+first synthesized layout       (h)      route         +24.8      +7.8      0         0      8,630          first synthesized layout
+first whole sign-off           (h)      sign-off      +38.0 (s)  +4.8 (s)  0         0      8,442          first whole sign-off
+bank arrangement, five a row   (h)      global route                       0                               bank arrangement
+bank arrangement, 4/4/2 rows   (h)      global route                       0                               bank arrangement
+crossing on straight M6        (h)      route                              0         0                     crossing tracks
+62% layout                     (h)      route         +36.6      +1.5      0         0      8,751          62% layout
+62% layout, sign-off slack     (h)      sign-off      +48.1 (s)  +1.9 (s)                                  62% layout
+crossing skips run-table rows  (h)      route         +46.4      +2.7      0         0      8,739          IR and slew
+long nets cut before routing   (h)      route         +9.7       +9.3      0         0      8,847          IR and slew
+second whole sign-off          (h)      sign-off      +21.4 (s)  +8.9 (s)  0         0      8,648          second whole sign-off
+test enable buffered, place    (h)      route         +34.7      +9.8      0         0      8,857          second whole sign-off
+same, electrical and slack     (h)      sign-off      +44.7 (s)  +8.7 (s)                                  second whole sign-off
+test enable buffered, all      (h)      route         +9.6       +8.4      0         0      8,918          second whole sign-off
+same, electrical and slack     (h)      sign-off      +21.7 (s)  +8.0 (s)                                  second whole sign-off
+same layout, third whole run   e259520  sign-off      +21.7 (s)  +8.0 (s)  0         0      8,720          third whole sign-off
+scan outputs buffered at port  d7e7171  route         +0.0       +6.8      0         0      8,770          third whole sign-off
+same, electrical and slack     d7e7171  sign-off      +16.0 (s)  +6.0 (s)                                  third whole sign-off
+own grid over run tables       31b27f3  route         +32.0      +8.5      0         0      8,786          run-table grid
+same, fourth whole run         31b27f3  sign-off      +41.3 (s)  +7.7 (s)  0         0      8,587          fourth whole sign-off
+run-table stacks, seven rows   641fc51  route         +49.4      +5.9      0         0      8,760          fourth whole sign-off
+same, fifth whole run          641fc51  sign-off      +59.7 (s)  +5.4 (s)  0         0      8,562          fifth whole sign-off
+macro chains off the tree      2bfb4dc  route         +13.4      +7.8      0         0      8,843          macro clock lead
+same, electrical and slack     2bfb4dc  sign-off      +24.2 (s)  +7.3 (s)                                  macro clock lead
+six lanes, 14 um channels      bf40eca  route                              0         3,226                 six-lane layout
+six lanes, 16 um, routability  64b60de  route         +38.2      +4.3      0         0      12,878         six-lane layout
+same, electrical and slack     64b60de  sign-off      +47.5 (s)  +4.3 (s)                                  six-lane layout
+=============================  =======  ============  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
 extraction. (h) marks a commit of the repository's earlier history, which
