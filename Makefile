@@ -127,8 +127,10 @@ signoff:
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
 .PHONY: signoff-run
+# SIGNOFF_ARGS adds options to the whole run, such as --release
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF)

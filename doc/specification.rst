@@ -1019,8 +1019,11 @@ each reset synchronizer stay off the chains.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that adds this section. The whole sign-off
-run on the first routed layout passed the bench, gate-level simulation and
-both equivalence checks, with 99.9% of lines and 99.7% of branches covered.
-After the freeze, a change to the RTL names in its commit the report, review
-or failing test that calls for it.
+The six-lane RTL is frozen from the commit that adds this paragraph. On that
+RTL the sign-off's lock, design, bench, coverage and mutant checks passed
+(``--only lock,design,bench,coverage,mutants``), with the workload at 86
+cycles a line.
+The four-lane RTL had been frozen in the same way until the change to six
+lanes. After the freeze, a change to the RTL names in its commit the report,
+review or failing test that calls for it, and CI runs coverage (at least 90%
+of lines and branches) and mutants on every landing.
