@@ -214,16 +214,13 @@ each net, 18.9 mV at 0.63 V, shared by the block and the top:
 ==========  =============  ======================  ===========================
 net         block's drop   left for the top        at 0.63 V
 ==========  =============  ======================  ===========================
-``VDD``     1.93%          1.07%                   6.7 mV
-``VSS``     2.07%          0.93%                   5.9 mV
+``VDD``     2.20%          0.80%                   5.0 mV
+``VSS``     1.70%          1.30%                   8.2 mV
 ==========  =============  ======================  ===========================
 
-.. note::
-
-   The block's drop above is of the four-lane layout, from the sign-off's
-   static analysis in the run "Fifth whole sign-off" (commit ``641fc51``),
-   with the macros at their full-rate power at SS. Replace both figures and
-   the top's share with those of the sign-off run on the six-lane layout.
+The block's drop is that of the six-lane layout, from the sign-off's static
+analysis in the run "Six-lane whole sign-off" (layout of commit ``8356814``),
+with the macros at their full-rate power at SS.
 
 Estimates
 ---------
