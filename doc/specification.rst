@@ -674,6 +674,15 @@ With LVT flops the logic budget is about 770 ps. The blender multipliers, the
 reciprocal lookup and multiply of the area unit, and the horizontal run
 recurrence are the paths with the least slack, and they may use LVT flops.
 
+At six lanes these stages met the clock without an RTL change. Placed timing
+at SS had +42.9 ps before the clock tree, and the whole sign-off run of
+commit ``8356814`` found the least setup slack in the blender's partial
+products (+47.5 ps, ``u_blend.difference_q`` to ``u_blend.partial_q``),
+then the output credits behind ``pix_out_tready`` (+49.6 ps) and the color
+write queue into the banks (+53.6 ps). The horizontal recurrence and the
+area unit are not among the five worst ``clk_core`` paths of that run's
+report.
+
 Port budgets
 ~~~~~~~~~~~~
 
