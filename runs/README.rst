@@ -37,6 +37,7 @@ six lanes, 14 um channels      bf40eca  route                              0    
 six lanes, 16 um, routability  64b60de  route         +38.2      +4.3      0         0      12,878         six-lane layout
 same, electrical and slack     64b60de  sign-off      +47.5 (s)  +4.3 (s)                                  six-lane layout
 same layout, whole run         8356814  sign-off      +47.5 (s)  +4.3 (s)  0         0      12,668         six-lane whole sign-off
+release 1.0, clean rebuild     80012a1  sign-off      +47.5 (s)  +4.3 (s)  0         0      12,668         release 1.0
 =============================  =======  ============  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
