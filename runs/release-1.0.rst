@@ -38,10 +38,12 @@ DRC windows
 -----------
 
 The DRC deck judges about a fifth of the die's 484 windows a run. The
-recorded run and the release run each judged 97. Compared by the extents of
-each window's layers (a comparison made outside the repository), the two
-samples hold 98 distinct windows, so the default draw is nearly the same
-from run to run.
+recorded run and the release run each judged 97, and compared by the
+extents of each window's layers (a comparison made outside the repository)
+they were the same 97, because both used the default draw. A further run on
+the release layout with ``--only drc --seed 2`` passed in 8 minutes on 97
+other draws, 65 of them new, so 162 distinct windows of 484 have been judged
+on this layout, all clean.
 
 Not checked
 -----------
