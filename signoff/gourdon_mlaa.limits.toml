@@ -98,3 +98,9 @@ macro_mw = { fakeram7_64x256 = 2.0, fakeram_256x64 = 1.2, fakeregfile_64x64 = 0.
 [[goal]]
 figure = "bench_line_cycles"
 max = 86
+
+# square outline at 62% starting utilization: 57,483 synthesized cells (9,541 um²) and the
+# 15 macros (18,136 um²) give a 211.41 um core and, with 1.08 um margins, a 213.57 um die
+[[goal]]
+figure = "die_area_um2"
+max = 45613

@@ -136,8 +136,3 @@ built = "$build/handoff/gourdon_mlaa.lef"
 [[rebuilt]]
 committed = "views/gourdon_mlaa_*.lib"
 built = "$build/handoff/gourdon_mlaa_*.lib"
-
-# outline of the six-lane layout, 213.57 um square (specification, Core size)
-[[goal]]
-figure = "die_area_um2"
-max = 45613
