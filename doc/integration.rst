@@ -163,7 +163,8 @@ straight into the west pins and out of the east pins on M6, with the
 neighbouring blocks' pins at these heights. The bus steps over the rows beside
 the two run-table macros and over four rows for ``clk_l2``, as the gap table
 under Pins shows. The view check holds each pair to one height in bit order, and
-holds the timing models to have no arc from a west pin to an east pin.
+holds each of the three timing models to have no arc from a west pin to an
+east pin.
 
 Port budgets
 ------------
@@ -235,9 +236,14 @@ following figures rest on it and are therefore estimates:
 - the block's power, and with it the block's IR drop and the top's share in
   the table above
 
-The timing models are not among them. At SS on the four-lane layout, no timed
-path runs from an input to a macro pin or from a macro pin to an output, so
-no arc of the models passes through a macro.
+The timing models are not among them, because no arc of the models passes
+through a macro. The view check traces every data input forward and every
+output backward through the final netlist to the first register, and no
+port reaches a macro pin before a register. It holds each of the SS, TT and
+FF models to that, and finds no arc from an ``l2_w_*`` pin to an
+``l2_e_*`` pin in any of them. The check runs on every hand-off and passed
+on the six-lane views of release 1.0 (commit ``80012a1``): 77,818 cells,
+15 macros, 0 paths between a port and a macro with no register on them.
 
 Test
 ----

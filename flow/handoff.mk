@@ -62,10 +62,10 @@ HANDOFF_ASSEMBLE = rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) && \
 	    2>&1 | tee $(HANDOFF_DIR)/check_views.log && \
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) $(HANDOFF_MANIFEST)
 
-# $(call check_views_command,LEF,CORNER=LIB ...) holds the views to the
-# netlist, the routed DEF and the port constraints of the hand-off
+# $(call check_views_command,LEF,CORNER=LIB ...[,NETLIST]) holds the views to
+# the netlist, the routed DEF and the port constraints of the hand-off
 check_views_command = $(HANDOFF_PYTHON) scripts/check_views.py --top $(DESIGN) --lef $(1) \
-	$(addprefix --liberty ,$(2)) --netlist $(HANDOFF_DIR)/$(DESIGN).v --def $(HANDOFF_DIR)/$(DESIGN).def \
+	$(addprefix --liberty ,$(2)) --netlist $(or $(3),$(HANDOFF_DIR)/$(DESIGN).v) --def $(HANDOFF_DIR)/$(DESIGN).def \
 	--func-sdc $(HANDOFF_DIR)/$(DESIGN)_func_ports.sdc --shift-sdc $(HANDOFF_DIR)/$(DESIGN)_shift_ports.sdc
 
 handoff: views handoff-ports
@@ -108,7 +108,7 @@ define view_fault
 	@echo "check-views-faults: $(1)"
 	$(if $(2),@$(HANDOFF_PYTHON) scripts/damage_views.py $(2))
 	@status=0; \
-	$(call check_views_command,$(3),$(4)) > $(FAULTS_DIR)/$(1).log 2>&1 || status=$$?; \
+	$(call check_views_command,$(3),$(4),$(6)) > $(FAULTS_DIR)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^  failed: ' $(FAULTS_DIR)/$(1).log | head -n 3; \
 	if [ $$status -ne 1 ] || ! grep -q '$(5)' $(FAULTS_DIR)/$(1).log; then \
 	    echo "check-views-faults: $(1) was not caught (exit $$status), see $(FAULTS_DIR)/$(1).log"; exit 1; \
@@ -124,4 +124,5 @@ check-views-faults: handoff
 	$(call view_fault,lef_pin_moved,move-pin $(HANDOFF_DIR)/$(DESIGN).lef $(FAULTS_DIR)/moved.lef --pin l2_e_data[7] --dy 0.27,$(FAULTS_DIR)/moved.lef,$(FAULT_LIBS),l2 data\[7\]: west pin at y)
 	$(call view_fault,model_cut_short,truncate $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(FAULTS_DIR)/short.lib,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out SS=%,$(FAULT_LIBS)) SS=$(FAULTS_DIR)/short.lib,short.lib: unbalanced braces)
 	$(call view_fault,model_missing,,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out FF=%,$(FAULT_LIBS)) FF=$(FAULTS_DIR)/none.lib,none.lib: missing or empty)
+	$(call view_fault,input_into_macro,wire-macro $(HANDOFF_DIR)/$(DESIGN).v $(FAULTS_DIR)/macro.v --pin ren_in --from-pin pix_in_tvalid,$(HANDOFF_DIR)/$(DESIGN).lef,$(FAULT_LIBS),the arcs of pix_in_tvalid pass through a macro,$(FAULTS_DIR)/macro.v)
 	@echo "check-views-faults: every fault caught"

@@ -13,6 +13,10 @@ L2_BIT = re.compile(r"^l2_([we])_(\w+)\[(\d+)\]$")
 SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
 OUTPUT_TYPES = {"rising_edge"}
+CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out", "rdata_out"}
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+MACRO = re.compile(r"^fake")
+PASSIVE = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 class CheckError(Exception):
@@ -338,6 +342,105 @@ def netlist_ports(path, top):
     return ports, connected
 
 
+def net_names(value):
+    """Nets of a pin connection, a bus concatenation included."""
+    value = value.strip()
+    if value.startswith("{"):
+        value = value[1:-1]
+    names = []
+    for word in re.findall(r"\\\S+|[^\s,{}]+", value):
+        word = word.lstrip("\\")
+        if not re.match(r"^\d+'[bhd]", word):
+            names.append(word)
+    return names
+
+
+def register_bounded(path, top, ports, clock_ports):
+    """Paths from an input to a macro pin, or from a macro pin to an output,
+    that pass no register on the way."""
+    text = read_text(path)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
+    if not match:
+        raise CheckError(f"{path}: no module {top}")
+    drivers = {}
+    loads = defaultdict(list)
+    cells = {}
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+    for statement in match.group(1).split(";"):
+        found = instance.match(statement)
+        if not found or found.group(1) in ("input", "output", "inout", "wire", "assign"):
+            continue
+        master, name, body = found.group(1), found.group(2).lstrip("\\"), found.group(3)
+        if PASSIVE.match(master):
+            continue
+        pins = re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body)
+        outputs = [pin for pin, _ in pins if pin in CELL_OUTPUTS]
+        if pins and not outputs:
+            raise CheckError(f"{path}: cell {name} ({master}) has no known output pin")
+        cells[name] = master
+        for pin, value in pins:
+            for net in net_names(value):
+                if pin in CELL_OUTPUTS:
+                    drivers[net] = name
+                else:
+                    loads[net].append((name, pin))
+    if not cells:
+        raise CheckError(f"{path}: {top} holds no cell")
+    inputs_of = defaultdict(list)
+    outputs_of = defaultdict(list)
+    for net, sinks in loads.items():
+        for name, pin in sinks:
+            inputs_of[name].append(net)
+    for net, name in drivers.items():
+        outputs_of[name].append(net)
+
+    found_paths = []
+    bits = []
+    for base, (direction, width) in ports.items():
+        names = [base] if width == 1 else [f"{base}[{index}]" for index in range(width)]
+        bits.extend((bit, direction) for bit in names)
+
+    # Trace each data input forward through logic to the first register or macro
+    for bit, direction in bits:
+        if direction != "INPUT" or split_bit(bit)[0] in clock_ports:
+            continue
+        seen = set()
+        stack = [bit]
+        while stack:
+            net = stack.pop()
+            for name, pin in loads.get(net, []):
+                master = cells[name]
+                if MACRO.match(master):
+                    found_paths.append(f"input {bit} reaches macro {name} pin {pin} through no register")
+                elif not REGISTER.match(master) and name not in seen:
+                    seen.add(name)
+                    stack.extend(outputs_of[name])
+
+    # Trace each output back through logic to the first register or macro
+    for bit, direction in bits:
+        if direction != "OUTPUT":
+            continue
+        seen = set()
+        stack = [bit]
+        while stack:
+            net = stack.pop()
+            name = drivers.get(net)
+            if name is None or name in seen:
+                continue
+            seen.add(name)
+            master = cells[name]
+            if MACRO.match(master):
+                found_paths.append(f"output {bit} is driven from macro {name} through no register")
+            elif not REGISTER.match(master):
+                stack.extend(inputs_of[name])
+    macros = sum(1 for master in cells.values() if MACRO.match(master))
+    registers = sum(1 for master in cells.values() if REGISTER.match(master))
+    print(f"  netlist: {len(cells)} cells, {registers} registers and clock gates, {macros} macros; "
+          f"paths between a port and a macro with no register on them: {len(found_paths)}")
+    return found_paths
+
+
 SDC_COMMAND = re.compile(r"^(set_input_delay|set_output_delay|set_case_analysis|set_false_path|set_max_delay|create_clock)\b")
 
 
@@ -488,7 +591,7 @@ def check_l2_heights(lef_size, lef_pins, units, failures):
           f"{'in bit order' if rising or falling else 'out of bit order'}, {bad} faults")
 
 
-def check_arcs(name, pins, connected, func, shift, failures):
+def check_arcs(name, pins, connected, func, shift, failures, macro_bits=()):
     func_clocks, func_constant, no_hold, clock_ports, bounded = func
     shift_clocks = shift[0]
     missing = []
@@ -497,6 +600,7 @@ def check_arcs(name, pins, connected, func, shift, failures):
     through = 0
     counted = defaultdict(int)
     asynchronous = {}
+    through_macro = 0
     for bit, (direction, arcs) in sorted(pins.items()):
         base, _ = split_bit(bit)
         if base in clock_ports:
@@ -504,6 +608,9 @@ def check_arcs(name, pins, connected, func, shift, failures):
         related = defaultdict(set)
         for pin, kind in arcs:
             related[kind].add(pin)
+        if bit in macro_bits and arcs:
+            through_macro += 1
+            failures.append(f"{name}: the arcs of {bit} pass through a macro")
 
         # Asynchronous inputs are bounded by a maximum delay, not by a clock
         if bit in bounded and bit not in func_clocks:
@@ -581,7 +688,8 @@ def check_arcs(name, pins, connected, func, shift, failures):
         failures.append(f"{name}: {line}")
     print(f"  {name}: setup {counted['setup']}, hold {counted['hold']} "
           f"(exempt by the constraints {counted['hold exempt']}), clock to output {counted['clock to output']}, "
-          f"l2 arcs through the block {through}, unread inputs {len(unread)}, missing {len(missing)}")
+          f"l2 arcs through the block {through}, arcs through a macro {through_macro}, "
+          f"unread inputs {len(unread)}, missing {len(missing)}")
     for bit, reached in sorted(asynchronous.items()):
         print(f"    {bit}: bounded by a maximum delay, arcs to {', '.join(reached)}")
     return unread
@@ -642,8 +750,12 @@ def main():
         check_l2_heights(lef_size, lef_pins, def_data[0], failures)
 
         print("arcs:")
+        macro_paths = register_bounded(args.netlist, args.top, netlist, func[3])
+        for line in macro_paths[:20]:
+            failures.append(f"netlist: {line}")
+        macro_bits = {line.split()[1] for line in macro_paths}
         for corner, pins, _ in models:
-            unread = check_arcs(f"timing model {corner}", pins, connected, func, shift, failures)
+            unread = check_arcs(f"timing model {corner}", pins, connected, func, shift, failures, macro_bits)
         if unread:
             print(f"  inputs that reach no cell, so need no arc: {', '.join(unread[:4])}"
                   f"{' and more' if len(unread) > 4 else ''}")

@@ -67,6 +67,22 @@ def move_pin(lines, pin, dy):
     return result
 
 
+def wire_macro(lines, pin, source):
+    """Connect the first macro pin of the given name straight to an input port."""
+    text = "".join(lines)
+    for found in re.finditer(r"^ (fake\w+) (\\\S+|\w+)\s*\(", text, re.M):
+        end = text.index(";", found.end())
+        body = text[found.end():end]
+        connection = re.search(r"\." + re.escape(pin) + r"\(([^()]*)\)", body)
+        if not connection:
+            continue
+        start = found.end() + connection.start(1)
+        print(f"damage: {found.group(2)} pin {pin} connected to {source} in place of {connection.group(1).strip()[:40]}")
+        text = text[:start] + source + text[found.end() + connection.end(1):]
+        return text.splitlines(keepends=True)
+    raise ValueError(f"no macro with pin {pin}")
+
+
 def truncate(lines):
     """Keep the first half of a file."""
     print(f"damage: {len(lines) - len(lines) // 2} of {len(lines)} lines cut off")
@@ -75,7 +91,7 @@ def truncate(lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a damaged copy of a view")
-    parser.add_argument("fault", choices=["drop-arc", "through-arc", "move-pin", "truncate"])
+    parser.add_argument("fault", choices=["drop-arc", "through-arc", "move-pin", "truncate", "wire-macro"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--pin", default="")
@@ -91,6 +107,8 @@ def main():
             lines = drop_arc(lines, args.pin, args.timing_type)
         elif args.fault == "through-arc":
             lines = add_through_arc(lines, args.pin, args.from_pin)
+        elif args.fault == "wire-macro":
+            lines = wire_macro(lines, args.pin, args.from_pin)
         elif args.fault == "truncate":
             lines = truncate(lines)
         else:
