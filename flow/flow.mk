@@ -2,7 +2,6 @@
 
 LAYOUT_STAGES := floorplan macros pins pdn scan_swap place cts crossing route eco final
 LAYOUT_CPUS ?= 0-7
-OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 LAYOUT_PICTURE := $(BUILD)/final/$(DESIGN).png
 export LAYOUT_HOOKS PYTHON_EXE
@@ -60,5 +59,7 @@ DRAW_PICTURE = $(PYTHON_EXE) flow/picture.py --def $(FINAL_DEF) $(addprefix --le
 
 # Hold the placed design and the flow's settings to the floorplan and scan plan
 check-floorplan: place
+	mkdir -p $(BUILD)/checks
 	FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def PLACED_DEF=$(PLACED_DEF) SETTINGS=flow/settings.tcl \
-	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	    $(RUN_LAYOUT) -log $(BUILD)/checks/check_floorplan.log scripts/check_floorplan.tcl
+
