@@ -603,8 +603,11 @@ Lane count
 ``LANES`` sets the size of the engine. It was set after trial synthesis of
 the whole top at each value that the RTL builds, with registers kept and the
 macros counted, and a placement of each in the flow of commit ``64b60de``.
-Placed cells include scan, port and repair buffers and tap cells, and leave
-out fill.
+Three cell counts are used throughout. Synthesized cells are those of the
+synthesized netlist. Placed cells are counted after the placement stage and
+include scan, port and repair buffers and tap cells, but no fill. Routed
+logic cells are those of the routed netlist with tap, fill and decap cells
+left out (77,803 at six lanes, in the run "Six-lane whole sign-off").
 
 =======  ===========  =========  ============  =============  ==========================
 LANES    synthesized  registers  placed        cycles a line  state

@@ -29,7 +29,7 @@ run followed on the commit that holds the record.
 figure                           four lanes (``641fc51``)       six lanes (``8356814``)
 ===============================  =============================  ==========================
 synthesized cells                38,940                         57,483
-placed cells                     not recorded                   77,803
+routed logic cells               not recorded                   77,803
 die                              201.42 um square               213.57 um square
 setup at SS                      +59.7 ps                       +47.5 ps
 hold at FF                       +5.4 ps                        +4.3 ps
@@ -43,8 +43,10 @@ DRC windows judged               89 of 441                      97 of 484
 throughput                       128 cycles a line              86 cycles a line
 ===============================  =============================  ==========================
 
-The placed count of 77,803 is the sign-off's count of logic cells in the
-routed netlist (tap, fill and decap cells left out). The worst drop is at
+The 77,803 routed logic cells are the sign-off's count of cells in the
+routed netlist with tap, fill and decap cells left out. The placed count of
+the same layout, after the placement stage with taps and before the clock
+tree, is 73,498 (run "Six-lane layout"). The worst drop is at
 bank 4 on VDD and bank 7 on VSS. The surviving mutants were the run-table
 read enable stuck at 1 and one inverted compressor bit in the blender; the
 testbench's README gives the reason that no run sees them. Hold is the
