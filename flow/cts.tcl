@@ -367,7 +367,7 @@ foreach bit [crossing_bits] {
 set slowed 0
 foreach step [lrange $crossing(hold_buffers) 1 end] {
     set late {}
-    foreach end [find_timing_paths -path_delay min -corner fast -slack_max $cts(hold_margin) \
+    foreach end [find_timing_paths -path_delay min -corner fast -slack_max $crossing(hold_margin) \
         -group_path_count 100000 -endpoint_path_count 1] {
         set name [[sta::sta_to_db_inst [[$end pin] instance]] getName]
         if {[dict exists $west_buffer_of $name]} { lappend late [dict get $west_buffer_of $name] }

@@ -9,18 +9,19 @@ set_thread_count $route(threads)
 # here would drop the router's patches before the checkpoint is written.
 flow_read_spef [file join $build route $design.spef]
 
+# Sum what the endpoints lack of the setup and hold targets
 proc total_misses {} {
     set total 0.0
-    foreach {delay corner} {max slow min fast} {
+    foreach {delay corner target} [list max slow $::route(eco_setup_margin) min fast $::route(eco_hold_margin)] {
         foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max 0] {
-            set total [expr {$total + [$end slack] * 1e12}]
+            -endpoint_path_count 1 -slack_max $target] {
+            set total [expr {$total + [$end slack] * 1e12 - $target}]
         }
     }
     return $total
 }
-set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -slack_max 0]
-set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -slack_max 0]
+set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -slack_max $route(eco_setup_margin)]
+set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -slack_max $route(eco_hold_margin)]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 flow_note "$limits slew and load limits missed on the routed wires"
 set before [total_misses]
@@ -42,8 +43,8 @@ if {$setup ne "" || $hold ne "" || $limits > 0} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
     flow_read_sdc
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -setup -setup_margin $route(eco_setup_margin)
+    repair_timing -hold -hold_margin $route(eco_hold_margin) -setup_margin $route(eco_setup_margin)
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1
@@ -69,7 +70,7 @@ flow_extract [file join $stage_dir $design.spef]
 
 # Keep the routed database where the repair lost more than it gained
 set after [total_misses]
-flow_note [format "setup and hold misses %.1f ps before the repair, %.1f ps after" $before $after]
+flow_note [format "setup and hold short of their targets by %.1f ps before the repair, %.1f ps after" $before $after]
 if {$rounds > 0 && $after < $before} {
     flow_note "the repair lost more than it gained, so the routed database is kept"
     foreach name [list $design.odb $design.def $design.spef figures.txt] {

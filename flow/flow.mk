@@ -63,3 +63,11 @@ check-floorplan: place
 	FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def PLACED_DEF=$(PLACED_DEF) SETTINGS=flow/settings.tcl \
 	    $(RUN_LAYOUT) -log $(BUILD)/checks/check_floorplan.log scripts/check_floorplan.tcl
 
+# List the worst hold paths at FF in both modes, from the final stage unless
+# HOLD_STAGE names another
+.PHONY: hold-paths
+HOLD_STAGE ?= final
+hold-paths: platform
+	mkdir -p $(BUILD)/hold_paths
+	HOLD_STAGE=$(HOLD_STAGE) taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(BUILD)/hold_paths/hold_paths.log flow/hold_paths.tcl
+	cat $(BUILD)/hold_paths/hold_paths.txt

@@ -30,6 +30,9 @@ set crossing(flop) SDFHx4_ASAP7_75t_R
 set crossing(port_buffer) BUFx4_ASAP7_75t_R
 set crossing(hold_buffers) {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
     HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The L2 inputs take no hold cell, so their port buffers are slowed to a
+# wider margin than the rest of the block is repaired to
+set crossing(hold_margin) 12
 # M6 clearance beside a via pad as wide as a wire (end-of-line spacing) and
 # beside a wider one (wide-metal spacing)
 set crossing(pad_clearance) 0.040
@@ -109,6 +112,13 @@ set route(cut_resistance) {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2
 set route(layer_adjustment) {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set route(clock_ndr) {-spacing *2 -width *1}
 set route(threads) 8
+# The routed database is repaired to 10 ps of hold at FF, on top of the
+# uncertainty, and 35 ps of setup at SS, on extracted wires. A hold margin
+# of 12 ps ahead of routing instead added 6,400 hold cells and took setup at
+# SS from +38 to +6 ps. The flow's setup reads about 9 ps under the
+# sign-off's.
+set route(eco_hold_margin) 10
+set route(eco_setup_margin) 35
 
 # final views
 set final(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
