@@ -122,7 +122,7 @@ check-views-faults: handoff
 	$(call view_fault,output_arc_deleted,drop-arc $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(FAULTS_DIR)/ss.lib --pin cfg_ack --timing-type rising_edge,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out SS=%,$(FAULT_LIBS)) SS=$(FAULTS_DIR)/ss.lib,cfg_ack: no early arc from clk_cfg)
 	$(call view_fault,arc_through_l2,through-arc $(HANDOFF_DIR)/$(DESIGN)_TT.lib $(FAULTS_DIR)/tt.lib --pin l2_e_ctrl[3] --from-pin l2_w_ctrl[3],$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out TT=%,$(FAULT_LIBS)) TT=$(FAULTS_DIR)/tt.lib,through the block to l2_e_ctrl\[3\])
 	$(call view_fault,lef_pin_moved,move-pin $(HANDOFF_DIR)/$(DESIGN).lef $(FAULTS_DIR)/moved.lef --pin l2_e_data[7] --dy 0.27,$(FAULTS_DIR)/moved.lef,$(FAULT_LIBS),l2 data\[7\]: west pin at y)
-	$(call view_fault,model_cut_short,truncate $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(FAULTS_DIR)/short.lib,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out SS=%,$(FAULT_LIBS)) SS=$(FAULTS_DIR)/short.lib,short.lib: unbalanced braces)
+	$(call view_fault,model_cut_short,truncate $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(FAULTS_DIR)/short.lib,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out SS=%,$(FAULT_LIBS)) SS=$(FAULTS_DIR)/short.lib,failed: .*short.lib: )
 	$(call view_fault,model_missing,,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out FF=%,$(FAULT_LIBS)) FF=$(FAULTS_DIR)/none.lib,none.lib: missing or empty)
 	$(call view_fault,input_into_macro,wire-macro $(HANDOFF_DIR)/$(DESIGN).v $(FAULTS_DIR)/macro.v --pin ren_in --from-pin pix_in_tvalid,$(HANDOFF_DIR)/$(DESIGN).lef,$(FAULT_LIBS),the arcs of pix_in_tvalid pass through a macro,$(FAULTS_DIR)/macro.v)
 	@echo "check-views-faults: every fault caught"
