@@ -386,11 +386,22 @@ module mlaa_ctrl #(
   assign {read_output, read_top, read_bottom, read_center, read_shift, read_first, read_last,
           read_phase, read_bank, read_word} = read_info[READ_STAGE];
 
+  // Hold the checks off until the first reset, because a two-state
+  // simulation starts every flop, the reset synchronizer's included, at a
+  // random value.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // Every word that a stream reads or writes lies inside the line, so the
   // six bits of the word index never wrap.
-  input_inside: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  input_inside: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     launch && input_pop |-> input_end < 10'(WIDTH));
-  center_inside: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  center_inside: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     launch && center_step && !center_last |-> center_end < 10'(WIDTH));
 
 endmodule

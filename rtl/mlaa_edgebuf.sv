@@ -302,6 +302,17 @@ module mlaa_edgebuf #(
     end
   end
 
+  // Hold the checks off until the first reset, because a two-state
+  // simulation starts every flop, the reset synchronizer's included, at a
+  // random value.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     assign write_enable[macro] = write_pending & ~core_rst & (write_macro == 2'(macro));
 
@@ -318,13 +329,13 @@ module mlaa_edgebuf #(
     // In any cycle the write belongs to a launch at most four launches before
     // the read's, so to line y or y - 1, while the read is of line y - 8,
     // which lies in neither of their macros.
-    one_access: assert property (@(posedge clk) disable iff (core_rst)
+    one_access: assert property (@(posedge clk) disable iff (core_rst || !reset_seen)
       !(read_enable[macro] === 1'b1 && write_enable[macro] === 1'b1));
   end
 
   // Groups of a line launch in order, because the buffer holds the words read
   // by the groups before.
-  groups_in_order: assert property (@(posedge clk) disable iff (core_rst)
+  groups_in_order: assert property (@(posedge clk) disable iff (core_rst || !reset_seen)
     f_valid && (f_group != '0) |-> (int'(f_group) < GROUPS) && (f_group == line_group + GROUP_BITS'(1)));
 
 endmodule

@@ -474,9 +474,20 @@ module mlaa_linebuf #(
     end
   end
 
+  // Hold the checks off until the first reset, because a two-state
+  // simulation starts every flop, the reset synchronizer's included, at a
+  // random value.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // one access a bank, and no queue overflow
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    one_read: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    one_read: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen)
       $onehot0({above_select[bank], top_select[bank], bottom_select[bank], center_select[bank]}));
   end
 
@@ -491,9 +502,9 @@ module mlaa_linebuf #(
     end
   end
 
-  queue_clear: assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !stale_read);
+  queue_clear: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen) !stale_read);
 
-  queue_room: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  queue_room: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     !(write_valid && (queue_used & queue_tail & ~({QUEUE{drain}} & queue_head)) != '0));
 
 endmodule

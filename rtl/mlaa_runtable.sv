@@ -282,13 +282,24 @@ module mlaa_runtable #(
     assign write_enable[macro] = out_valid & ~core_rst & window_completes[macro];
   end
 
+  // Hold the checks off until the first reset, because a two-state
+  // simulation starts every flop, the reset synchronizer's included, at a
+  // random value.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // Groups of a line arrive in order, because a group takes the word that it
   // shares with the group before from that group's read.
-  groups_in_order: assert property (@(posedge clk) disable iff (core_rst)
+  groups_in_order: assert property (@(posedge clk) disable iff (core_rst || !reset_seen)
     in_valid && (in_group != '0) |-> (int'(in_group) < GROUPS) && (in_group == read_group + GROUP_BITS'(1)));
 
   // no access beyond the last column
-  words_inside: assert property (@(posedge clk) disable iff (core_rst)
+  words_inside: assert property (@(posedge clk) disable iff (core_rst || !reset_seen)
     in_valid |-> (first_word <= 8'(LAST_WORD))
                  && !(read_next_word && next_word > 8'(LAST_WORD))
                  && !(write_next_word && next_word > 8'(LAST_WORD)));
