@@ -77,3 +77,73 @@ $(VERILATOR_DIR)/sim: $(VERILATOR_CELLS) $(BENCH_SOURCES) design.json
 
 bench-verilator: $(VERILATOR_DIR)/sim
 	$(call bench_runs,$(VERILATOR_SIM),$(VERILATOR_DIR))
+
+# Random initial values from several simulator seeds, every run with each
+RANDOM_SEEDS ?= 2 3 4
+
+.PHONY: bench-random bench-seed
+
+bench-random: $(VERILATOR_DIR)/sim
+	@failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	    echo "bench-random: simulator seed $$seed"; \
+	    $(MAKE) --no-print-directory bench-seed BENCH_SEED=$$seed || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-random: $$failed of $(words $(RANDOM_SEEDS)) seeds failed"; \
+	test $$failed -eq 0
+
+bench-seed: $(VERILATOR_DIR)/sim
+	$(call bench_runs,$(VERILATOR_SIM),$(VERILATOR_DIR)/seed-$(BENCH_SEED))
+
+# Unit testbenches in the four-state simulator, each file's module as top
+UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
+UNIT_DIR := $(BENCH_DIR)/units
+POPPY_UNIT = poppy sim $(KIT_CELLS) $(MACRO_MODELS) $(1) $(2) --top $(3) --timescale 1ns/1ps --seed 1 --threads 1
+
+# $(call unit_run,RTL_FILES,BENCH,TOP,LOG) sets verdict to PASS when the run
+# exits 0, its last line holds PASS and no line holds FAIL
+unit_run = status=0; \
+	$(call POPPY_UNIT,$(1),$(2),$(3)) < /dev/null > $(4) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && tail -n 1 $(4) | grep -qw PASS && ! grep -qw FAIL $(4); then \
+	    verdict=PASS; else verdict=FAIL; fi
+
+.PHONY: units units-faults
+
+units:
+	@test -d "$(KIT_CELL_DIR)" || { echo "units: no kit cells in $(KIT_CELL_DIR)"; exit 1; }
+	@test -n "$(UNIT_BENCHES)" || { echo "units: no bench in tb/unit"; exit 1; }
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	    name=$$(basename $$bench .sv); \
+	    start=$$(date +%s%N); \
+	    $(call unit_run,$(BENCH_RTL),$$bench,$$name,$(UNIT_DIR)/$$name.log); \
+	    elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    [ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	    note=$$(grep -m 1 -w FAIL $(UNIT_DIR)/$$name.log || tail -n 1 $(UNIT_DIR)/$$name.log); \
+	    printf '%-22s %-5s %7d ms  %s\n' "$$name" "$$verdict" "$$elapsed" "$$note"; \
+	done; \
+	echo "units: $$failed of $(words $(UNIT_BENCHES)) failed, logs in $(UNIT_DIR)"; \
+	test $$failed -eq 0
+
+# Plant the run-table read enable stuck at 1 in a copy of the RTL. The
+# run-table bench must fail on it, with a read enable error.
+FAULT_DIR := $(UNIT_DIR)/fault
+FAULT_RTL := $(addprefix $(FAULT_DIR)/,$(BENCH_RTL))
+
+units-faults:
+	@test -d "$(KIT_CELL_DIR)" || { echo "units-faults: no kit cells in $(KIT_CELL_DIR)"; exit 1; }
+	@rm -rf $(FAULT_DIR)
+	@mkdir -p $(FAULT_DIR)/rtl
+	@cp $(BENCH_RTL) $(FAULT_DIR)/rtl/
+	@sed -i "s/\(\.ren_in *\)(rd_en)/\1(1'b1)/" $(FAULT_DIR)/rtl/mlaa_rf_64x64.sv
+	@grep -q "\.ren_in *(1'b1)" $(FAULT_DIR)/rtl/mlaa_rf_64x64.sv || \
+	    { echo "units-faults: the read enable could not be planted"; exit 1; }
+	@echo "units-faults: run-table read enable stuck at 1"
+	@$(call unit_run,$(FAULT_RTL),tb/unit/mlaa_runtable_tb.sv,mlaa_runtable_tb,$(FAULT_DIR)/runtable.log); \
+	grep -m 2 '^ERROR' $(FAULT_DIR)/runtable.log || true; \
+	if [ $$verdict = FAIL ] && grep -q 'read enable 1, expected 0' $(FAULT_DIR)/runtable.log; then \
+	    echo "units-faults: caught, the run-table bench failed"; \
+	else \
+	    echo "units-faults: not caught, see $(FAULT_DIR)/runtable.log"; exit 1; \
+	fi
