@@ -68,7 +68,7 @@ include tools/eq.mk
 include tools/checks.mk
 
 .PHONY: help platform synth floorplan place cts route final views handoff signoff early test ci clean FORCE \
-	ci-design ci-synth ci-layout ci-early ci-floorplan
+	ci-design ci-synth ci-layout ci-early ci-floorplan ci-random ci-units
 FORCE:
 
 help:
@@ -135,8 +135,8 @@ signoff-run:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-# Testbench, from the simulator's include
-test: bench
+# Testbenches, from the simulator's include
+test: bench bench-random units units-faults
 
 # Continuous integration
 ci-design:
@@ -158,9 +158,14 @@ ci-early:
 
 ci-floorplan: check-floorplan
 
+# Every bench run from random initial values, and the unit benches with their fault
+ci-random: bench-random
+
+ci-units: units units-faults
+
 ci:
 	@passed=0; failed=0; \
-	for step in ci-design ci-synth ci-layout eq ci-early ci-floorplan; do \
+	for step in ci-design ci-random ci-units ci-synth ci-layout eq ci-early ci-floorplan; do \
 	    echo "ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
