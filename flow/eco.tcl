@@ -22,6 +22,58 @@ proc total_misses {} {
 }
 set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -slack_max $route(eco_setup_margin)]
 set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -slack_max $route(eco_hold_margin)]
+# Find the crossing runs with the most parallel wire on the tracks beside
+# them. The sign-off's extraction counts that coupling, and a run with 236 um
+# of neighbours reached 326 ps of slew at SS against the library's 320.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer $route(crossing_layer)]
+set pitch [$m6 getPitch]
+set shape [odb::dbShape]
+set run_of_track [dict create]
+set run_span [dict create]
+set crossing_names [dict create]
+foreach net [crossing_nets] {
+    dict set crossing_names [$net getName] 1
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {![$shape isVia] && [$shape getTechLayer] eq $m6 && [$shape getDX] > [dbu 10.0]} {
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            dict set run_of_track $y [$net getName]
+            dict set run_span [$net getName] [list $y [$shape xMin] [$shape xMax]]
+        }
+    }
+}
+set beside [dict create]
+set beside_of [dict create]
+set segments [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $crossing_names [$net getName]] ||
+        [$net getWire] eq "NULL"} { continue }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m6 || [$shape getDX] < [$shape getDY]} { continue }
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach offset [list $pitch -$pitch] {
+            if {[dict exists $run_of_track [expr {$y + $offset}]]} {
+                set run [dict get $run_of_track [expr {$y + $offset}]]
+                dict incr beside $run [$shape getDX]
+                dict incr beside_of [list $run [$net getName]] [$shape getDX]
+                dict lappend segments $run [list [$net getName] $y [$shape xMin] [$shape xMax]]
+            }
+        }
+    }
+}
+set crowded {}
+set worst 0
+dict for {run length} $beside {
+    set worst [expr {max($worst, $length)}]
+    if {$length > [dbu $route(crossing_neighbour_limit)]} { lappend crowded $run }
+}
+flow_note [format "%d crossing runs with over %.0f um of parallel wire beside them, the most %.1f um" \
+    [llength $crowded] $route(crossing_neighbour_limit) [um $worst]]
+
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 flow_note "$limits slew and load limits missed on the routed wires"
 set before [total_misses]
@@ -31,7 +83,7 @@ set before [total_misses]
 set rounds 0
 set drc_report [file join $stage_dir drc.rpt]
 file delete $drc_report
-if {$setup ne "" || $hold ne "" || $limits > 0} {
+if {$setup ne "" || $hold ne "" || $limits > 0 || $crowded ne {}} {
     incr rounds
     flow_note "mending slew, load, setup and hold on the routed database"
     set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
@@ -39,7 +91,44 @@ if {$setup ne "" || $hold ne "" || $limits > 0} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     hold_crossing_nets
+
+    # Route the longest neighbours of the crowded runs again, with the
+    # stretches that they ran beside a run blocked for this repair. Each is
+    # reconnected at one pin, so that global routing takes it up.
+    set keep_outs {}
+    set moved [dict create]
+    set half [expr {[$m6 getWidth] / 2}]
+    foreach run $crowded {
+        dict for {key length} $beside_of {
+            lassign $key owner name
+            if {$owner eq $run && $length >= [dbu $route(crossing_neighbour_min)]} { dict set moved $name 1 }
+        }
+        foreach segment [dict get $segments $run] {
+            lassign $segment name y x0 x1
+            if {[dict exists $moved $name]} {
+                lappend keep_outs [odb::dbObstruction_create $block $m6 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
+            }
+        }
+    }
     global_route -start_incremental
+    set rerouted 0
+    dict for {name flag} $moved {
+        set net [$block findNet $name]
+        if {[$net isDoNotTouch]} { continue }
+        set free ""
+        foreach iterm [$net getITerms] {
+            if {![[$iterm getInst] isDoNotTouch]} {
+                set free $iterm
+                break
+            }
+        }
+        if {$free eq ""} { continue }
+        $free disconnect
+        $free connect $net
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    flow_note "$rerouted nets beside [llength $crowded] crowded crossing runs routed again"
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
     flow_read_sdc
@@ -48,6 +137,9 @@ if {$setup ne "" || $hold ne "" || $limits > 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1
+    foreach keep_out $keep_outs {
+        odb::dbObstruction_destroy $keep_out
+    }
 } else {
     flow_note "no limit, setup or hold miss on the routed database"
 }

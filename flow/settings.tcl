@@ -119,6 +119,8 @@ set route(threads) 8
 # sign-off's.
 set route(eco_hold_margin) 10
 set route(eco_setup_margin) 35
+set route(crossing_neighbour_limit) 210
+set route(crossing_neighbour_min) 20
 
 # final views
 set final(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
