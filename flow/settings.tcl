@@ -113,12 +113,12 @@ set route(layer_adjustment) {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set route(clock_ndr) {-spacing *2 -width *1}
 set route(threads) 8
 # The routed database is repaired to 10 ps of hold at FF, on top of the
-# uncertainty, and 35 ps of setup at SS, on extracted wires. A hold margin
+# uncertainty, and 40 ps of setup at SS, on extracted wires. A hold margin
 # of 12 ps ahead of routing instead added 6,400 hold cells and took setup at
 # SS from +38 to +6 ps. The flow's setup reads about 9 ps under the
 # sign-off's.
 set route(eco_hold_margin) 10
-set route(eco_setup_margin) 35
+set route(eco_setup_margin) 40
 set route(crossing_neighbour_limit) 210
 set route(crossing_neighbour_min) 20
 
