@@ -39,7 +39,7 @@ same, electrical and slack     64b60de  sign-off      +47.5 (s)  +4.3 (s)       
 same layout, whole run         8356814  sign-off      +47.5 (s)  +4.3 (s)  0         0      12,668         six-lane whole sign-off
 release 1.0, clean rebuild     80012a1  sign-off      +47.5 (s)  +4.3 (s)  0         0      12,668         release 1.0
 hold 12 ps before routing      (w)      route         +1.0       +8.0      0         0      13,162         hold repair to 10 ps
-hold and setup on routed wires (w)      route         +35.2      +8.1      0         0      12,998         hold repair to 10 ps
+hold, setup on routed wires    (w)      route         +35.2      +8.1      0         0      12,998         hold repair to 10 ps
 crowded crossing runs cleared  9c5b47d  route         +35.2      +8.1      0         0      12,998         hold repair to 10 ps
 setup target 40 ps             42b96fa  route         +40.4      +8.1      0         0      12,998         hold repair to 10 ps
 same, electrical and slack     42b96fa  sign-off      +47.3 (s)  +7.4 (s)                                  hold repair to 10 ps
