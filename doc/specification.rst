@@ -733,6 +733,18 @@ structure), so at SS the paths into the macros have about 58 ps less than
 this table and the read paths about 58 ps more. The routed layouts close
 setup with it.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Placement and the clock tree repair setup to 10 ps and hold to 5 ps on
+estimated wires. The routed database is then repaired on extracted wires to
+10 ps of hold at FF, on top of the 8 ps hold uncertainty, and 40 ps of setup
+at SS, because detailed routing moves hold by up to about 5 ps against the
+global routes. The L2 inputs take no hold cell, so each input buffer is
+slowed to a 12 ps margin instead (see L2 crossing), and they end between
+8 and 10 ps where the ``clk_l2`` tree clocks their first flop late (run
+"Hold repair to 10 ps").
+
 ===============================================  ======
 SRAM read to flop                                ps
 ===============================================  ======
@@ -895,8 +907,8 @@ Each bit holds exactly two flops and no gate with a logic function. The flops
 are SDFHx4, because an SDFHx1 gives about 540 ps of slew on the crossing wire
 at SS, against the library's 320 ps. Every L2 port has one non-inverting
 buffer, as every port of the block does. The clock tree stage replaces the
-input buffer of a bit that misses hold by a slower one (BUFx2, then HB1xp67
-to HB4xp67).
+input buffer of a bit that misses a 12 ps hold margin by a slower one
+(BUFx2, then HB1xp67 to HB4xp67).
 
 Power
 ~~~~~
