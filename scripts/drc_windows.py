@@ -53,7 +53,8 @@ def window_boxes(path):
 
 
 def locate(path, pitch, count, halo):
-    """Grid cell whose window, widened by the halo, nearly every shape touches.
+    """Grid cell whose window, widened by the halo, nearly every shape touches,
+    or None where no cell fits so.
     A window also takes a few shapes that reach into it from up to 3 um away,
     most where macros leave it few shapes, so 95% must touch the cell, and at
     least 30 points more than touch any neighbor."""
@@ -69,10 +70,10 @@ def locate(path, pitch, count, halo):
             scores.append((touched, i, j))
     scores.sort(reverse=True)
     best, second = scores[0], scores[1]
+    fit = f"{best[0]:.4f} at {best[1]},{best[2]}, {second[0]:.4f} at {second[1]},{second[2]}"
     if best[0] < 0.95 or best[0] - second[0] < 0.3:
-        raise WindowError(f"{path}: no single window fits ({best[0]:.4f} at {best[1]},{best[2]}, "
-                          f"{second[0]:.4f} at {second[1]},{second[2]})")
-    return best[1], best[2]
+        return None, fit
+    return (best[1], best[2]), fit
 
 
 def main():
@@ -85,6 +86,7 @@ def main():
     args = parser.parse_args()
 
     judged = {}
+    unplaced = 0
     grid = None
     failures = []
     for entry in args.draws:
@@ -107,22 +109,31 @@ def main():
                 raise WindowError(f"{folder}: {len(files)} window files, the report says {ran}")
             pitch = args.die / count
             cells = {}
+            off_grid = []
             for path in files:
-                cell = locate(path, pitch, count, args.halo)
+                cell, fit = locate(path, pitch, count, args.halo)
+                if cell is None:
+                    off_grid.append(f"{os.path.basename(path)} ({fit})")
+                    continue
                 if cell in cells:
                     raise WindowError(f"{path} and {cells[cell]} both fall on window {cell}")
                 cells[cell] = path
             new = [cell for cell in cells if cell not in judged]
             for cell in cells:
                 judged.setdefault(cell, label)
-            print(f"{label}: {len(cells)} windows, {len(new)} new, {len(judged)} of {total} judged so far, 0 violations")
+            print(f"{label}: {len(cells)} windows on the grid, {len(new)} new, "
+                  f"{len(judged)} of {total} judged so far, 0 violations")
+            for window in off_grid:
+                print(f"{label}: {window} fits no single grid window and is not counted")
+            unplaced += len(off_grid)
         except (WindowError, OSError, ValueError, KeyError) as error:
             failures.append(str(error))
             print(f"{label}: failed: {error}")
 
     if grid is not None:
         missing = [(i, j) for j in range(grid) for i in range(grid) if (i, j) not in judged]
-        print(f"distinct windows judged: {len(judged)} of {grid * grid}, {len(missing)} not judged")
+        print(f"distinct windows judged: {len(judged)} of {grid * grid}, {len(missing)} not judged, "
+              f"{unplaced} clipped windows off the grid left uncounted")
         if missing:
             print("not judged (column, row from the south-west corner): "
                   + " ".join(f"{i},{j}" for i, j in missing))
