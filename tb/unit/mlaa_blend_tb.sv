@@ -164,6 +164,13 @@ module mlaa_blend_tb #(
     test_en = 1'b0;
     randomize_inputs(0);
 
+    // Flush the stages from power-up by the reset alone, with no valid input
+    // and no test clock. The reset enables every stage's clock gate.
+    repeat (LATENCY + 1) @(negedge clk);
+    if ($isunknown(pixels)) begin
+      $fatal(1, "blend: FAIL, pixels unknown after a reset without input");
+    end
+
     // hold reset for a few cycles
     repeat (4) begin
       @(negedge clk);

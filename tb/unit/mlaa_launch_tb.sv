@@ -246,6 +246,19 @@ module mlaa_launch_tb #(
     end
   endtask
 
+  // A strip start must come before the first output beat after each reset,
+  // because the beat framing reads the line count that the start clears.
+  bit started = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      started = 1'b0;
+    end else begin
+      if (u_stream_out.pop === 1'b1) check(started, "output beat before the strip start");
+      if (strip_start === 1'b1) started = 1'b1;
+    end
+  end
+
   function automatic logic [31:0] pixel(input int strip, input int line, input int x);
     return image[strip][line][x];
   endfunction

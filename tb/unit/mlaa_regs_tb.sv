@@ -147,6 +147,28 @@ module mlaa_regs_tb;
     end
   end
 
+  // The core leaves reset first, so no unknown state of the register side may
+  // reach it through the crossings.
+  always @(posedge clk_core) begin
+    if (core_rst === 1'b0) begin
+      check(!$isunknown({settings_valid, u_cdc.bundle_req_core, u_cdc.sample_ack_core}),
+            "unknown register-side state reached the core");
+    end
+  end
+
+  // Compare the status sample with the cycle before while its request stays up.
+  bit          sample_was_up = 1'b0;
+  logic [17:0] sample_before;
+
+  always @(negedge clk_core) begin
+    if (sample_was_up && u_cdc.sample_req === 1'b1) begin
+      check({u_cdc.sample_valid, u_cdc.sample_active, u_cdc.sample_count} === sample_before,
+            "status sample changed during its handshake");
+    end
+    sample_was_up = u_cdc.sample_req === 1'b1;
+    sample_before = {u_cdc.sample_valid, u_cdc.sample_active, u_cdc.sample_count};
+  end
+
   // Register port, one access. Called just after a clk_cfg edge.
   task automatic access(input bit write_access, input logic [7:0] address,
                         input logic [31:0] data, output logic [31:0] read_data);
@@ -303,11 +325,14 @@ module mlaa_regs_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
-    $display("regs bench: power-up reset");
-    #50;
+    // Release the core first and the register block after two clk_cfg edges,
+    // the shortest register reset that still clears its logic.
+    $display("regs bench: power-up reset, core first");
+    #12;
     rst_core_n = 1'b1;
+    #5;
     rst_cfg_n = 1'b1;
-    wait_cfg(2);
+    wait_cfg(4);
     running = 1'b1;
     wait_settled();
     check_shadow(1'b0, 8'h10, 12'h640, "power-up");

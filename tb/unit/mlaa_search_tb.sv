@@ -15,6 +15,7 @@ module mlaa_search_tb #(
   localparam int LATENCY = mlaa_pkg::SEARCH_LAT;
   localparam int LINE_BITS = mlaa_pkg::LINE_BITS;
   localparam int HISTORY = 16;
+  localparam int READ_LAG = 4;
 
   logic                   clk;
   logic                   core_rst;
@@ -111,6 +112,26 @@ module mlaa_search_tb #(
     .d_valid       (d_valid),
     .d_edges       (d_edges)
   );
+
+  // A record flop of the gather loads only for a pixel of the group written,
+  // or in reset.
+  for (genvar position = 0; position < 16; position++) begin : g_gather_check
+    always @(posedge clk) begin
+      int first;
+      logic wanted;
+      first = LANES * int'(v_group);
+      wanted = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((first + lane) % 16 == position && first + lane < WIDTH) wanted = 1'b1;
+      end
+      wanted = (v_valid & wanted) | core_rst;
+      if (u_edgebuf.g_gather[position].u_gate.enable !== wanted) begin
+        errors++;
+        if (errors <= 20) $display("ERROR: cycle %0d record gate %0d enable %b, expected %b", cycle,
+                                   position, u_edgebuf.g_gather[position].u_gate.enable, wanted);
+      end
+    end
+  end
 
   initial begin
     clk = 1'b0;
@@ -295,6 +316,21 @@ module mlaa_search_tb #(
         if (output_line >= 0 && output_line < heights[launch_image[old]]) begin
           check_group(launch_image[old], output_line, output_group);
         end
+      end
+    end
+
+    // compare the record read enables with the launch four cycles back
+    if (cycle >= READ_LAG) begin
+      int first;
+      bit wanted;
+      old = int'((cycle - READ_LAG) % HISTORY);
+      first = LANES * launch_group[old];
+      wanted = launched[old] && (first % 8 == 0 || first % 8 > 8 - LANES)
+               && (first + LANES - 1) / 8 < WIDTH / 8 && launch_line[old] >= 8;
+      if ((|u_edgebuf.read_enable) !== wanted) begin
+        errors++;
+        if (errors <= 20) $display("ERROR: cycle %0d record read enable %b, expected %b", cycle,
+                                   |u_edgebuf.read_enable, wanted);
       end
     end
 
