@@ -126,24 +126,55 @@ units:
 	echo "units: $$failed of $(words $(UNIT_BENCHES)) failed, logs in $(UNIT_DIR)"; \
 	test $$failed -eq 0
 
-# Plant the run-table read enable stuck at 1 in a copy of the RTL. The
-# run-table bench must fail on it, with a read enable error.
+# Plant each fault of tb/unit/faults.tsv in its own copy of the RTL. Rows with
+# the same name go into one copy, and each sed expression must change its file.
+# The fault's bench must fail with the expected message.
 FAULT_DIR := $(UNIT_DIR)/fault
-FAULT_RTL := $(addprefix $(FAULT_DIR)/,$(BENCH_RTL))
+FAULT_LIST := tb/unit/faults.tsv
 
 units-faults:
 	@test -d "$(KIT_CELL_DIR)" || { echo "units-faults: no kit cells in $(KIT_CELL_DIR)"; exit 1; }
+	@test -s $(FAULT_LIST) || { echo "units-faults: no fault list $(FAULT_LIST)"; exit 1; }
 	@rm -rf $(FAULT_DIR)
-	@mkdir -p $(FAULT_DIR)/rtl
-	@cp $(BENCH_RTL) $(FAULT_DIR)/rtl/
-	@sed -i "s/\(\.ren_in *\)(rd_en)/\1(1'b1)/" $(FAULT_DIR)/rtl/mlaa_rf_64x64.sv
-	@grep -q "\.ren_in *(1'b1)" $(FAULT_DIR)/rtl/mlaa_rf_64x64.sv || \
-	    { echo "units-faults: the read enable could not be planted"; exit 1; }
-	@echo "units-faults: run-table read enable stuck at 1"
-	@$(call unit_run,$(FAULT_RTL),tb/unit/mlaa_runtable_tb.sv,mlaa_runtable_tb,$(FAULT_DIR)/runtable.log); \
-	grep -m 2 '^ERROR' $(FAULT_DIR)/runtable.log || true; \
-	if [ $$verdict = FAIL ] && grep -q 'read enable 1, expected 0' $(FAULT_DIR)/runtable.log; then \
-	    echo "units-faults: caught, the run-table bench failed"; \
-	else \
-	    echo "units-faults: not caught, see $(FAULT_DIR)/runtable.log"; exit 1; \
-	fi
+	@mkdir -p $(FAULT_DIR)
+	@tab=$$(printf '\t'); failed=0; total=0; \
+	names=$$(grep -v '^#' $(FAULT_LIST) | cut -f 1 | uniq); \
+	test -n "$$names" || { echo "units-faults: no fault in $(FAULT_LIST)"; exit 1; }; \
+	for name in $$names; do \
+	    total=$$((total + 1)); \
+	    dir=$(FAULT_DIR)/$$name; \
+	    mkdir -p $$dir/rtl; \
+	    cp $(BENCH_RTL) $$dir/rtl/; \
+	    planted=1; \
+	    while IFS=$$tab read -r row bench expected file expression; do \
+	        [ "$$row" = "$$name" ] || continue; \
+	        cp $$dir/rtl/$$file $$dir/before.sv; \
+	        sed -i "$$expression" $$dir/rtl/$$file; \
+	        cmp -s $$dir/rtl/$$file $$dir/before.sv && planted=0; \
+	        diff $$dir/before.sv $$dir/rtl/$$file >> $$dir/fault.diff || true; \
+	    done < $(FAULT_LIST); \
+	    if [ $$planted -eq 0 ]; then \
+	        echo "units-faults: $$name could not be planted"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    bench=$$(grep "^$$name$$tab" $(FAULT_LIST) | head -n 1 | cut -f 2); \
+	    expected=$$(grep "^$$name$$tab" $(FAULT_LIST) | head -n 1 | cut -f 3); \
+	    rtl=""; for source in $(BENCH_RTL); do rtl="$$rtl $$dir/$$source"; done; \
+	    start=$$(date +%s%N); \
+	    $(call unit_run,$$rtl,tb/unit/$$bench.sv,$$bench,$$dir/$$bench.log); \
+	    elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    if [ $$verdict = FAIL ] && grep -qF "$$expected" $$dir/$$bench.log; then \
+	        result=caught; \
+	    else \
+	        result="NOT CAUGHT"; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-24s %-16s %-10s %7d ms  %s\n' "$$name" "$$bench" "$$result" "$$elapsed" "$$expected"; \
+	done; \
+	echo "units-faults: $$failed of $$total faults not caught, logs in $(FAULT_DIR)"; \
+	test $$failed -eq 0
+
+# Proofs that two sign-off mutants change no output, each with a nearby mutant
+# that the same proof must find
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	bash tb/proofs/mutant_proofs.sh $(BUILD)/proofs
