@@ -136,7 +136,7 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
 # Testbenches, from the simulator's include
-test: bench bench-random units units-faults
+test: bench bench-random units units-faults mutant-proofs
 
 # Continuous integration
 ci-design:
@@ -158,10 +158,10 @@ ci-early:
 
 ci-floorplan: check-floorplan
 
-# Every bench run from random initial values, and the unit benches with their fault
+# Every bench run from random initial values, and the unit benches with their faults and the mutant proofs
 ci-random: bench-random
 
-ci-units: units units-faults
+ci-units: units units-faults mutant-proofs
 
 ci:
 	@passed=0; failed=0; \
