@@ -129,5 +129,10 @@ prove area_level2_bit4 mlaa_area equal "${area_stage[@]}" -- \
 prove area_level2_bit5 mlaa_area differ "${area_stage[@]}" -- \
   "s/$area_sum/assign sum = level2[0] ^ (level2[1] ^ ((slot == 18) ? 11'h020 : 11'h000)) ^ level2[2];/"
 
+# Leave the lookup stage free to show why it must be transparent. A free scale
+# and reciprocal can take pairs that no distances give.
+prove area_level2_bit4_free mlaa_area differ -- \
+  "s/$area_sum/assign sum = level2[0] ^ (level2[1] ^ ((slot == 18) ? 11'h010 : 11'h000)) ^ level2[2];/"
+
 echo "mutant-proofs: $failed of $total failed, logs in $out"
 test $failed -eq 0
