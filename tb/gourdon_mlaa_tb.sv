@@ -1274,6 +1274,17 @@ module gourdon_mlaa_tb;
     cfg_cycles(10);
     expect_register(ADDR_ERROR_COUNT, 32'hFFFF, "after 65537 framing errors");
     print_progress("error count saturated");
+
+    // The core keeps its count through a register reset, and the first status
+    // sample after the reset must not raise FRAME_ERROR.
+    @(posedge clk_cfg);
+    #3.0;
+    print_progress("register reset with the error count saturated");
+    rst_cfg_n = 1'b0;
+    #25.0;
+    release_cfg_reset_off_edge();
+    cfg_cycles(20);
+    expect_counts(0, 32'hFFFF, 0, "after a register reset");
   endtask
 
   // core reset at a random phase of the strip in progress
