@@ -215,12 +215,12 @@ each net, 18.9 mV at 0.63 V, shared by the block and the top:
 ==========  =============  ======================  ===========================
 net         block's drop   left for the top        at 0.63 V
 ==========  =============  ======================  ===========================
-``VDD``     2.20%          0.80%                   5.0 mV
+``VDD``     2.19%          0.81%                   5.1 mV
 ``VSS``     1.70%          1.30%                   8.2 mV
 ==========  =============  ======================  ===========================
 
-The block's drop is that of the six-lane layout, from the sign-off's static
-analysis in the run "Six-lane whole sign-off" (layout of commit ``8356814``),
+The block's drop is that of the hold-repaired six-lane layout, from the
+sign-off's static analysis in the recorded whole run of commit ``234c754``,
 with the macros at their full-rate power at SS.
 
 Estimates
@@ -242,7 +242,7 @@ output backward through the final netlist to the first register, and no
 port reaches a macro pin before a register. It holds each of the SS, TT and
 FF models to that, and finds no arc from an ``l2_w_*`` pin to an
 ``l2_e_*`` pin in any of them. The check runs on every hand-off and passed
-on the six-lane views of release 1.0 (commit ``80012a1``): 77,818 cells,
+on the views of commit ``9dc1a32``, the hold-repaired layout: 81,581 cells,
 15 macros, 0 paths between a port and a macro with no register on them.
 
 Test

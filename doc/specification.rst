@@ -607,7 +607,8 @@ Three cell counts are used throughout. Synthesized cells are those of the
 synthesized netlist. Placed cells are counted after the placement stage and
 include scan, port and repair buffers and tap cells, but no fill. Routed
 logic cells are those of the routed netlist with tap, fill and decap cells
-left out (77,803 at six lanes, in the run "Six-lane whole sign-off").
+left out (81,567 in the layout of release 1.0.1, after the hold repair,
+and 77,803 before it).
 
 =======  ===========  =========  ============  =============  ==========================
 LANES    synthesized  registers  placed        cycles a line  state
@@ -678,13 +679,14 @@ reciprocal lookup and multiply of the area unit, and the horizontal run
 recurrence are the paths with the least slack, and they may use LVT flops.
 
 At six lanes these stages met the clock without an RTL change. Placed timing
-at SS had +42.9 ps before the clock tree, and the whole sign-off run of
-commit ``8356814`` found the least setup slack in the blender's partial
-products (+47.5 ps, ``u_blend.difference_q`` to ``u_blend.partial_q``),
-then the output credits behind ``pix_out_tready`` (+49.6 ps) and the color
-write queue into the banks (+53.6 ps). The horizontal recurrence and the
-area unit are not among the five worst ``clk_core`` paths of that run's
-report.
+at SS had +42.9 ps before the clock tree. The whole sign-off run of commit
+``8356814`` found the least setup slack in the blender's partial products
+(+47.5 ps, ``u_blend.difference_q`` to ``u_blend.partial_q``). After the
+hold repair, the whole run of commit ``234c754`` found it in the luma of the
+input line (+47.3 ps, ``u_stream_in.group_q`` to ``u_line_luma.out_luma``)
+and in the color write queue into banks 2 and 3 (+48.9 ps). The horizontal
+recurrence and the area unit are among the five worst ``clk_core`` paths of
+neither run.
 
 Port budgets
 ~~~~~~~~~~~~
