@@ -43,6 +43,8 @@ hold, setup on routed wires    (w)      route         +35.2      +8.1      0    
 crowded crossing runs cleared  9c5b47d  route         +35.2      +8.1      0         0      12,998         hold repair to 10 ps
 setup target 40 ps             42b96fa  route         +40.4      +8.1      0         0      12,998         hold repair to 10 ps
 same, electrical and slack     42b96fa  sign-off      +47.3 (s)  +7.4 (s)                                  hold repair to 10 ps
+same layout, recorded run      234c754  sign-off      +47.3 (s)  +7.4 (s)  0         0      12,789         release 1.0.1
+release 1.0.1, clean rebuild   32a7289  sign-off      +47.3 (s)  +7.4 (s)  0         0      12,789         release 1.0.1
 =============================  =======  ============  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own

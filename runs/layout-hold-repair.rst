@@ -76,8 +76,8 @@ hold at FF, sign-off                  +4.3                     +7.4        +7.4
 setup at SS, sign-off                 +47.5                    +40.2       +47.3
 worst slew at SS, sign-off (ps)       309                      326 (fail)  298
 endpoints under 10 ps at FF           205                      56          56
-hold cells                            8,468       14,868       11,944      11,944
-cells after routing                   84,976      91,291       88,739      88,739
+hold cells                            8,468       14,868       11,944      11,945
+cells after routing                   84,976      91,291       88,739      88,740
 router violations                     0           0            0           0
 ====================================  ==========  ===========  ==========  ===========
 
