@@ -5,15 +5,38 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 DESIGN := gourdon_mlaa
-BUILD := build
 THREADS ?= 8
 SYNTH_THREADS ?= 8
-CONFIG := signoff/$(DESIGN).toml
 
-# Platform
+# Speed grade
+# GRADE=1050 (the default) builds the 1.05 GHz grade in build/, GRADE=1200 the
+# 1.2 GHz grade in build/1200/, from the same RTL, constraints and scripts.
+# The grade's sign-off configuration gives the constraints' variables (core
+# period, setup uncertainty and macro clock lead before the tree), and a
+# grade may add layout settings of its own in flow/settings_GRADE.tcl.
+GRADE ?= 1050
+ifeq ($(GRADE),1050)
+BUILD := build
+CONFIG := signoff/$(DESIGN).toml
+else ifeq ($(GRADE),1200)
+BUILD := build/1200
+CONFIG := signoff/$(DESIGN)_1200.toml
+else
+$(error GRADE is 1050 or 1200, not $(GRADE))
+endif
+GRADE_VARS := $(shell python3 scripts/grade_vars.py $(CONFIG))
+ifeq ($(GRADE_VARS),)
+$(error no grade variables in $(CONFIG))
+endif
+$(foreach var,$(GRADE_VARS),$(eval export $(var)))
+GRADE_SETTINGS := $(wildcard flow/settings_$(GRADE).tcl)
+GRADE_DESIGN := $(if $(filter 1050,$(GRADE)),design.json,$(BUILD)/design.json)
+export GRADE_SETTINGS
+
+# Platform, shared by the grades
 # platform.mk sets the kit's LEF, Liberty, GDS and KLayout files for make,
 # and platform.tcl the same files as ::platform(NAME) for the layout scripts.
-PLATFORM_DIR := $(BUILD)/platform
+PLATFORM_DIR := build/platform
 PLATFORM_TCL := $(PLATFORM_DIR)/platform.tcl
 ifneq ($(filter-out clean help,$(or $(MAKECMDGOALS),help)),)
 include $(PLATFORM_DIR)/platform.mk
@@ -74,14 +97,15 @@ FORCE:
 help:
 	@echo "make platform | synth | floorplan | place | cts | route | final | views | handoff"
 	@echo "make update-views | pin-table | check-views | check-views-faults"
-	@echo "make signoff | early | eq-synth | eq-final | test | ci | clean"
+	@echo "make signoff | signoff-1200 | early | eq-synth | eq-final | test | ci | clean"
+	@echo "GRADE=1200 before any target builds the 1.2 GHz grade in build/1200"
 
 platform: $(PLATFORM_DIR)/platform.mk
 
 # Synthesis
 synth: platform
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
-	@$(call run_stage,$(SYNTH_DIR),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PLATFORM_DIR)/stamp,$(SYNTH_TOOL_VERSION),$(SYNTHESIS))
+	@$(call run_stage,$(SYNTH_DIR),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PLATFORM_DIR)/stamp,$(SYNTH_TOOL_VERSION) $(GRADE_VARS),$(SYNTHESIS))
 	@cat $(SYNTH_DIR)/vt.txt
 
 # Layout stages, from the layout's own include
@@ -102,7 +126,7 @@ $(SDC_VIEWS): $(SDC_FUNC)
 
 views: final $(SDC_VIEWS)
 	@for corner in SS TT FF; do \
-	    $(call run_stage,$(VIEWS_DIR)/$$corner,$(FINAL_DEF) $(SDC_VIEWS) flow/views.tcl $(PLATFORM_DIR)/stamp,$(LAYOUT_TOOL_VERSION) $$corner,VIEW_CORNER=$$corner VIEW_SDC=$(SDC_VIEWS) $(RUN_LAYOUT) -log $(VIEWS_DIR)/$$corner/views.log flow/views.tcl); \
+	    $(call run_stage,$(VIEWS_DIR)/$$corner,$(FINAL_DEF) $(SDC_VIEWS) flow/views.tcl $(PLATFORM_DIR)/stamp,$(LAYOUT_TOOL_VERSION) $(GRADE_VARS) $$corner,VIEW_CORNER=$$corner VIEW_SDC=$(SDC_VIEWS) $(RUN_LAYOUT) -log $(VIEWS_DIR)/$$corner/views.log flow/views.tcl); \
 	done
 
 # Hand-off folder, view check and committed views
@@ -126,20 +150,32 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
-.PHONY: signoff-run
+.PHONY: signoff-run grade-design signoff-1200
 # SIGNOFF_ARGS adds options to the whole run, such as --release
 SIGNOFF_ARGS ?=
-signoff-run:
+signoff-run: grade-design
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
-early: place
+# The 1.2 GHz grade's whole sign-off, in its own build folder
+signoff-1200:
+	$(MAKE) --no-print-directory GRADE=1200 signoff
+
+# A grade other than the default is judged against design.json with its own
+# clk_core, written into its build folder
+grade-design:
+ifneq ($(GRADE_DESIGN),design.json)
+	@mkdir -p $(BUILD)
+	python3 scripts/grade_design.py design.json $(CORE_PERIOD_PS) $(GRADE_DESIGN)
+endif
+
+early: place grade-design
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
 # Testbenches, from the simulator's include
 test: bench bench-random units units-faults mutant-proofs
 
 # Continuous integration
-ci-design:
+ci-design: grade-design
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 ci-synth: synth
@@ -148,7 +184,7 @@ ci-layout: route
 	python3 scripts/check_route_figures.py $(ROUTE_DIR)/figures.txt $(ROUTE_DIR)/$(DESIGN).def
 
 # Judge the placed DEF, or the netlist where placement did not finish
-ci-early:
+ci-early: grade-design
 	if [ -f $(PLACED_DEF) ]; then \
 	    signoff run $(CONFIG) --early $(PLACED_DEF); \
 	else \

@@ -1,23 +1,39 @@
 # Gourdon-MLAA functional mode
 
+# Speed grade
+# The core clock's period and setup uncertainty (3% of the period), and the
+# lead of the macro clock that the constraints model before the tree, in ps.
+# A grade's build and sign-off configuration set them as variables; where
+# none is set they are those of the 1.05 GHz grade.
+foreach {grade_name grade_default} {CORE_PERIOD_PS 952 CORE_UNCERTAINTY_PS 28.6 MACRO_LEAD_PS 60} {
+    if {[info exists $grade_name]} {
+        continue
+    } elseif {[info exists ::env($grade_name)] && $::env($grade_name) ne ""} {
+        set $grade_name $::env($grade_name)
+    } else {
+        set $grade_name $grade_default
+    }
+}
+
 # Clocks
-create_clock -name clk_core -period 952 [get_ports clk_core]
+create_clock -name clk_core -period $CORE_PERIOD_PS [get_ports clk_core]
 create_clock -name clk_l2 -period 1000 [get_ports clk_l2]
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
 
-set_clock_uncertainty -setup 28.6 [get_clocks clk_core]
+set_clock_uncertainty -setup $CORE_UNCERTAINTY_PS [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_l2]
 set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Early macro clock
-# Until the tree is built, the macros' clock pins are taken 60 ps early, as
-# their own branch will clock them, so that synthesis and placement work to the
-# shorter budget from a flop into a macro. After the tree the branch gives it.
+# Until the tree is built, the macros' clock pins are taken early by the
+# grade's lead, as their own branch will clock them, so that synthesis and
+# placement work to the shorter budget from a flop into a macro. After the
+# tree the branch gives it.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"]
     set macro_clock_pins [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
-    set_clock_latency -60 $macro_clock_pins
+    set_clock_latency -$MACRO_LEAD_PS $macro_clock_pins
 }
 
 # Derates
@@ -64,15 +80,16 @@ set_output_delay {*}$cfg -max 4000 [get_ports cfg_* -filter "direction == output
 set_output_delay {*}$cfg -min 0 [get_ports cfg_* -filter "direction == output"]
 
 # Test ports, 40% of their clock
+set core_test_delay [format %.1f [expr {0.4 * $CORE_PERIOD_PS}]]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain <= 12} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 380.8 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_input_delay {*}$core -max $core_test_delay [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_input_delay {*}$core -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
-set_output_delay {*}$core -max 380.8 $core_scan_out
+set_output_delay {*}$core -max $core_test_delay $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 set_input_delay {*}$l2 -max 400 [get_ports {scan_in[13] scan_in[14]}]
@@ -88,18 +105,18 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[15]}]
 # Resets
 # The resets are asserted asynchronously, so their setup is bounded by one
 # clk_core period and their hold is not checked.
-set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $CORE_PERIOD_PS -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Settings and status crossings
 # Settings cross from clk_cfg to clk_core, held stable by the handshake, so the
 # crossing is bounded by one clk_core period in place of a clock relation.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $CORE_PERIOD_PS -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # The handshake holds the settings, so no hold check applies across.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Status, acknowledge and the strip-done toggle cross from clk_core to clk_cfg
 # through synchronizers, bounded by one clk_core period.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $CORE_PERIOD_PS -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # The synchronizers take the data at any phase, so no hold check applies across.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

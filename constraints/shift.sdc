@@ -1,5 +1,20 @@
 # Gourdon-MLAA scan shift mode
 
+# Speed grade
+# The core clock's period and setup uncertainty (3% of the period), and the
+# lead of the macro clock that the constraints model before the tree, in ps.
+# A grade's build and sign-off configuration set them as variables; where
+# none is set they are those of the 1.05 GHz grade.
+foreach {grade_name grade_default} {CORE_PERIOD_PS 952 CORE_UNCERTAINTY_PS 28.6 MACRO_LEAD_PS 60} {
+    if {[info exists $grade_name]} {
+        continue
+    } elseif {[info exists ::env($grade_name)] && $::env($grade_name) ne ""} {
+        set $grade_name $::env($grade_name)
+    } else {
+        set $grade_name $grade_default
+    }
+}
+
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_l2 -period 10000 [get_ports clk_l2]
@@ -9,13 +24,14 @@ set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Early macro clock
-# Until the tree is built, the macros' clock pins are taken 60 ps early, as
-# their own branch will clock them, so that synthesis and placement work to the
-# shorter budget from a flop into a macro. After the tree the branch gives it.
+# Until the tree is built, the macros' clock pins are taken early by the
+# grade's lead, as their own branch will clock them, so that synthesis and
+# placement work to the shorter budget from a flop into a macro. After the
+# tree the branch gives it.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"]
     set macro_clock_pins [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
-    set_clock_latency -60 $macro_clock_pins
+    set_clock_latency -$MACRO_LEAD_PS $macro_clock_pins
 }
 
 # Derates
@@ -79,18 +95,18 @@ set_output_delay {*}$cfg -min 0 $cfg_outputs
 # Resets
 # The resets are asserted asynchronously, so their setup is bounded by one
 # clk_core period and their hold is not checked.
-set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $CORE_PERIOD_PS -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Settings and status crossings
 # Settings cross from clk_cfg to clk_core, held stable by the handshake, so the
 # crossing is bounded by one clk_core period in place of a clock relation.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $CORE_PERIOD_PS -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # The handshake holds the settings, so no hold check applies across.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Status, acknowledge and the strip-done toggle cross from clk_core to clk_cfg
 # through synchronizers, bounded by one clk_core period.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $CORE_PERIOD_PS -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # The synchronizers take the data at any phase, so no hold check applies across.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

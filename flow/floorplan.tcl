@@ -38,8 +38,14 @@ set site_width [um [$site getWidth]]
 if {abs($row_height / $site_width - round($row_height / $site_width)) > 1e-6} {
     error "floorplan: row height $row_height is no whole number of sites"
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $floorplan(utilization))}]
-set side [expr {round($side / $row_height) * $row_height}]
+# A grade that keeps a released outline gives its rows instead
+if {[info exists floorplan(core_rows)]} {
+    set side [expr {$floorplan(core_rows) * $row_height}]
+    flow_note "core of $floorplan(core_rows) rows, as released"
+} else {
+    set side [expr {sqrt(($cell_area + $macro_area) / $floorplan(utilization))}]
+    set side [expr {round($side / $row_height) * $row_height}]
+}
 
 set margin $floorplan(core_margin)
 set die [expr {$side + 2 * $margin}]

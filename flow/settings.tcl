@@ -128,6 +128,11 @@ set final(picture_width) 800
 
 set settings_arrays {floorplan macros pins crossing pdn scan place cts route final}
 
+# A speed grade's own settings, which the build names, come on top of these
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
+
 # inputs from make
 proc flow_input {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {

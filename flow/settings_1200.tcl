@@ -1,0 +1,7 @@
+# Gourdon-MLAA layout settings of the 1.2 GHz speed grade, on top of
+# flow/settings.tcl
+
+# The grade keeps the released outline, 783 rows of 0.27 um (a 211.41 um core
+# and a 213.57 um die), so that its abstract has the same outline and pins
+# as the 1.05 GHz grade's
+set floorplan(core_rows) 783
