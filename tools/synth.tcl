@@ -24,6 +24,11 @@ set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFLQN*_ASAP7_75t_* DFFASRHQNx1_*
     DHLx* DLLx* SDF* ICG*
 }
+
+# Bar the cells that a speed grade names besides
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Price LVT and keep a margin for layout
@@ -31,7 +36,10 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # so that LVT goes only where a path needs it. Register paths are built 5%
 # longer than the constraints give them, to leave the placer and the tree
 # room for the estimate's error.
-set_layout_estimate -figures {leak_price 0.3 derate 0.05}
+# A speed grade may set its own price and margin.
+set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.3}]
+set derate [expr {[info exists ::env(SYNTH_DERATE)] ? $::env(SYNTH_DERATE) : 0.05}]
+set_layout_estimate -figures [list leak_price $leak_price derate $derate]
 
 # Keep every register of the RTL under its own name and polarity
 set_register_policy keep
