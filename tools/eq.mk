@@ -81,7 +81,7 @@ eq-final:
 # A layout stage counts when its stamp is there, so it has finished, and its
 # result is newer than the synthesized netlist. A DEF is written out as a
 # netlist first.
-EQ_LAYOUT_SOURCES = $(FINAL_NETLIST) $(ROUTE_DIR)/$(DESIGN).def $(CTS_DIR)/$(DESIGN).def $(PLACED_DEF)
+EQ_LAYOUT_SOURCES = $(FINAL_NETLIST) $(BUILD)/eco/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).def $(CTS_DIR)/$(DESIGN).def $(PLACED_DEF)
 EQ_LAYOUT_NETLIST := $(EQ_DIR)/layout/$(DESIGN).v
 
 eq:
