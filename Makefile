@@ -18,9 +18,16 @@ GRADE ?= 1050
 ifeq ($(GRADE),1050)
 BUILD := build
 CONFIG := signoff/$(DESIGN).toml
+export SYNTH_DERATE := 0.05
+export SYNTH_LEAK_PRICE := 0.3
 else ifeq ($(GRADE),1200)
 BUILD := build/1200
 CONFIG := signoff/$(DESIGN)_1200.toml
+# Synthesis builds register paths 15% longer than the constraints give them
+# and prices LVT 5% over RVT, so that the logic-bound stages (luma, blender
+# partial products) leave the layout room at 833 ps
+export SYNTH_DERATE := 0.15
+export SYNTH_LEAK_PRICE := 0.05
 else
 $(error GRADE is 1050 or 1200, not $(GRADE))
 endif
@@ -105,7 +112,7 @@ platform: $(PLATFORM_DIR)/platform.mk
 # Synthesis
 synth: platform
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
-	@$(call run_stage,$(SYNTH_DIR),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PLATFORM_DIR)/stamp,$(SYNTH_TOOL_VERSION) $(GRADE_VARS),$(SYNTHESIS))
+	@$(call run_stage,$(SYNTH_DIR),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PLATFORM_DIR)/stamp,$(SYNTH_TOOL_VERSION) $(GRADE_VARS) $(SYNTH_DERATE) $(SYNTH_LEAK_PRICE),$(SYNTHESIS))
 	@cat $(SYNTH_DIR)/vt.txt
 
 # Layout stages, from the layout's own include

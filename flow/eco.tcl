@@ -79,13 +79,15 @@ flow_note "$limits slew and load limits missed on the routed wires"
 set before [total_misses]
 
 # Mend the last slew, load, setup and hold misses with sized cells and
-# buffers, then route what changed
+# buffers, then route what changed. A grade may ask for further rounds, each
+# on the wires that the round before extracted.
 set rounds 0
 set drc_report [file join $stage_dir drc.rpt]
 file delete $drc_report
-if {$setup ne "" || $hold ne "" || $limits > 0 || $crowded ne {}} {
+set round_limit [expr {[info exists route(eco_rounds)] ? $route(eco_rounds) : 1}]
+while {$rounds < $round_limit && ($setup ne "" || $hold ne "" || $limits > 0 || $crowded ne {})} {
     incr rounds
-    flow_note "mending slew, load, setup and hold on the routed database"
+    flow_note "round $rounds: mending slew, load, setup and hold on the routed database"
     set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
     foreach {layer adjustment} $route(layer_adjustment) {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -140,7 +142,18 @@ if {$setup ne "" || $hold ne "" || $limits > 0 || $crowded ne {}} {
     foreach keep_out $keep_outs {
         odb::dbObstruction_destroy $keep_out
     }
-} else {
+    set crowded {}
+    if {$rounds < $round_limit} {
+        flow_save
+        flow_extract [file join $stage_dir $design.spef]
+        set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -slack_max $route(eco_setup_margin)]
+        set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -slack_max $route(eco_hold_margin)]
+        set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        lassign [worst_and_total clk_core slow max] wns tns
+        flow_note "round $rounds: clk_core setup $wns ps at SS on the routed wires, $limits limits missed"
+    }
+}
+if {$rounds == 0} {
     flow_note "no limit, setup or hold miss on the routed database"
 }
 

@@ -87,7 +87,7 @@ foreach {mode sdc} [list func [flow_input SDC_FUNC] shift [flow_input SDC_SHIFT]
     flow_read_sdc $sdc
     foreach {check delay corner} {setup max slow hold min fast} {
         set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
-            -endpoint_path_count 1 -slack_max [expr {$limit_ps * 1e-12}]]
+            -endpoint_path_count 1 -slack_max $limit_ps]
         set by_unit [dict create]
         set by_class [dict create]
         set by_clock [dict create]
