@@ -3,7 +3,10 @@
 HANDOFF_DIR := $(BUILD)/handoff
 PORTS_DIR := $(VIEWS_DIR)/ports
 VIEW_CORNERS := SS TT FF
-COMMITTED_VIEWS_DIR := views
+# The 1.2 GHz grade's views are committed beside the default grade's, and its
+# abstract must keep the committed outline and pins of the default grade
+COMMITTED_VIEWS_DIR := $(if $(filter 1050,$(GRADE)),views,views/$(GRADE))
+SAME_OUTLINE_AS := $(if $(filter 1050,$(GRADE)),,views/$(DESIGN).lef)
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
 .PHONY: handoff handoff-ports update-views pin-table check-views check-views-faults
@@ -22,7 +25,7 @@ HANDOFF_SOURCES = $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DEF) $(FINAL_GDS) $(FINAL_N
 	$(VIEWS_DIR)/$(DESIGN).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner)/$(DESIGN).lib $(VIEWS_DIR)/$(corner)/$(DESIGN).spef) \
 	$(PORTS_DIR)/$(DESIGN)_func_ports.sdc $(PORTS_DIR)/$(DESIGN)_shift_ports.sdc \
-	$(SDC_FUNC) $(SDC_SHIFT) flow/platform.sh
+	$(SDC_FUNC) $(SDC_SHIFT) flow/platform.sh $(SAME_OUTLINE_AS)
 HANDOFF_SCRIPTS := scripts/check_views.py scripts/handoff_manifest.py
 
 # The commit and the state of the tree are inputs, because the manifest
@@ -40,8 +43,8 @@ HANDOFF_MANIFEST = \
 	$(foreach corner,$(VIEW_CORNERS),--entry $(DESIGN)_$(corner).lib $(corner) "timing model") \
 	--entry $(DESIGN)_func_ports.sdc all "functional mode at the ports: clocks and uncertainty and port budgets from the clock ports and drive and load and exceptions (times in ps)" \
 	--entry $(DESIGN)_shift_ports.sdc all "scan shift mode at the ports: the same items with every clock at 10 ns (times in ps)" \
-	--entry $(DESIGN)_func.sdc all "functional constraints of the block as signed off" \
-	--entry $(DESIGN)_shift.sdc all "scan shift constraints of the block as signed off" \
+	--entry $(DESIGN)_func.sdc all "functional constraints of the block as signed off, with the speed grade's variables set at the top" \
+	--entry $(DESIGN)_shift.sdc all "scan shift constraints of the block as signed off, with the speed grade's variables set at the top" \
 	--entry platform.sh all "technology set-up: writes the RVT and LVT platform from the installed ASAP7 kit" \
 	--entry check_views.log all "the view check on these files"
 
@@ -55,22 +58,28 @@ HANDOFF_ASSEMBLE = rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) && \
 	done && \
 	sed -e '1{/generated-by/d;}' $(VIEWS_DIR)/$(DESIGN).lef > $(HANDOFF_DIR)/$(DESIGN).lef && \
 	cp $(PORTS_DIR)/$(DESIGN)_func_ports.sdc $(PORTS_DIR)/$(DESIGN)_shift_ports.sdc $(HANDOFF_DIR)/ && \
-	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc && cp $(SDC_SHIFT) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc && \
+	for mode in func shift; do \
+	    { echo "# Gourdon-MLAA $$mode mode, speed grade $(GRADE)"; \
+	      for var in $(GRADE_VARS); do echo "set $${var%%=*} $${var#*=}"; done; echo; \
+	      cat constraints/$$mode.sdc; } > $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc; \
+	done && \
 	cp flow/platform.sh $(HANDOFF_DIR)/ && \
 	echo "handoff: checking the views" && \
 	$(call check_views_command,$(HANDOFF_DIR)/$(DESIGN).lef,$(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)) \
 	    2>&1 | tee $(HANDOFF_DIR)/check_views.log && \
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) $(HANDOFF_MANIFEST)
 
-# $(call check_views_command,LEF,CORNER=LIB ...[,NETLIST]) holds the views to
-# the netlist, the routed DEF and the port constraints of the hand-off
+# $(call check_views_command,LEF,CORNER=LIB ...[,NETLIST[,OTHER_LEF]]) holds
+# the views to the netlist, the routed DEF and the port constraints of the
+# hand-off, and a grade's abstract to the default grade's
 check_views_command = $(HANDOFF_PYTHON) scripts/check_views.py --top $(DESIGN) --lef $(1) \
 	$(addprefix --liberty ,$(2)) --netlist $(or $(3),$(HANDOFF_DIR)/$(DESIGN).v) --def $(HANDOFF_DIR)/$(DESIGN).def \
-	--func-sdc $(HANDOFF_DIR)/$(DESIGN)_func_ports.sdc --shift-sdc $(HANDOFF_DIR)/$(DESIGN)_shift_ports.sdc
+	--func-sdc $(HANDOFF_DIR)/$(DESIGN)_func_ports.sdc --shift-sdc $(HANDOFF_DIR)/$(DESIGN)_shift_ports.sdc \
+	$(if $(4),--same-as $(4),$(if $(SAME_OUTLINE_AS),--same-as $(SAME_OUTLINE_AS)))
 
 handoff: views handoff-ports
 	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: not a git checkout, so no commit to name"; exit 1; }
-	@$(call run_stage,$(HANDOFF_DIR),$(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS),$(HANDOFF_COMMIT) $(HANDOFF_TREE),$(HANDOFF_ASSEMBLE))
+	@$(call run_stage,$(HANDOFF_DIR),$(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS),$(HANDOFF_COMMIT) $(HANDOFF_TREE) $(GRADE_VARS),$(HANDOFF_ASSEMBLE))
 	@echo "handoff: $(HANDOFF_DIR)/MANIFEST.txt"
 
 # Run the view check alone on the hand-off folder
@@ -108,7 +117,7 @@ define view_fault
 	@echo "check-views-faults: $(1)"
 	$(if $(2),@$(HANDOFF_PYTHON) scripts/damage_views.py $(2))
 	@status=0; \
-	$(call check_views_command,$(3),$(4),$(6)) > $(FAULTS_DIR)/$(1).log 2>&1 || status=$$?; \
+	$(call check_views_command,$(3),$(4),$(6),$(7)) > $(FAULTS_DIR)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^  failed: ' $(FAULTS_DIR)/$(1).log | head -n 3; \
 	if [ $$status -ne 1 ] || ! grep -q '$(5)' $(FAULTS_DIR)/$(1).log; then \
 	    echo "check-views-faults: $(1) was not caught (exit $$status), see $(FAULTS_DIR)/$(1).log"; exit 1; \
@@ -125,4 +134,5 @@ check-views-faults: handoff
 	$(call view_fault,model_cut_short,truncate $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(FAULTS_DIR)/short.lib,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out SS=%,$(FAULT_LIBS)) SS=$(FAULTS_DIR)/short.lib,failed: .*short.lib: )
 	$(call view_fault,model_missing,,$(HANDOFF_DIR)/$(DESIGN).lef,$(filter-out FF=%,$(FAULT_LIBS)) FF=$(FAULTS_DIR)/none.lib,none.lib: missing or empty)
 	$(call view_fault,input_into_macro,wire-macro $(HANDOFF_DIR)/$(DESIGN).v $(FAULTS_DIR)/macro.v --pin ren_in --from-pin pix_in_tvalid,$(HANDOFF_DIR)/$(DESIGN).lef,$(FAULT_LIBS),the arcs of pix_in_tvalid pass through a macro,$(FAULTS_DIR)/macro.v)
+	$(call view_fault,other_grade_pin_moved,move-pin views/$(DESIGN).lef $(FAULTS_DIR)/other.lef --pin pix_out_tdata[3] --dy 0.27,$(HANDOFF_DIR)/$(DESIGN).lef,$(FAULT_LIBS),other grade: pix_out_tdata\[3\]: shapes differ,,$(FAULTS_DIR)/other.lef)
 	@echo "check-views-faults: every fault caught"

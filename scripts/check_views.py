@@ -225,6 +225,29 @@ def read_lef(path, top):
     return size, pins
 
 
+def compare_grades(lef_size, lef_pins, other_path, top, failures):
+    """Hold the abstract to another grade's, with the same outline and pin shapes."""
+    other_size, other_pins = read_lef(other_path, top)
+    print(f"other grade's abstract {other_path}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(lef_size, other_size)):
+        failures.append(f"outline {lef_size[0]} x {lef_size[1]}, other grade {other_size[0]} x {other_size[1]}")
+    names = set(lef_pins) | set(other_pins)
+    differing = []
+    for name in sorted(names):
+        mine = lef_pins.get(name)
+        theirs = other_pins.get(name)
+        if mine is None or theirs is None:
+            differing.append(f"{name} only in {'the other grade' if mine is None else 'this grade'}")
+            continue
+        if (mine["direction"], mine["use"]) != (theirs["direction"], theirs["use"]):
+            differing.append(f"{name}: direction or use differs")
+        elif sorted(mine["shapes"]) != sorted(theirs["shapes"]):
+            differing.append(f"{name}: shapes differ")
+    print(f"  {len(names)} pins compared with the other grade, {len(differing)} differ")
+    for line in differing[:20]:
+        failures.append(f"other grade: {line}")
+
+
 def transform(point, orient, origin):
     x, y = point
     table = {
@@ -704,6 +727,7 @@ def main():
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--top", default="gourdon_mlaa")
+    parser.add_argument("--same-as", metavar="LEF", help="another grade's abstract, whose outline and pins must match")
     args = parser.parse_args()
 
     failures = []
@@ -747,6 +771,8 @@ def main():
                 failures.append(f"timing model {corner}: supply pins {power}, abstract {lef_power}")
 
         compare_lef_def(lef_size, lef_pins, def_data, failures)
+        if args.same_as:
+            compare_grades(lef_size, lef_pins, args.same_as, args.top, failures)
         check_l2_heights(lef_size, lef_pins, def_data[0], failures)
 
         print("arcs:")
