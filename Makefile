@@ -98,7 +98,7 @@ include tools/eq.mk
 include tools/checks.mk
 
 .PHONY: help platform synth floorplan place cts route final views handoff signoff early test ci clean FORCE \
-	ci-design ci-synth ci-layout ci-early ci-floorplan ci-random ci-units
+	ci-design ci-layout ci-grade-layout ci-eq ci-early ci-grade-early ci-floorplan ci-random ci-units
 FORCE:
 
 help:
@@ -185,13 +185,46 @@ test: bench bench-random units units-faults mutant-proofs
 ci-design: grade-design
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-ci-synth: synth
+# Lay out both grades side by side through the routed-database repair, each
+# at CI_THREADS threads on its own cores, and hold each to its routing and
+# slack bars
+CI_GRADES := 1050 1200
+CI_THREADS ?= 4
+CI_CPUS_1050 ?= 0-3
+CI_CPUS_1200 ?= 4-7
 
-ci-layout: route
-	python3 scripts/check_route_figures.py $(ROUTE_DIR)/figures.txt $(ROUTE_DIR)/$(DESIGN).def
+ci-layout:
+	@mkdir -p build/ci
+	@for grade in $(CI_GRADES); do \
+	    echo "ci-layout: grade $$grade on cores $$(eval echo \$$CI_CPUS_$$grade), log in build/ci/layout-$$grade.log"; \
+	done
+	@$(MAKE) --no-print-directory GRADE=1050 THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) \
+	    LAYOUT_CPUS=$(CI_CPUS_1050) ci-grade-layout > build/ci/layout-1050.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1200 THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) \
+	    LAYOUT_CPUS=$(CI_CPUS_1200) ci-grade-layout > build/ci/layout-1200.log 2>&1 & second=$$!; \
+	failed=0; \
+	wait $$first || failed=$$((failed + 1)); \
+	wait $$second || failed=$$((failed + 1)); \
+	for grade in $(CI_GRADES); do echo "ci-layout: grade $$grade"; tail -n 16 build/ci/layout-$$grade.log; done; \
+	test $$failed -eq 0
 
-# Judge the placed DEF, or the netlist where placement did not finish
-ci-early: grade-design
+ci-grade-layout: eco
+	python3 scripts/check_route_figures.py $(BUILD)/eco/figures.txt $(BUILD)/eco/$(DESIGN).def \
+	    --earlier $(ROUTE_DIR)/figures.txt --name $(basename $(notdir $(CONFIG)))
+
+# Prove each grade's last netlist equal to the RTL
+ci-eq:
+	@for grade in $(CI_GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade eq || exit 1; \
+	done
+
+# Judge each grade's placed DEF, or its netlist where placement did not finish
+ci-early:
+	@for grade in $(CI_GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade ci-grade-early || exit 1; \
+	done
+
+ci-grade-early: grade-design
 	if [ -f $(PLACED_DEF) ]; then \
 	    signoff run $(CONFIG) --early $(PLACED_DEF); \
 	else \
@@ -199,7 +232,10 @@ ci-early: grade-design
 	    signoff run $(CONFIG) --early $(NETLIST); \
 	fi
 
-ci-floorplan: check-floorplan
+ci-floorplan:
+	@for grade in $(CI_GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade check-floorplan || exit 1; \
+	done
 
 # Every bench run from random initial values, and the unit benches with their faults and the mutant proofs
 ci-random: bench-random
@@ -208,7 +244,7 @@ ci-units: units units-faults mutant-proofs
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-design ci-random ci-units ci-synth ci-layout eq ci-early ci-floorplan; do \
+	for step in ci-design ci-random ci-units ci-layout ci-eq ci-early ci-floorplan; do \
 	    echo "ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \

@@ -7,7 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-DESIGN = "gourdon_mlaa"
 
 
 def read_figures(path):
@@ -36,8 +35,8 @@ def read_pending(path):
     return keys
 
 
-def listed(pending, check):
-    wanted = f"{DESIGN}:{check}"
+def listed(pending, name, check):
+    wanted = f"{name}:{check}"
     return any(fnmatch.fnmatch(wanted, key) or key.startswith(wanted + ":") for key in pending)
 
 
@@ -63,16 +62,19 @@ def main():
     parser.add_argument("figures", type=Path)
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--name", default="gourdon_mlaa", help="the sign-off configuration's name in the pending list")
+    parser.add_argument("--earlier", type=Path, help="figures of the routing stage, for those that a later stage leaves out")
     args = parser.parse_args()
 
-    for path in (args.figures, args.def_file):
+    for path in [args.figures, args.def_file] + ([args.earlier] if args.earlier else []):
         if not path.exists():
             print(f"FAIL {path} is missing")
             return 1
 
     # Read the stage's figures and the open items
     try:
-        figures = read_figures(args.figures)
+        figures = read_figures(args.earlier) if args.earlier else {}
+        figures.update(read_figures(args.figures))
         pending = read_pending(args.pending)
         unrouted = unrouted_nets(args.def_file)
     except ValueError as error:
@@ -99,8 +101,8 @@ def main():
         value = len(unrouted) if name == "unrouted_nets" else figures[name]
         if passed:
             verdict = "PASS"
-        elif check and listed(pending, check):
-            verdict = f"OPEN (listed as {DESIGN}:{check})"
+        elif check and listed(pending, args.name, check):
+            verdict = f"OPEN (listed as {args.name}:{check})"
         else:
             verdict = "FAIL"
             failures += 1
