@@ -246,6 +246,7 @@ four-lane memory schedule. The numbers continue those of the plan's review.
        the congestion map and the layout picture (run record "Six-lane
        layout")
 
+
 The review also recomputed, and found sound, 86 groups a line, a look-ahead
 of three groups, a flush of 691 launches and about 0.79 ms a frame, that only
 the two stated pairs of streams share a color bank and need a write queue of
@@ -255,3 +256,62 @@ different macros, that the interleaved run table gives each macro at most one
 read and one write a group, the beat rates of both gearboxes, the output
 credits and the flush with no following strip, the six-pixel recurrence
 within 720 ps, and about 4,000 flops of buffers and queues.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan's section on the 1.2 GHz speed grade was reviewed once against its
+budgets, in the same way. The fixes are in the specification (Speed grades).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 9 25 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - At 833 ps the macros and cells draw about 8/7 of the 95.3 mW of the
+       1.05 GHz grade, so the block's drop grows from 2.19% to about 2.50% on
+       VDD. A GPU top built to the share that the integration guide left it
+       at 1.05 GHz would then see about 3.3%.
+     - high
+     - The limit stays the specification's 3% a rail. The integration guide
+       gives each grade's measured drop and the share left to the top.
+     - the 1.2 GHz grade's whole sign-off (``ir`` check), and the integration
+       guide's table of both grades
+   * - 14
+     - The floorplan sizes the core from the synthesized area. Synthesis at
+       833 ps that adds more than about 69 um² gives 784 rows and a
+       45,727 um² die, and one that loses 1.8 um² gives 782 rows and moves
+       every pin, so the grades would no longer share a footprint.
+     - high
+     - The grade keeps the released outline of 783 rows, and its die goal
+       has a lower bound as well as an upper one. Its synthesized area may
+       grow by about 5% at most, within the floorplan check's 62 ± 1%.
+     - the grade's ``goals`` check, ``make GRADE=1200 check-floorplan``, and
+       the view check's comparison of the grade's abstract with the
+       1.05 GHz grade's outline and pins
+   * - 15
+     - A retimed stage or a changed shared flow script changes the 1.05 GHz
+       netlist and layout, so its committed views and recorded figures no
+       longer match, and the head of the repository has no signed-off
+       1.05 GHz grade.
+     - medium
+     - Such a change is a new release of both grades. The 1.05 GHz grade is
+       laid out again, signed off with ``--record`` and its views committed
+       before the release. Settings for the 1.2 GHz grade alone go in its
+       own settings file.
+     - release 1.1's ``--release`` runs of both grades from a clean checkout
+   * - 16
+     - Before the tree the constraints take the macro clock 60 ps early, but
+       the tree gives 104 ps at SS, so synthesis at 833 ps would size the
+       write queue into banks 2 and 3 for 545 ps where 503 ps are left, and
+       miss by about 44 ps after the tree.
+     - low
+     - The grade's constraints model the lead that the tree gives at SS
+       (104 ps) before the tree.
+     - the grade's placed timing at SS and its whole sign-off ``slack``
+       check

@@ -3,49 +3,52 @@ Runs
 
 Each row is a layout run that decided something, in order. Slack is in ps,
 setup at SS and hold at FF, from the flow's extracted parasitics unless the
-row says sign-off. TNS was 0 in every run. Area is the standard-cell area
-after routing. The records beside this file give the cause and the fix of
+row says sign-off. TNS is the total negative setup slack at SS in ps. It is 0
+in every row of the 1.05 GHz grade with a setup figure, because no endpoint
+failed setup there, and rows without a setup figure have none. Rows of the
+1.2 GHz grade begin with "1.2 GHz". Area is the standard-cell area after
+routing. The records beside this file give the cause and the fix of
 each.
 
-=============================  =======  ============  =========  ========  ========  =====  =============  ========================
-run                            commit   stage         setup      hold      overflow  DRC    cell area um²  record
-=============================  =======  ============  =========  ========  ========  =====  =============  ========================
-first synthesized layout       (h)      route         +24.8      +7.8      0         0      8,630          first synthesized layout
-first whole sign-off           (h)      sign-off      +38.0 (s)  +4.8 (s)  0         0      8,442          first whole sign-off
-bank arrangement, five a row   (h)      global route                       0                               bank arrangement
-bank arrangement, 4/4/2 rows   (h)      global route                       0                               bank arrangement
-crossing on straight M6        (h)      route                              0         0                     crossing tracks
-62% layout                     (h)      route         +36.6      +1.5      0         0      8,751          62% layout
-62% layout, sign-off slack     (h)      sign-off      +48.1 (s)  +1.9 (s)                                  62% layout
-crossing skips run-table rows  (h)      route         +46.4      +2.7      0         0      8,739          IR and slew
-long nets cut before routing   (h)      route         +9.7       +9.3      0         0      8,847          IR and slew
-second whole sign-off          (h)      sign-off      +21.4 (s)  +8.9 (s)  0         0      8,648          second whole sign-off
-test enable buffered, place    (h)      route         +34.7      +9.8      0         0      8,857          second whole sign-off
-same, electrical and slack     (h)      sign-off      +44.7 (s)  +8.7 (s)                                  second whole sign-off
-test enable buffered, all      (h)      route         +9.6       +8.4      0         0      8,918          second whole sign-off
-same, electrical and slack     (h)      sign-off      +21.7 (s)  +8.0 (s)                                  second whole sign-off
-same layout, third whole run   e259520  sign-off      +21.7 (s)  +8.0 (s)  0         0      8,720          third whole sign-off
-scan outputs buffered at port  d7e7171  route         +0.0       +6.8      0         0      8,770          third whole sign-off
-same, electrical and slack     d7e7171  sign-off      +16.0 (s)  +6.0 (s)                                  third whole sign-off
-own grid over run tables       31b27f3  route         +32.0      +8.5      0         0      8,786          run-table grid
-same, fourth whole run         31b27f3  sign-off      +41.3 (s)  +7.7 (s)  0         0      8,587          fourth whole sign-off
-run-table stacks, seven rows   641fc51  route         +49.4      +5.9      0         0      8,760          fourth whole sign-off
-same, fifth whole run          641fc51  sign-off      +59.7 (s)  +5.4 (s)  0         0      8,562          fifth whole sign-off
-macro chains off the tree      2bfb4dc  route         +13.4      +7.8      0         0      8,843          macro clock lead
-same, electrical and slack     2bfb4dc  sign-off      +24.2 (s)  +7.3 (s)                                  macro clock lead
-six lanes, 14 um channels      bf40eca  route                              0         3,226                 six-lane layout
-six lanes, 16 um, routability  64b60de  route         +38.2      +4.3      0         0      12,878         six-lane layout
-same, electrical and slack     64b60de  sign-off      +47.5 (s)  +4.3 (s)                                  six-lane layout
-same layout, whole run         8356814  sign-off      +47.5 (s)  +4.3 (s)  0         0      12,668         six-lane whole sign-off
-release 1.0, clean rebuild     80012a1  sign-off      +47.5 (s)  +4.3 (s)  0         0      12,668         release 1.0
-hold 12 ps before routing      (w)      route         +1.0       +8.0      0         0      13,162         hold repair to 10 ps
-hold, setup on routed wires    (w)      route         +35.2      +8.1      0         0      12,998         hold repair to 10 ps
-crowded crossing runs cleared  9c5b47d  route         +35.2      +8.1      0         0      12,998         hold repair to 10 ps
-setup target 40 ps             42b96fa  route         +40.4      +8.1      0         0      12,998         hold repair to 10 ps
-same, electrical and slack     42b96fa  sign-off      +47.3 (s)  +7.4 (s)                                  hold repair to 10 ps
-same layout, recorded run      234c754  sign-off      +47.3 (s)  +7.4 (s)  0         0      12,789         release 1.0.1
-release 1.0.1, clean rebuild   32a7289  sign-off      +47.3 (s)  +7.4 (s)  0         0      12,789         release 1.0.1
-=============================  =======  ============  =========  ========  ========  =====  =============  ========================
+=============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
+run                            commit   stage         setup      TNS        hold      overflow  DRC    cell area um²  record
+=============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
+first synthesized layout       (h)      route         +24.8      0          +7.8      0         0      8,630          first synthesized layout
+first whole sign-off           (h)      sign-off      +38.0 (s)  0          +4.8 (s)  0         0      8,442          first whole sign-off
+bank arrangement, five a row   (h)      global route                                  0                               bank arrangement
+bank arrangement, 4/4/2 rows   (h)      global route                                  0                               bank arrangement
+crossing on straight M6        (h)      route                                         0         0                     crossing tracks
+62% layout                     (h)      route         +36.6      0          +1.5      0         0      8,751          62% layout
+62% layout, sign-off slack     (h)      sign-off      +48.1 (s)  0          +1.9 (s)                                  62% layout
+crossing skips run-table rows  (h)      route         +46.4      0          +2.7      0         0      8,739          IR and slew
+long nets cut before routing   (h)      route         +9.7       0          +9.3      0         0      8,847          IR and slew
+second whole sign-off          (h)      sign-off      +21.4 (s)  0          +8.9 (s)  0         0      8,648          second whole sign-off
+test enable buffered, place    (h)      route         +34.7      0          +9.8      0         0      8,857          second whole sign-off
+same, electrical and slack     (h)      sign-off      +44.7 (s)  0          +8.7 (s)                                  second whole sign-off
+test enable buffered, all      (h)      route         +9.6       0          +8.4      0         0      8,918          second whole sign-off
+same, electrical and slack     (h)      sign-off      +21.7 (s)  0          +8.0 (s)                                  second whole sign-off
+same layout, third whole run   e259520  sign-off      +21.7 (s)  0          +8.0 (s)  0         0      8,720          third whole sign-off
+scan outputs buffered at port  d7e7171  route         +0.0       0          +6.8      0         0      8,770          third whole sign-off
+same, electrical and slack     d7e7171  sign-off      +16.0 (s)  0          +6.0 (s)                                  third whole sign-off
+own grid over run tables       31b27f3  route         +32.0      0          +8.5      0         0      8,786          run-table grid
+same, fourth whole run         31b27f3  sign-off      +41.3 (s)  0          +7.7 (s)  0         0      8,587          fourth whole sign-off
+run-table stacks, seven rows   641fc51  route         +49.4      0          +5.9      0         0      8,760          fourth whole sign-off
+same, fifth whole run          641fc51  sign-off      +59.7 (s)  0          +5.4 (s)  0         0      8,562          fifth whole sign-off
+macro chains off the tree      2bfb4dc  route         +13.4      0          +7.8      0         0      8,843          macro clock lead
+same, electrical and slack     2bfb4dc  sign-off      +24.2 (s)  0          +7.3 (s)                                  macro clock lead
+six lanes, 14 um channels      bf40eca  route                                         0         3,226                 six-lane layout
+six lanes, 16 um, routability  64b60de  route         +38.2      0          +4.3      0         0      12,878         six-lane layout
+same, electrical and slack     64b60de  sign-off      +47.5 (s)  0          +4.3 (s)                                  six-lane layout
+same layout, whole run         8356814  sign-off      +47.5 (s)  0          +4.3 (s)  0         0      12,668         six-lane whole sign-off
+release 1.0, clean rebuild     80012a1  sign-off      +47.5 (s)  0          +4.3 (s)  0         0      12,668         release 1.0
+hold 12 ps before routing      (w)      route         +1.0       0          +8.0      0         0      13,162         hold repair to 10 ps
+hold, setup on routed wires    (w)      route         +35.2      0          +8.1      0         0      12,998         hold repair to 10 ps
+crowded crossing runs cleared  9c5b47d  route         +35.2      0          +8.1      0         0      12,998         hold repair to 10 ps
+setup target 40 ps             42b96fa  route         +40.4      0          +8.1      0         0      12,998         hold repair to 10 ps
+same, electrical and slack     42b96fa  sign-off      +47.3 (s)  0          +7.4 (s)                                  hold repair to 10 ps
+same layout, recorded run      234c754  sign-off      +47.3 (s)  0          +7.4 (s)  0         0      12,789         release 1.0.1
+release 1.0.1, clean rebuild   32a7289  sign-off      +47.3 (s)  0          +7.4 (s)  0         0      12,789         release 1.0.1
+=============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
 extraction. (w) marks a trial from the working tree that was not committed. (h) marks a commit of the repository's earlier history, which
