@@ -59,8 +59,8 @@ HANDOFF_ASSEMBLE = rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) && \
 	sed -e '1{/generated-by/d;}' $(VIEWS_DIR)/$(DESIGN).lef > $(HANDOFF_DIR)/$(DESIGN).lef && \
 	cp $(PORTS_DIR)/$(DESIGN)_func_ports.sdc $(PORTS_DIR)/$(DESIGN)_shift_ports.sdc $(HANDOFF_DIR)/ && \
 	for mode in func shift; do \
-	    { echo "# Gourdon-MLAA $$mode mode, speed grade $(GRADE)"; \
-	      for var in $(GRADE_VARS); do echo "set $${var%%=*} $${var#*=}"; done; echo; \
+	    { echo "\# Gourdon-MLAA $$mode mode, speed grade $(GRADE)"; \
+	      for var in $(GRADE_VARS); do echo "set $${var/=/ }"; done; echo; \
 	      cat constraints/$$mode.sdc; } > $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc; \
 	done && \
 	cp flow/platform.sh $(HANDOFF_DIR)/ && \
@@ -99,10 +99,11 @@ pin-table: handoff
 
 # Copy the built abstract and timing models into the committed folder, with
 # the manifest that names their commit, and write the pin tables
-update-views: handoff pin-table
+# The grades share their pins, so only the default grade writes the tables.
+update-views: handoff $(if $(filter 1050,$(GRADE)),pin-table)
 	mkdir -p $(COMMITTED_VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) MANIFEST.txt) $(COMMITTED_VIEWS_DIR)/
-	@echo "update-views: $(addprefix $(COMMITTED_VIEWS_DIR)/,$(HANDOFF_VIEWS)) and $(PIN_TABLES) written, commit them"
+	@echo "update-views: $(addprefix $(COMMITTED_VIEWS_DIR)/,$(HANDOFF_VIEWS))$(if $(filter 1050,$(GRADE)), and $(PIN_TABLES)) written, commit them"
 
 # The whole sign-off holds the committed views to these, so it needs them built
 signoff: handoff
