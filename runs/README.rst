@@ -6,7 +6,10 @@ setup at SS and hold at FF, from the flow's extracted parasitics unless the
 row says sign-off. TNS is the total negative setup slack at SS in ps. It is 0
 in every row of the 1.05 GHz grade with a setup figure, because no endpoint
 failed setup there, and rows without a setup figure have none. Rows of the
-1.2 GHz grade begin with "1.2 GHz". Area is the standard-cell area after
+1.2 GHz grade begin with "1.2 GHz", and the first of them times the
+release 1.0.1 layout at 833 ps without rebuilding it. The first 1.2 GHz
+layout has no hold figure, because its figures were overwritten by the next
+run before they were copied. Area is the standard-cell area after
 routing. The records beside this file give the cause and the fix of
 each.
 
@@ -48,6 +51,12 @@ setup target 40 ps             42b96fa  route         +40.4      0          +8.1
 same, electrical and slack     42b96fa  sign-off      +47.3 (s)  0          +7.4 (s)                                  hold repair to 10 ps
 same layout, recorded run      234c754  sign-off      +47.3 (s)  0          +7.4 (s)  0         0      12,789         release 1.0.1
 release 1.0.1, clean rebuild   32a7289  sign-off      +47.3 (s)  0          +7.4 (s)  0         0      12,789         release 1.0.1
+1.2 GHz: 1.0.1 at 833 ps       32a7289  final, timed  -75.0      -32,729.9  +8.1      0         0      12,998         release 1.0.1 at 833 ps
+1.2 GHz: first layout          8a85393  route         -46.7      -3,480.6             0         0      13,021         1.2 GHz layouts
+1.2 GHz: margin, split gate    (w)      route         +2.5       0          +9.2      0         0      13,276         1.2 GHz layouts
+same, electrical and slack     (w)      sign-off      +8.8 (s)   0          +8.2 (s)                                  1.2 GHz layouts
+1.2 GHz: two repair rounds     f990132  route         +20.9      0          +9.2      0         0      13,443         1.2 GHz layouts
+same, electrical and slack     f990132  sign-off      +22.4 (s)  0          +8.2 (s)                                  1.2 GHz layouts
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
