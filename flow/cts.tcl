@@ -65,67 +65,6 @@ foreach inst [$block getInsts] {
 }
 flow_note "[llength $macro_pins] macro clock pins taken off the tree"
 
-# Split a clock gate into copies, each over one cluster of its registers
-proc split_gate {gate_name copies} {
-    set block [ord::get_db_block]
-    set gate [$block findInst $gate_name]
-    if {$gate eq "NULL"} {
-        error "cts: no clock gate $gate_name to split"
-    }
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set sinks [$gated_net getITerms]
-    set sinks [lsearch -all -inline -not -exact $sinks [$gate findITerm GCLK]]
-    set groups [list $sinks]
-    while {[llength $groups] < $copies} {
-        set widest [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] 0]
-        set groups [lsearch -all -inline -not -exact $groups $widest]
-        set xs [lmap iterm $widest {lindex [$iterm getAvgXY] 1}]
-        set ys [lmap iterm $widest {lindex [$iterm getAvgXY] 2}]
-        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set ordered [lsort -command [list apply {{index a b} {
-            expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}}} $index] $widest]
-        set half [expr {[llength $ordered] / 2}]
-        lappend groups [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]
-    }
-    set copy 0
-    foreach group [lrange $groups 1 end] {
-        incr copy
-        set clone [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$copy"]
-        foreach pin {CLK ENA SE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $clone setPlacementStatus PLACED
-        $clone setDoNotTouch [$gate isDoNotTouch]
-    }
-    flow_note "$gate_name split into $copies gates of [join [lmap group $groups {llength $group}] {, }] registers"
-}
-
-# Split the clock gates that a port path enables
-# A gate stands above its own subtree, so it takes its enable one subtree
-# earlier than its registers take their data. Copies over small clusters
-# sit low in the tree and give the enable that time back.
-if {[info exists cts(split_gates)]} {
-    foreach {gate_name copies} $cts(split_gates) {
-        split_gate $gate_name $copies
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-
 # Build the register trees on deliberate clock wires
 set_wire_rc -clock -layer $cts(wire_layer)
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -sink_clustering_enable

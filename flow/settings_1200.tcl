@@ -6,11 +6,6 @@
 # as the 1.05 GHz grade's
 set floorplan(core_rows) 783
 
-# clock trees
-# The output register's gate takes pix_out_tready through the pop logic, so
-# it is split over clusters of the 256 data flops
-set cts(split_gates) {u_stream_out.u_out_gate.u_icg 8}
-
 # routing
 # A second round of the routed-database repair starts from the wires that the
 # first one routed, where the first round's own estimate read 17 ps too high

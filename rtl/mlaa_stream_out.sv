@@ -46,6 +46,13 @@ module mlaa_stream_out #(
   localparam int WORDS = words_needed();
   localparam int COUNT_BITS = $clog2(WORDS + 1);
 
+  // The output register's gate takes pix_out_tready through pop, and a gate
+  // sees the clock a subtree earlier than its flops do, so that port path
+  // loses the subtree's delay. Each of eight gates takes 32 bits, which lets
+  // it stand low in the clock tree.
+  localparam int OUT_GATES = 8;
+  localparam int OUT_BITS = 256 / OUT_GATES;
+
   function automatic int words_needed();
     int most;
     int count;
@@ -74,7 +81,7 @@ module mlaa_stream_out #(
   logic                    word_done;
   logic                    pop;
 
-  logic                    out_clk;
+  logic [OUT_GATES-1:0]    out_clk;
   logic                    out_valid;
   logic                    out_final;
   logic [5:0]              beat;
@@ -189,13 +196,15 @@ module mlaa_stream_out #(
 
   assign credit_ok = credits != '0;
 
-  // gate the output register
-  mlaa_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (pop | core_rst),
-    .test_enable (test_en),
-    .gated_clk   (out_clk)
-  );
+  // gate the output register in groups of bits
+  for (genvar gate = 0; gate < OUT_GATES; gate++) begin : g_out_gate
+    mlaa_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (pop | core_rst),
+      .test_enable (test_en),
+      .gated_clk   (out_clk[gate])
+    );
+  end
 
   // pick the oldest word with an AND-OR tree
   always_comb begin
@@ -205,8 +214,14 @@ module mlaa_stream_out #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    pix_out_tdata <= head;
+  for (genvar gate = 0; gate < OUT_GATES; gate++) begin : g_out_bits
+    logic [OUT_BITS-1:0] data_q;
+
+    always_ff @(posedge out_clk[gate]) begin
+      data_q <= head[gate*OUT_BITS +: OUT_BITS];
+    end
+
+    assign pix_out_tdata[gate*OUT_BITS +: OUT_BITS] = data_q;
   end
 
   // frame the output beats
