@@ -261,7 +261,10 @@ Review of the 1.2 GHz grade
 ---------------------------
 
 The plan's section on the 1.2 GHz speed grade was reviewed once against its
-budgets, in the same way. The fixes are in the specification (Speed grades).
+budgets, in the same way (rows 13 to 16). The one RTL change that the grade
+needed was then reviewed from the requirements, the plan and the change
+alone (rows 17 and 18). The fixes are in the specification (1.2 GHz speed
+grade).
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +318,27 @@ budgets, in the same way. The fixes are in the specification (Speed grades).
        (104 ps) before the tree.
      - the grade's placed timing at SS and its whole sign-off ``slack``
        check
+   * - 17
+     - The output register's one clock gate takes ``pix_out_tready`` through
+       ``pop`` and stands above three buffer levels of its 256 flops, so it
+       sees the clock about 220 ps before them. At 833 ps that port path
+       missed by 94.7 ps after the clock tree (run record "1.2 GHz
+       layouts", first layout).
+     - high
+     - Eight clock gates in ``mlaa_stream_out``, each over 32 bits, with the
+       same enable and test enable, in both grades. Function and throughput
+       are unchanged. The review of this change found no fault in it.
+     - ``make bench`` and ``make units`` on the changed RTL, the equivalence
+       check of each grade's final netlist, eight gates counted in each
+       final netlist, and the ``slack`` check of both grades' whole
+       sign-off
+   * - 18
+     - ``pix_out_tready`` is not registered at its pin, as the port rule
+       claimed for every pixel input. It drives the pop logic and the
+       output gates' enables in the cycle that it arrives.
+     - medium
+     - The rule names it as the one exception, with its budget (Port
+       budgets). Registering it would need a skid stage and change the
+       ready's timing at the port, so the RTL keeps it.
+     - the ``slack`` check of both grades' whole sign-off, which times the
+       path to every gate

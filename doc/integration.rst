@@ -190,9 +190,10 @@ ports                                      clock     input max   output max  tim
 
 The time left inside the block is the period less the outside delay and the
 setup uncertainty, which is 3% of the period (28.6 ps, 30 ps and 300 ps). In
-scan shift every port has 4 ns each way at 10 ns. Every pixel input is
-registered at its pin, and every pixel output comes from a flop through at
-most its reset gate.
+scan shift every port has 4 ns each way at 10 ns. Every pixel input but
+``pix_out_tready`` is registered at its pin, and every pixel output comes
+from a flop through at most its reset gate. ``pix_out_tready`` takes effect
+in the cycle that it arrives, through the output buffer's pop logic.
 
 The models give each input's capacitance and slew limit. Each input drives one
 buffer, and each output was closed with 5 fF of load.

@@ -701,9 +701,14 @@ L2 stage to stage   clk_l2                     1000 - 30 = 970 ps across the die
 register port       clk_cfg    4 ns            10 - 4 - 0.3 = 5.7 ns each way
 ==================  =========  ==============  ===================================
 
-Every pixel input is therefore registered at the port, and every pixel output,
-``pix_in_tready`` included, comes from a flop through no more than its reset
-gate. On the L2 ports about 290 ps remain after the port buffer, the
+Every pixel input but ``pix_out_tready`` is therefore registered at the
+port, and every pixel output, ``pix_in_tready`` included, comes from a flop
+through no more than its reset gate. ``pix_out_tready`` decides the output
+buffer's pop in the same cycle, as the stream protocol lets a ready take
+effect at once, so it drives the pop logic and the enables of the output
+register's eight clock gates. A gate sees the clock one subtree earlier
+than its flops, so that path has the port's time less the delay of the
+subtree below the gate. On the L2 ports about 290 ps remain after the port buffer, the
 clock-to-output and the setup.
 
 Memory budgets
@@ -1016,6 +1021,130 @@ columns near the mean arrival of their tree, rather than letting the tree
 builder skew them for timing. Every clock-gate enable is ORed with its
 domain's synchronous reset, so that a reset reaches stages whose valid bit is
 low.
+
+1.2 GHz speed grade
+-------------------
+
+The block has a second speed grade, ``gourdon_mlaa_1200``, with ``clk_core``
+at 833 ps (1.2 GHz). It is built from the same RTL, with the same function,
+86 cycles a line, outline, pins, macros, L2 crossing, modes and clock names,
+so that the GPU top can take either grade. Only ``clk_core`` changes, with a
+setup uncertainty of 25 ps (3%). ``clk_l2`` stays at 1.0 GHz and
+``clk_cfg`` and scan shift at 100 MHz, and the port delays keep their
+absolute values, because the logic outside the block is not faster. You
+build the grade with ``make GRADE=1200`` before any target, in
+``build/1200/``, and sign it off with ``make signoff-1200``. The 1.05 GHz
+grade stays the default.
+
+The two grades share the constraints files. These take the core period,
+its setup uncertainty and the macro clock lead modelled before the tree as
+the variables ``CORE_PERIOD_PS``, ``CORE_UNCERTAINTY_PS`` and
+``MACRO_LEAD_PS``, which each grade's sign-off configuration sets and the
+build reads from it:
+
+=======================  ==========  ==========
+variable                 1.05 GHz    1.2 GHz
+=======================  ==========  ==========
+``CORE_PERIOD_PS``       952         833
+``CORE_UNCERTAINTY_PS``  28.6        25
+``MACRO_LEAD_PS``        60          104
+=======================  ==========  ==========
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The stage and memory budgets follow the 1.05 GHz derivation with the shorter
+period. Before the tree the constraints take the macro clock 104 ps early,
+the lead that the tree gives at SS, because setup into the macros binds at
+SS.
+
+===============================================  =========  =========
+term                                             stage      to SRAM
+===============================================  =========  =========
+period                                           833        833
+setup uncertainty                                -25        -25
+setup of the capturing flop or SRAM input        -33        -50
+early macro clock at SS                                     -104
+clock derate                                     -10        -10
+remainder                                        765        644
+divided by 1.05                                  728.6      613.3
+clock-to-output of an SDFHx1 at SS with RVT      -110       -110
+logic                                            618.6      503.3
+===============================================  =========  =========
+
+With LVT flops a stage has about 660 ps of logic. A read path has
+(833 - 25 - 33 - 10) / 1.05 - 240 = 488.6 ps after the access, and 592.6 ps
+with the 104 ps lead at SS.
+
+==================  =========  ==============  ==============================
+interface           clock      outside delay   time left inside the block
+==================  =========  ==============  ==============================
+pixel input         clk_core   380 ps          833 - 380 - 25 = 428 ps
+pixel output        clk_core   430 ps          833 - 430 - 25 = 378 ps
+test ports          clk_core   333.2 ps (40%)  833 - 333.2 - 25 = 474.8 ps
+L2 input, output    clk_l2     500 ps          470 ps each, as at 1.05 GHz
+register port       clk_cfg    4 ns            5.7 ns each way, as at 1.05 GHz
+==================  =========  ==============  ==============================
+
+The output register has eight clock gates, each over 32 of its 256 bits,
+because ``pix_out_tready`` reaches their enables (see Port budgets). With
+one gate over all 256 flops, the gate stood above three buffer levels and
+saw the clock about 220 ps before its flops, and that path missed by
+94.7 ps after the clock tree at 833 ps (run record "1.2 GHz layouts").
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis picks LVT by price. It counts an LVT cell 5% larger than its RVT
+twin at 1.2 GHz (30% at 1.05 GHz) and builds register paths 15% longer than
+the constraints give them (5% at 1.05 GHz), so LVT goes to the cones that
+need it to meet that margin. Layout repair sizes cells and swaps thresholds
+for slack and area together, which also puts LVT on some paths that met. At
+least 30% of all standard cells must be RVT, counted in the final netlist
+with tap, fill and decap cells. ``make check-vt`` measures the share on every
+netlist and holds the share of the logic cells alone, the smaller figure, to
+30%.
+
+===================================  ==========  ==========
+figure                               1.05 GHz    1.2 GHz
+===================================  ==========  ==========
+synthesized cells                    57,483      59,359
+synthesized cell area (um²)          9,540.8     9,685.0
+utilization at the floorplan         61.92%      62.25%
+LVT share after synthesis            2.7%        24.5%
+RVT share of logic cells, routed     82.7%       74.0%
+RVT share of all standard cells      88.1%       80.3%
+===================================  ==========  ==========
+
+Outline and repair
+~~~~~~~~~~~~~~~~~~
+
+The grade keeps the released outline of 783 rows (a 211.41 um core and a
+213.57 um die) instead of sizing the core from its own cells, and its pins
+stay where they are. Its synthesized cells give 62.25% utilization at the
+floorplan, within the 62 ± 1% of the floorplan check, so its synthesis may
+grow by about 5% at most. The view check holds the grade's abstract to the
+1.05 GHz abstract's outline and pins.
+
+The routed database is repaired as for 1.05 GHz, to 10 ps of hold at FF and
+40 ps of setup at SS on extracted wires, in two rounds. The second round
+starts from the wires that the first one routed, because the first round's
+estimate of its own changes read about 17 ps high (run record "1.2 GHz
+layouts"). The flow's setup figure stood 1.5 to 6.9 ps under the sign-off's
+in the layouts of both grades that were compared.
+
+Line and frame times
+~~~~~~~~~~~~~~~~~~~~
+
+===========  ==========  ===============  ==========
+grade        period      line, 86 cycles  frame
+===========  ==========  ===============  ==========
+1.05 GHz     952 ps      81.9 ns          0.790 ms
+1.2 GHz      833 ps      71.6 ns          0.691 ms
+===========  ==========  ===============  ==========
+
+The frame counts 829,746 cycles, six strips of 1600 lines at six lanes (see
+Strip, flush and frame times).
 
 Test
 ----
