@@ -20,6 +20,18 @@ proc total_misses {} {
     }
     return $total
 }
+
+# Worst setup slack at SS and hold slack at FF, whichever is less
+proc worst_slack {} {
+    set worst ""
+    foreach {delay corner} {max slow min fast} {
+        foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+            set slack [expr {[$end slack] * 1e12}]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
 set setup [find_timing_paths -path_delay max -corner slow -group_path_count 1 -slack_max $route(eco_setup_margin)]
 set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1 -slack_max $route(eco_hold_margin)]
 # Find the crossing runs with the most parallel wire on the tracks beside
@@ -77,6 +89,7 @@ flow_note [format "%d crossing runs with over %.0f um of parallel wire beside th
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 flow_note "$limits slew and load limits missed on the routed wires"
 set before [total_misses]
+set worst_before [worst_slack]
 
 # Mend the last slew, load, setup and hold misses with sized cells and
 # buffers, then route what changed. A grade may ask for further rounds, each
@@ -173,10 +186,14 @@ if {$rounds > 0} {
 flow_save
 flow_extract [file join $stage_dir $design.spef]
 
-# Keep the routed database where the repair lost more than it gained
+# Keep the routed database where the repair left a worse worst slack. The
+# sum of shortfalls against the targets is reported only, because it grew
+# in a repair that took the worst setup slack from -22.8 to +2.0 ps.
 set after [total_misses]
+set worst_after [worst_slack]
 flow_note [format "setup and hold short of their targets by %.1f ps before the repair, %.1f ps after" $before $after]
-if {$rounds > 0 && $after < $before} {
+flow_note [format "worst setup or hold slack %.1f ps before the repair, %.1f ps after" $worst_before $worst_after]
+if {$rounds > 0 && $worst_after < $worst_before} {
     flow_note "the repair lost more than it gained, so the routed database is kept"
     foreach name [list $design.odb $design.def $design.spef figures.txt] {
         file copy -force [file join $build route $name] [file join $stage_dir $name]
