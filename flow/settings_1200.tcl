@@ -6,6 +6,12 @@
 # as the 1.05 GHz grade's
 set floorplan(core_rows) 783
 
+# clock trees
+# The paths into the banks bind at SS and the read paths keep about 25 ps
+# more, so the macros lead the registers by 55 ps at FF, still over their
+# 50 ps input hold, and by about 95 ps at SS
+set cts(macro_lead) 55
+
 # routing
 # A second round of the routed-database repair starts from the wires that the
 # first one routed, where the first round's own estimate read 17 ps too high
