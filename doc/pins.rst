@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``9dc1a32fa116``.
+``make pin-table`` wrote this table from the routed DEF of commit ``8b651e0d6116``.
 
 =====  ========================  =====  ====  ========  ===========  ==============
 edge   pins                      layer  bits  bit 0 at  last bit at  step

@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``9dc1a32fa116``.
+``make pin-table`` wrote this table from the routed DEF of commit ``8b651e0d6116``.
 
 =======  =====  =====  ======  =============================  ==================
 net      layer  width  straps  x of centre                    y
