@@ -242,11 +242,22 @@ ci-random: bench-random
 
 ci-units: units units-faults mutant-proofs
 
+# The layouts start first and run beside the sign-off's design checks and the
+# benches, which use the other cores
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/ci
+	@echo "ci: ci-layout, in the background, log in build/ci/layout.log"
+	@$(MAKE) --no-print-directory ci-layout > build/ci/layout.log 2>&1 & layout=$$!; \
+	passed=0; failed=0; \
 	for step in ci-design ci-random ci-units ci-layout ci-eq ci-early ci-floorplan; do \
 	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    status=0; \
+	    if [ $$step = ci-layout ]; then \
+	        wait $$layout || status=$$?; cat build/ci/layout.log; \
+	    else \
+	        $(MAKE) --no-print-directory $$step || status=$$?; \
+	    fi; \
+	    if [ $$status -eq 0 ]; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else \
 	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
