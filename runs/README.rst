@@ -57,6 +57,8 @@ release 1.0.1, clean rebuild   32a7289  sign-off      +47.3 (s)  0          +7.4
 same, electrical and slack     (w)      sign-off      +8.8 (s)   0          +8.2 (s)                                  1.2 GHz layouts
 1.2 GHz: two repair rounds     f990132  route         +20.9      0          +9.2      0         0      13,443         1.2 GHz layouts
 same, electrical and slack     f990132  sign-off      +22.4 (s)  0          +8.2 (s)                                  1.2 GHz layouts
+1.2 GHz: eight output gates    c193a2c  route         +2.3       0          +9.0      0         0      13,260         1.2 GHz layouts
+1.2 GHz: macro lead 55 ps      8b651e0  route         +10.3      0          +8.5      0         0      13,225         1.2 GHz layouts
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
