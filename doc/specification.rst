@@ -607,15 +607,15 @@ Three cell counts are used throughout. Synthesized cells are those of the
 synthesized netlist. Placed cells are counted after the placement stage and
 include scan, port and repair buffers and tap cells, but no fill. Routed
 logic cells are those of the routed netlist with tap, fill and decap cells
-left out (81,567 in the layout of release 1.0.1, after the hold repair,
-and 77,803 before it).
+left out (81,672 in the 1.05 GHz layout of release 1.1, 81,567 in that of
+release 1.0.1 and 77,803 before its hold repair).
 
 =======  ===========  =========  ============  =============  ==========================
 LANES    synthesized  registers  placed        cycles a line  state
 =======  ===========  =========  ============  =============  ==========================
 2        30,720       9,265      no floorplan  256            bench passes (short runs)
 4        41,519       11,904     57,268 (1)    128            bench passes (short runs)
-6        57,483       16,097     73,498        86             the design
+6        57,608       16,097     74,824        86             the design
 =======  ===========  =========  ============  =============  ==========================
 
 (1) A trial with the placement's legality check lifted. At four lanes 87 of
@@ -635,10 +635,11 @@ Core size
 You size the outline for 62% utilization, counting the macros and the standard
 cells together. The macro sizes are those of the kit's LEF views. The plan
 took about 75,000 cells at about 0.145 um² each. Six lanes synthesize to
-57,483 cells and 9,540.8 um², which is the area that the floorplan stage
-uses. Placement then adds scan, buffers and taps, to 73,498 cells and
-11,743 um², so the plan's count was close, but its area per cell was too
-small for the synthesized netlist.
+57,608 cells and 9,552.8 um² at 1.05 GHz, which is the area that the
+floorplan stage uses. Placement then adds scan, buffers and taps, to 74,824
+cells and 11,883 um², so the plan's count was close, but its area per cell
+was too small for the synthesized netlist. (Release 1.0.1, with one output
+gate, synthesized to 57,483 cells and 9,540.8 um².)
 
 =====================  ======  ===============  ============
 item                   count   size (um)        area (um²)
@@ -646,12 +647,12 @@ item                   count   size (um)        area (um²)
 ``fakeram7_64x256``    10      33.25 x 46.8     15,561
 ``fakeram_256x64``     3       16.72 x 42.0     2,107
 ``fakeregfile_64x64``  2       8.36 x 28.0      468
-synthesized cells      57,483  0.166 um² each   9,541
-total                                           27,677
+synthesized cells      57,608  0.166 um² each   9,553
+total                                           27,689
 core at 62%                    211.41 x 211.41  44,694
 =====================  ======  ===============  ============
 
-The side is rounded to whole rows of 0.27 um, which gives 61.92%. With the
+The side is rounded to whole rows of 0.27 um, which gives 61.95%. With the
 margin of 1.08 um the die is 213.57 um on a side (45,612 um²). The macros
 take 41% of the core.
 
@@ -1108,23 +1109,32 @@ netlist and holds the share of the logic cells alone, the smaller figure, to
 ===================================  ==========  ==========
 figure                               1.05 GHz    1.2 GHz
 ===================================  ==========  ==========
-synthesized cells                    57,483      59,359
-synthesized cell area (um²)          9,540.8     9,685.0
-utilization at the floorplan         61.92%      62.25%
-LVT share after synthesis            2.7%        24.5%
-RVT share of logic cells, routed     82.7%       74.0%
-RVT share of all standard cells      88.1%       80.3%
+synthesized cells                    57,608      58,873
+synthesized cell area (um²)          9,552.8     9,641.3
+utilization at the floorplan         61.95%      62.15%
+LVT share after synthesis            2.1%        24.1%
+RVT share of logic cells, routed     83.5%       74.6%
+RVT share of all standard cells      87.7%       80.4%
 ===================================  ==========  ==========
+
+The figures are those of the layouts of commit ``8b651e0`` (``make check-vt``
+on both grades).
 
 Outline and repair
 ~~~~~~~~~~~~~~~~~~
 
 The grade keeps the released outline of 783 rows (a 211.41 um core and a
 213.57 um die) instead of sizing the core from its own cells, and its pins
-stay where they are. Its synthesized cells give 62.25% utilization at the
+stay where they are. Its synthesized cells give 62.15% utilization at the
 floorplan, within the 62 ± 1% of the floorplan check, so its synthesis may
 grow by about 5% at most. The view check holds the grade's abstract to the
 1.05 GHz abstract's outline and pins.
+
+The clock tree aims the macros' lead at 55 ps at FF, where the 1.05 GHz
+grade aims at 60 ps, because the paths into the banks bind at SS and the
+read paths keep more. The macros' 50 ps input hold still holds at FF, and
+the lead at SS comes to about 103 ps, which the constraints before the tree
+round up to 104 ps.
 
 The routed database is repaired as for 1.05 GHz, to 10 ps of hold at FF and
 40 ps of setup at SS on extracted wires, in two rounds. The second round
