@@ -819,7 +819,7 @@ Floorplan
 
 The outline is square. The floorplan stage sizes the core for 62%
 utilization from the synthesized cell area and the macros, as Core size
-describes, and rounds the side to whole rows. With 9,540.8 um² of cells and
+describes, and rounds the side to whole rows. With 9,552.8 um² of cells and
 18,136 um² of macros the core is 211.41 um on a side, and the die is
 213.57 um with a margin of 1.08 um. The pixel streams have their pins on the
 south edge, the input in the west half and the output in the east half. The
