@@ -13,3 +13,17 @@ gourdon_mlaa,setup_slack_ns,0.047265
 gourdon_mlaa,synth_cells,57483
 gourdon_mlaa,timed_endpoints,72246
 gourdon_mlaa,wire_length_um,1.1303e+06
+gourdon_mlaa_1200,bench_line_cycles,86
+gourdon_mlaa_1200,cell_area_um2,13016.3
+gourdon_mlaa_1200,core_area_um2,44694.2
+gourdon_mlaa_1200,die_area_um2,45612.1
+gourdon_mlaa_1200,excepted_endpoints,208
+gourdon_mlaa_1200,exceptions,16
+gourdon_mlaa_1200,hold_slack_ns,0.007441
+gourdon_mlaa_1200,max_delays_ns,0.833
+gourdon_mlaa_1200,period_ns,0.833
+gourdon_mlaa_1200,power_mw,108.077
+gourdon_mlaa_1200,setup_slack_ns,0.014126
+gourdon_mlaa_1200,synth_cells,58873
+gourdon_mlaa_1200,timed_endpoints,72260
+gourdon_mlaa_1200,wire_length_um,1.11243e+06
