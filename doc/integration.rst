@@ -1,14 +1,42 @@
 Gourdon-MLAA integration guide
 ==============================
 
-Gourdon-MLAA is one hard block, ``gourdon_mlaa``, of 201.42 by 201.42 um on
-ASAP7 with the RVT and LVT cells only. Its signal pins lie on the four edges
+Gourdon-MLAA is one hard block, ``gourdon_mlaa``, of 213.57 by 213.57 um on
+ASAP7 with the RVT and LVT cells only. It comes in two speed grades with the
+same outline, pins and function: ``clk_core`` at 952 ps (1.05 GHz), the
+default, and at 833 ps (1.2 GHz). Its signal pins lie on the four edges
 of the outline, on M4 to M6, and its supply pins are M9 straps across the
 block. Signals inside are routed on M1 to M7 and the supply uses M8 and M9.
 The abstract obstructs M1 to M9 over the whole outline, so your top routes
 no signal across the block and reaches its supply from the Pad layer. This
 guide tells you what you receive, where the pins are and what the block
 expects of the top.
+
+Speed grades
+------------
+
+The two grades differ only in ``clk_core`` and in the timing that follows
+from it. Their abstracts are equal, which the view check of the 1.2 GHz
+grade holds it to, so you place either grade on the same footprint and
+wire it the same way. The cell name is ``gourdon_mlaa`` in both, so your top
+reads one grade's views.
+
+=================  ==========================  ==========================
+item               1.05 GHz                    1.2 GHz
+=================  ==========================  ==========================
+``clk_core``       952 ps, 28.6 ps setup       833 ps, 25 ps setup
+                   uncertainty                 uncertainty
+build              ``make handoff``            ``make GRADE=1200 handoff``
+hand-off folder    ``build/handoff/``          ``build/1200/handoff/``
+committed views    ``views/``                  ``views/1200/``
+a strip line       81.9 ns                     71.6 ns
+=================  ==========================  ==========================
+
+The port budgets keep their absolute outside delays at both grades, so at
+1.2 GHz the block has less time inside on the ``clk_core`` ports (Port
+budgets). The hand-off constraints of each grade set the grade's period,
+uncertainty and macro lead at their top, ahead of the shared constraints
+that read them.
 
 Hand-off views
 --------------
@@ -71,9 +99,10 @@ mode       what the port constraints hold
 func       the three clocks with their periods and uncertainties, the input and
            output delays of every port against its clock, ``scan_en`` and
            ``test_mode`` at 0, the drive of a BUFx4 on every input and 5 fF on
-           every output, a maximum delay of 952 ps from each reset with no hold
-           check, and a maximum delay of 952 ps with no hold check each way
-           between ``clk_cfg`` and ``clk_core``
+           every output, a maximum delay of one ``clk_core`` period (952 or
+           833 ps) from each reset with no hold check, and the same maximum
+           delay with no hold check each way between ``clk_cfg`` and
+           ``clk_core``
 shift      the same items with every clock at 10 ns and 300 ps of setup
            uncertainty, 4 ns of input and output delay on every port, and
            ``scan_en`` and ``test_mode`` at 1
@@ -110,7 +139,7 @@ scan shift every clock runs at 10 ns.
 ============  ======  =====  =============================================
 clock         period  pin    drives
 ============  ======  =====  =============================================
-``clk_core``  952 ps  south  the engine and its 15 memories
+``clk_core``  952 ps  south  the engine and its 15 memories (833 ps at 1.2 GHz)
 ``clk_l2``    1.0 ns  west   the two crossing columns of the L2 return bus
 ``clk_cfg``   10 ns   north  the register block
 ============  ======  =====  =============================================
@@ -188,8 +217,21 @@ ports                                      clock     input max   output max  tim
 ``rst_core_n``, ``rst_cfg_n``              none      952 ps                  a maximum delay, no hold
 =========================================  ========  ==========  ==========  ===========================
 
+At 1.2 GHz the ``clk_core`` rows change as below. The ``clk_l2`` and
+``clk_cfg`` rows stay as above.
+
+=========================================  ========  ==========  ==========  ===========================
+ports                                      clock     input max   output max  time left inside the block
+=========================================  ========  ==========  ==========  ===========================
+``pix_*``                                  clk_core  380 ps      430 ps      428 ps in, 378 ps out
+``scan_en``, ``test_mode``                 clk_core  333.2 ps
+``scan_in[12:0]``, ``scan_out[12:0]``      clk_core  333.2 ps    333.2 ps
+``rst_core_n``, ``rst_cfg_n``              none      833 ps                  a maximum delay, no hold
+=========================================  ========  ==========  ==========  ===========================
+
 The time left inside the block is the period less the outside delay and the
-setup uncertainty, which is 3% of the period (28.6 ps, 30 ps and 300 ps). In
+setup uncertainty, which is 3% of the period (28.6 ps, or 25 ps at 1.2 GHz,
+30 ps and 300 ps). In
 scan shift every port has 4 ns each way at 10 ns. Every pixel input but
 ``pix_out_tready`` is registered at its pin, and every pixel output comes
 from a flop through at most its reset gate. ``pix_out_tready`` takes effect
@@ -213,16 +255,22 @@ ones included, through V9 from the Pad layer, and the drop along a strap
 between your vias counts as part of the top's share. The drop limit is 3% of the supply on
 each net, 18.9 mV at 0.63 V, shared by the block and the top:
 
-==========  =============  ======================  ===========================
-net         block's drop   left for the top        at 0.63 V
-==========  =============  ======================  ===========================
-``VDD``     2.19%          0.81%                   5.1 mV
-``VSS``     1.70%          1.30%                   8.2 mV
-==========  =============  ======================  ===========================
+===========  ======  =============  ================  ==============
+grade        net     block's drop   left for the top  at 0.63 V
+===========  ======  =============  ================  ==============
+1.05 GHz     VDD     2.19%          0.81%             5.1 mV
+1.05 GHz     VSS     1.71%          1.29%             8.1 mV
+1.2 GHz      VDD     2.50%          0.50%             3.2 mV
+1.2 GHz      VSS     1.94%          1.06%             6.7 mV
+===========  ======  =============  ================  ==============
 
-The block's drop is that of the hold-repaired six-lane layout, from the
-sign-off's static analysis in the recorded whole run of commit ``234c754``,
-with the macros at their full-rate power at SS.
+The block's drop is the sign-off's static analysis, with the macros at their
+full-rate power at SS, in the recorded whole run of each grade (``runs/signoff.csv``, the
+1.05 GHz run on commit ``b46dc7e`` at 95.2 mW and the 1.2 GHz run on commit
+``8122b72`` at 108.1 mW).
+The 1.2 GHz grade draws about 8/7 of the power, so it leaves your top less
+of the limit. Build the top's grid for the grade that it will carry, or for
+the 1.2 GHz grade's share if it may carry either.
 
 Estimates
 ---------
@@ -243,8 +291,9 @@ output backward through the final netlist to the first register, and no
 port reaches a macro pin before a register. It holds each of the SS, TT and
 FF models to that, and finds no arc from an ``l2_w_*`` pin to an
 ``l2_e_*`` pin in any of them. The check runs on every hand-off and passed
-on the views of commit ``9dc1a32``, the hold-repaired layout: 81,581 cells,
-15 macros, 0 paths between a port and a macro with no register on them.
+on the views of commit ``8b651e0`` of both grades: 81,687 cells at 1.05 GHz
+and 85,427 at 1.2 GHz, 15 macros, 0 paths between a port and a macro with
+no register on them.
 
 Test
 ----
