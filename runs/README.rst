@@ -59,6 +59,9 @@ same, electrical and slack     (w)      sign-off      +8.8 (s)   0          +8.2
 same, electrical and slack     f990132  sign-off      +22.4 (s)  0          +8.2 (s)                                  1.2 GHz layouts
 1.2 GHz: eight output gates    c193a2c  route         +2.3       0          +9.0      0         0      13,260         1.2 GHz layouts
 1.2 GHz: macro lead 55 ps      8b651e0  route         +10.3      0          +8.5      0         0      13,225         1.2 GHz layouts
+1.2 GHz: recorded run          8122b72  sign-off      +14.1 (s)  0          +7.4 (s)  0         0      13,016         release 1.1
+eight output gates, 1.05 GHz   8b651e0  route         +35.8      0          +10.0     0         0      12,962         release 1.1
+same, recorded run             b46dc7e  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,753         release 1.1
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
@@ -66,5 +69,7 @@ extraction. (w) marks a trial from the working tree that was not committed. (h) 
 this repository does not hold. Global-route rows give no slack, because they were judged on
 congestion alone.
 
-``signoff.csv`` holds the figures of the last whole sign-off run, written by
-the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+grade, written by the sign-off command's ``--record``. The rows of
+``gourdon_mlaa`` are the 1.05 GHz grade's, and those of
+``gourdon_mlaa_1200`` the 1.2 GHz grade's.
