@@ -62,6 +62,8 @@ same, electrical and slack     f990132  sign-off      +22.4 (s)  0          +8.2
 1.2 GHz: recorded run          8122b72  sign-off      +14.1 (s)  0          +7.4 (s)  0         0      13,016         release 1.1
 eight output gates, 1.05 GHz   8b651e0  route         +35.8      0          +10.0     0         0      12,962         release 1.1
 same, recorded run             b46dc7e  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,753         release 1.1
+release 1.1, 1.05 GHz          cbbdc71  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,753         release 1.1
+release 1.1, 1.2 GHz           cbbdc71  sign-off      +14.1 (s)  0          +7.4 (s)  0         0      13,016         release 1.1
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own

@@ -60,3 +60,51 @@ the run-table unit bench catches (testbench README). The 1.2 GHz run also
 left the blender compressor bit, which ``make mutant-proofs`` proves to
 change no output, and the 1.05 GHz run's sign-off proved that mutant
 equivalent itself and counted it (29 of 30).
+
+Release runs
+------------
+
+Commit ``cbbdc71`` was cloned into an empty folder beside the locked limits,
+with an empty build folder. ``make signoff SIGNOFF_ARGS="--release -j 8"``
+ran there in 43 minutes, and ``make signoff-1200 SIGNOFF_ARGS="--release -j
+8"`` after it in 32 minutes, with the 1.2 GHz build made beside the first
+run. Both rebuilt layouts were byte-identical to the recorded ones (DEF),
+both equivalence checks passed (12.4 s and 12.8 s), and both sign-offs
+passed every check with the record check holding all 16 figures:
+
+::
+
+    1.05 GHz                                            1.2 GHz
+    PASS  lock         3 of 3 items passed              3 of 3
+    PASS  rebuilt      4 of 4 items passed              4 of 4
+    PASS  slack        42 of 42 items passed            42 of 42
+    PASS  ir           2 of 2 items passed              2 of 2
+    PASS  drc          3 of 3 items passed              3 of 3
+    PASS  mutants      2 of 2 items passed              2 of 2
+    PASS  gatesim      24 of 24 items passed            24 of 24
+    PASS  record       16 of 16 items passed            16 of 16
+    SIGNOFF PASS gourdon_mlaa: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS gourdon_mlaa_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A CI run (``.ci/run`` with an empty HOME) on a clean clone of the same
+commit passed all seven steps in 18 minutes, beside the 1.05 GHz release
+run, with both grades laid out at four threads each.
+
+DRC windows of the 1.2 GHz layout
+---------------------------------
+
+The default draw of the recorded run and the ``--only drc`` draws of
+``--seed 2`` to ``--seed 25``, 25 runs on the 1.2 GHz layout, each passed
+with no violation. ``scripts/drc_windows.py`` counts 413 distinct windows
+judged of 484, and 71 never drawn, and leaves 9 clipped windows that fit two
+grid cells out of the count (``runs/drc-windows-1.1-1200.txt`` and
+``runs/drc-windows-1.1-1200.log``). The 1.05 GHz layout of this release was
+judged on the default draws of its recorded and release runs only.
+
+Not checked
+-----------
+
+Antennas read N/A, because the kit has no antenna rules. The macros have a
+typical timing view only, so every figure on paths into and out of them,
+the power and the IR drop are estimates. The DRC windows left unjudged are
+listed above.
