@@ -37,8 +37,8 @@ $(LVT_MODELS): $(CELL_MODELS)
 	mv $@.tmp $@
 
 # Simulator command lines
-RUN_XCHECK = poppy sim -nospecify --top xcheck_tb --threads $(SIM_THREADS) tb/xcheck_tb.sv
-RUN_SCAN_SHIFT = poppy sim -nospecify --top scan_shift_tb --threads $(SIM_THREADS) tb/scan_shift_tb.sv
+RUN_XCHECK = poppy sim -nospecify --top xcheck_tb --threads $(SIM_THREADS) $(TB_DIR)/xcheck_tb.sv
+RUN_SCAN_SHIFT = poppy sim -nospecify --top scan_shift_tb --threads $(SIM_THREADS) $(TB_DIR)/scan_shift_tb.sv
 
 .PHONY: checks check-vt check-l2 check-x check-x-synth check-x-final check-scan check-clocks
 

@@ -5,8 +5,12 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 
+# The design file and testbench folder; an ECO names its patched copies
+DESIGN_JSON ?= design.json
+TB_DIR ?= tb
+
 # Sources, runs and clock from design.json
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 BENCH_TOP := $(call design_field,d["bench"]["top"])
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
@@ -42,7 +46,7 @@ VERILATOR_SIM = $(VERILATOR_DIR)/sim +verilator+seed+$(BENCH_SEED) +verilator+ra
 # with "- ") is not counted as the last line.
 define bench_runs
 	@mkdir -p $(2)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(2)/runs.txt
 	@failed=0; total=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
@@ -71,7 +75,7 @@ bench:
 	@test -d "$(KIT_CELL_DIR)" || { echo "bench: no kit cells in $(KIT_CELL_DIR)"; exit 1; }
 	$(call bench_runs,$(POPPY_SIM),$(BENCH_DIR)/four-state)
 
-$(VERILATOR_DIR)/sim: $(VERILATOR_CELLS) $(BENCH_SOURCES) design.json
+$(VERILATOR_DIR)/sim: $(VERILATOR_CELLS) $(BENCH_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(VERILATOR_DIR)
 	$(VERILATOR_BUILD) > $(VERILATOR_DIR)/build.log 2>&1 || { tail -n 20 $(VERILATOR_DIR)/build.log; exit 1; }
 
@@ -96,7 +100,7 @@ bench-seed: $(VERILATOR_DIR)/sim
 	$(call bench_runs,$(VERILATOR_SIM),$(VERILATOR_DIR)/seed-$(BENCH_SEED))
 
 # Unit testbenches in the four-state simulator, each file's module as top
-UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
+UNIT_BENCHES := $(sort $(wildcard $(TB_DIR)/unit/*_tb.sv))
 UNIT_DIR := $(BENCH_DIR)/units
 POPPY_UNIT = poppy sim $(KIT_CELLS) $(MACRO_MODELS) $(1) $(2) --top $(3) --timescale 1ns/1ps --seed 1 --threads 1
 
@@ -111,7 +115,7 @@ unit_run = status=0; \
 
 units:
 	@test -d "$(KIT_CELL_DIR)" || { echo "units: no kit cells in $(KIT_CELL_DIR)"; exit 1; }
-	@test -n "$(UNIT_BENCHES)" || { echo "units: no bench in tb/unit"; exit 1; }
+	@test -n "$(UNIT_BENCHES)" || { echo "units: no bench in $(TB_DIR)/unit"; exit 1; }
 	@mkdir -p $(UNIT_DIR)
 	@failed=0; \
 	for bench in $(UNIT_BENCHES); do \
@@ -130,7 +134,7 @@ units:
 # the same name go into one copy, and each sed expression must change its file.
 # The fault's bench must fail with the expected message.
 FAULT_DIR := $(UNIT_DIR)/fault
-FAULT_LIST := tb/unit/faults.tsv
+FAULT_LIST := $(TB_DIR)/unit/faults.tsv
 
 units-faults:
 	@test -d "$(KIT_CELL_DIR)" || { echo "units-faults: no kit cells in $(KIT_CELL_DIR)"; exit 1; }
@@ -158,9 +162,9 @@ units-faults:
 	    fi; \
 	    bench=$$(grep "^$$name$$tab" $(FAULT_LIST) | head -n 1 | cut -f 2); \
 	    expected=$$(grep "^$$name$$tab" $(FAULT_LIST) | head -n 1 | cut -f 3); \
-	    rtl=""; for source in $(BENCH_RTL); do rtl="$$rtl $$dir/$$source"; done; \
+	    rtl=""; for source in $(BENCH_RTL); do rtl="$$rtl $$dir/rtl/$$(basename $$source)"; done; \
 	    start=$$(date +%s%N); \
-	    $(call unit_run,$$rtl,tb/unit/$$bench.sv,$$bench,$$dir/$$bench.log); \
+	    $(call unit_run,$$rtl,$(TB_DIR)/unit/$$bench.sv,$$bench,$$dir/$$bench.log); \
 	    elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    if [ $$verdict = FAIL ] && grep -qF "$$expected" $$dir/$$bench.log; then \
 	        result=caught; \
