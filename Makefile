@@ -96,6 +96,7 @@ run_stage = mkdir -p $(1); \
 include tools/tools.mk
 include tools/eq.mk
 include tools/checks.mk
+include eco/eco.mk
 
 .PHONY: help platform synth floorplan place cts route final views handoff signoff early test ci clean FORCE \
 	ci-design ci-layout ci-grade-layout ci-eq ci-early ci-grade-early ci-floorplan ci-random ci-units
