@@ -110,6 +110,7 @@ address  name          access  reset       fields
 0x14     IRQ_STATUS    RW1C    0           bit 0 STRIP_DONE, bit 1 FRAME_ERROR
 0x18     STRIP_COUNT   RO      0           bits 15:0, strips completed (wraps)
 0x1C     ERROR_COUNT   RO      0           bits 15:0, framing errors (saturates)
+0x20     CORE_RESET    WO                  bit 0 RESET, a write of 1 resets the core, reads 0
 =======  ============  ======  ==========  ============================================================
 
 CONTROL, THRESHOLD and STRIP_HEIGHT are the settings. ENABLE, THRESHOLD and
@@ -117,7 +118,9 @@ STRIP_HEIGHT reach the core as one bundle and take effect at the next strip
 start. The interrupt enables act on the ``clk_cfg`` side at once.
 
 STATUS.CORE_RESET is 1 from a core reset until the core has received its
-settings again. STATUS.SETTINGS_PENDING is 1 from a write to a settings
+settings again. After a write of 1 to CORE_RESET.RESET it is 1 from the cycle
+after the write's acknowledge, so a read that follows the write never sees 0
+before the core has been reset and has its settings again. STATUS.SETTINGS_PENDING is 1 from a write to a settings
 register until the core has acknowledged a bundle with the newest values.
 STATUS.STRIP_ACTIVE is 1 while a strip is in progress, and reads 0 while
 CORE_RESET is 1.
@@ -136,7 +139,8 @@ every 5 to 7 ``clk_cfg`` cycles, so ERROR_COUNT and STRIP_ACTIVE lag the core
 by up to that much.
 
 Any write to CONTROL, THRESHOLD or STRIP_HEIGHT sends the bundle again, even
-one that changes only the interrupt enables. All eight address bits are
+one that changes only the interrupt enables. CORE_RESET exists from release
+1.2, which adds it to both speed grades as an ECO. All eight address bits are
 decoded, so an address that is not a multiple of four reads 0.
 
 Register port
@@ -168,6 +172,38 @@ strip in progress finishes on the settings it started with. The next strip
 sees ENABLE at 0 and does not start until the host enables it. ``cfg_ack`` is
 low from the first ``clk_cfg`` edge at which the register block is in reset.
 
+Software reset
+--------------
+
+A write of 1 to CORE_RESET.RESET resets the core exactly as a core reset alone
+does, and ``rst_core_n`` is not needed. A write with bit 0 at 0 does nothing.
+The core is held in reset for at least two ``clk_core`` cycles and never for
+part of a cycle. The reset reaches the core within about three ``clk_cfg``
+cycles of the write's acknowledge. STATUS.CORE_RESET reads 1 and
+STATUS.STRIP_ACTIVE reads 0 from the cycle after the acknowledge until the
+core has its settings again. Tile fetch and writeback are not reset.
+
+The write withdraws a valid output beat and cuts the strip in progress short,
+as the pin does. A beat that tile fetch holds valid on the input stream cannot
+be withdrawn, so once the settings return with ENABLE at 1 the idle core takes
+that beat without ``tuser``, discards it and counts a framing error. To
+recover the engine without that error, the driver must use this sequence:
+
+#. Write CONTROL with ENABLE at 0.
+#. Write 1 to CORE_RESET.
+#. Reset tile fetch and discard the partial strip that writeback holds.
+#. Read STATUS until CORE_RESET reads 0.
+#. Write CONTROL with ENABLE at 1.
+
+After the sequence, ERROR_COUNT reads 0, no interrupt has been raised, and
+the next strip is processed as after ``rst_core_n``.
+
+The software reset is held off while ``scan_en`` or ``test_mode`` is high, so
+scan shift and capture see only ``rst_core_n``.
+
+Power-up
+--------
+
 Both resets must be applied at power-up, because the handshake acknowledge
 flops have no reset of their own and only follow their requests. Hold
 ``rst_cfg_n`` low for at least two ``clk_cfg`` rising edges, and
@@ -187,4 +223,16 @@ tuser beat while a strip is in progress        framing error, the beat is used a
 tlast on a beat that does not end a line       framing error, the beat is used, framing is unchanged
 beat without tuser while idle                  discarded, framing error
 beat arriving during the flush                 not accepted, ``pix_in_tready`` is low
+CORE_RESET write while one is in progress      the request is held for two more ``clk_cfg`` cycles and the
+                                               core stays in reset until it ends, STATUS.CORE_RESET reads
+                                               1 until the settings return after the last write
+CORE_RESET write while ``rst_core_n`` is low   no further effect, STATUS.CORE_RESET reads 1 until the
+                                               core leaves reset and has its settings again
+CORE_RESET write with a bundle in flight       the bundle updates the core's shadow copy only, the core
+                                               stays without settings until the register block sends the
+                                               settings again, SETTINGS_PENDING follows the bundle
+CORE_RESET write in the cycle of a strip's     the beat is accepted and the strip is complete, STRIP_DONE
+last output beat                               and STRIP_COUNT may or may not count it
+cfg reset while the request is crossing        the core may or may not be reset, and if it is, it is held
+                                               in reset for at least two ``clk_core`` cycles
 =============================================  ==========================================================
