@@ -38,3 +38,27 @@ ECO_BENCH_ARGS = DESIGN_JSON=$(ECO_DESIGN) TB_DIR=$(ECO_SRC)/tb BENCH_DIR=$(ECO_
 
 eco-bench: eco-source
 	@$(MAKE) --no-print-directory $(ECO_BENCH_ARGS) bench-verilator units units-faults
+
+# Compare the released and the patched synthesis and list the cones to copy.
+# The focus names the units whose RTL the patch changes, which are also
+# compared on every combination of their cones' leaves.
+ECO_FOCUS := u_regs. u_cdc. u_core_reset. u_cfg_reset.
+
+eco-cones: eco-synth synth
+	@$(call run_stage,$(ECO_DIR)/cones,$(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py,$(ECO_FOCUS),\
+	    python3 scripts/eco_cones.py --released $(NETLIST) --patched $(ECO_NETLIST) --liberty $(LIB_SS) \
+	        --focus $(ECO_FOCUS) --out $(ECO_DIR)/cones 2>&1 | tee $(ECO_DIR)/cones/cones.log)
+
+# Copy the cones into the released routed database, place and route them
+ECO_LAYOUT_ENV = BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_START_SPEF=$(BUILD)/eco/$(DESIGN).spef \
+	ECO_CONES=$(ECO_DIR)/cones/cones.tcl ECO_SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt ECO_PREFIX=$(ECO)
+
+eco-layout: eco-cones eco
+	@$(call run_stage,$(ECO_DIR)/eco,$(ECO_START) $(BUILD)/eco/$(DESIGN).spef $(PLACE_DIR)/scan_chains.txt \
+	    $(ECO_DIR)/cones/cones.tcl flow/eco1.tcl $(call layout_inputs,eco),$(LAYOUT_STAMP),\
+	    $(ECO_LAYOUT_ENV) taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(ECO_DIR)/eco/eco.log flow/eco1.tcl)
+
+# Fill and write the final views with the released flow's last stage
+eco-final: eco-layout
+	@$(call run_stage,$(ECO_DIR)/final,$(ECO_DIR)/eco/$(DESIGN).odb $(KLAYOUT_TECH_FILE) $(call layout_inputs,final),$(LAYOUT_STAMP),\
+	    BUILD_DIR=$(ECO_DIR) taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(ECO_DIR)/final/final.log flow/final.tcl)
