@@ -1,22 +1,39 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -55,7 +55,10 @@
+@@ -45,13 +45,13 @@
+     "seconds": 20,
+     "plusargs": [
+       "+test=workload",
+-      "+test=random +seed=1",
++      "+test=random +seed=1 +then=soft_recovery",
+       "+test=random +seed=2",
+-      "+test=core_reset",
++      "+test=core_reset +then=soft_reset",
+       "+test=cfg_reset",
+       "+test=registers",
+       "+test=framing",
+-      "+test=l2",
++      "+test=l2 +then=soft_meets",
        "+test=frame_end",
        "+test=short_reset",
        "+test=edges",
--      "+test=heights"
-+      "+test=heights",
-+      "+test=soft_reset",
-+      "+test=soft_recovery",
-+      "+test=soft_meets"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -146,8 +146,31 @@
+@@ -53,7 +53,10 @@
+ ``+lanes=N``        the lane count that sets the workload's limit, in place of
+                     the one in ``lanes.hex``
+ ``+watchdog_us=T``  the run's time limit in simulated microseconds (default
+-                    400, and 1200 for ``heights``)
++                    400, and 1200 for ``heights``, added up over both parts
++                    with ``+then``)
++``+then=NAME``      once the run has passed, the run NAME from power-up, with
++                    one verdict for both parts
+ ==================  ===========================================================
+ 
+ The workload fails when its line period exceeds ``ceil(512 / LANES)``
+@@ -146,8 +149,44 @@
                                                pixel compared. The strip of 4095 lines repeats a
                                                period of 60 lines, which meets every pairing of the
                                                ten color banks and twelve record slots.
@@ -45,10 +62,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +write was taken. The length of the reset is checked by ``mlaa_reset_sync_tb``
 +alone.
 +
++The sign-off's bench check takes at most 12 runs, so the three software reset
++runs are listed in ``design.json`` as second parts of released runs on the
++same case: ``+test=core_reset +then=soft_reset``, ``+test=random +seed=1
+++then=soft_recovery`` and ``+test=l2 +then=soft_meets``. Once the first part
++has passed its own checks, the bench asserts both resets again as at the
++start, reads the case again and clears its run state (strip and beat counts,
++the expected output, interrupt and back-pressure settings), then runs the
++second part as if it had been started alone with the same other plusargs. The
++case is read again even when it is the same, because ``l2`` rewrites a strip
++height. Errors in either part fail the run, and a first part that fails ends
++the run without the second. You can still start each software reset run alone
++with ``+test=NAME``.
++
  Checks in every run
  -------------------
  
-@@ -221,6 +244,7 @@
+@@ -221,6 +260,7 @@
  ``mlaa_mem_tb``            the memory wrappers and the clock gate
  ``mlaa_regs_tb``           ``mlaa_regs``, ``mlaa_cdc_bundle``,
                             ``mlaa_reset_sync``
@@ -255,7 +285,7 @@ diff -ruN a/tb/gourdon_mlaa_tb.sv b/tb/gourdon_mlaa_tb.sv
      fork
        begin
          bit aborted;
-@@ -1470,6 +1540,380 @@
+@@ -1470,39 +1540,484 @@
      expect_counts(2, 0, STRIP_DONE, "after the next strip");
    endtask
  
@@ -633,20 +663,157 @@ diff -ruN a/tb/gourdon_mlaa_tb.sv b/tb/gourdon_mlaa_tb.sv
 +    expect_counts(1, 0, STRIP_DONE, "after the register resets");
 +  endtask
 +
++  // case of each run, unless +case names one
++  function automatic string default_case(string name);
++    case (name)
++      "random": return $sformatf("random%0d", seed);
++      "core_reset": return "random1";
++      "cfg_reset": return "random2";
++      "registers": return "threshold";
++      "framing": return "workload";
++      "l2": return "small";
++      "frame_end": return "frame_end";
++      "short_reset": return "small";
++      "edges": return "edges";
++      "heights": return "heights";
++      "soft_reset": return "random1";
++      "soft_recovery": return "random1";
++      "soft_meets": return "small";
++      default: return "workload";
++    endcase
++  endfunction
++
++  function automatic real run_watchdog_us(string name);
++    return name == "heights" ? 1200.0 : 400.0;
++  endfunction
++
    // watchdog
    initial begin
      string name;
-@@ -1500,6 +1944,9 @@
-         "short_reset": case_name = "small";
-         "edges": case_name = "edges";
-         "heights": case_name = "heights";
-+        "soft_reset": case_name = "random1";
-+        "soft_recovery": case_name = "random1";
-+        "soft_meets": case_name = "small";
-         default: case_name = "workload";
-       endcase
-     end
-@@ -1545,6 +1992,9 @@
++    string then_name;
++    real limit;
+     if (!$value$plusargs("test=%s", name)) name = "workload";
+-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = name == "heights" ? 1200.0 : 400.0;
++    limit = run_watchdog_us(name);
++    if ($value$plusargs("then=%s", then_name)) limit += run_watchdog_us(then_name);
++    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = limit;
+     #(watchdog_us * 1000.0);
+     fail_now($sformatf("watchdog at %.0f us", watchdog_us));
+   end
+ 
+-  // main sequence
+-  initial begin
+-    string seed_text;
++  // Clear every piece of run state for a second part. The case is read
++  // again even when it is the same, because some runs rewrite strip heights.
++  task automatic clear_run_state();
++    checks_on = 0;
++    strips_done = 0;
++    strips_started = 0;
++    lines_done = 0;
++    pixels_compared = 0;
++    mismatches = 0;
++
++    strip_total = 0;
++    strip_height.delete();
++    strip_lines.delete();
++    strip_threshold.delete();
++    strip_period.delete();
++    input_base.delete();
++    expected_base.delete();
++    input_beats.delete();
++    expected_beats.delete();
++
++    expected_queue.delete();
++    current_strip = -1;
++    current_beat = 0;
++    line_end_strip.delete();
++    line_end_cycle.delete();
++    input_closed = 0;
++    strip_in_taken = 0;
++    input_abort = 0;
++    input_cut = 0;
++    input_stop = 0;
++    input_drop = 0;
++    sending_strip = -1;
++    fault_kind.delete();
+ 
+-    $timeformat(-9, 3, " ns", 0);
+-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.952;
+-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+-    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+-    if (!$value$plusargs("case=%s", case_name)) begin
+-      case (test_name)
+-        "random": case_name = $sformatf("random%0d", seed);
+-        "core_reset": case_name = "random1";
+-        "cfg_reset": case_name = "random2";
+-        "registers": case_name = "threshold";
+-        "framing": case_name = "workload";
+-        "l2": case_name = "small";
+-        "frame_end": case_name = "frame_end";
+-        "short_reset": case_name = "small";
+-        "edges": case_name = "edges";
+-        "heights": case_name = "heights";
+-        default: case_name = "workload";
+-      endcase
+-    end
++    ready_phase = 0;
++    ready_percent = 0;
++    output_serial = 0;
++    stall_key = -1;
++    stall_left = 0;
++    long_stall_on = 0;
++    long_stall_cycles = 0;
++    long_stall_inputs = 0;
++    long_stall_tail_inputs = 0;
++    long_stalls_done = 0;
++    stall_last = 0;
++    last_beat_release = 0;
++
++    soft_window = 0;
++    soft_seen = 0;
++    quiet_cycles = 0;
++    quiet_start = 0;
++    soft_take_time = 0;
++    ready_must_hold = 0;
++    strip_done_time = 0;
++
++    irq_quiet_until = -1;
++    cfg_chained = 0;
++    cfg_now = 0;
++    cfg_take_time = 0;
++    l2_on = 0;
++    l2_checked = 0;
++  endtask
++
++  // Assert both resets with quiet inputs, load the case and release the
++  // resets at unrelated phases.
++  task automatic power_up();
++    if (!$value$plusargs("case=%s", case_name)) case_name = default_case(test_name);
+     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+     $display("[%t] %s: seed %0d, clk_core period %.3f ns", $realtime, test_name, seed, core_period);
+ 
+@@ -1520,7 +2035,7 @@
+     load_lanes();
+     load_case();
+ 
+-    // release the resets at unrelated phases
++    // release the resets
+     #20.0;
+     core_off_edge();
+     rst_core_n = 1'b1;
+@@ -1532,7 +2047,9 @@
+     checks_on = 1;
+     progress_cycle = core_cycle;
+     print_progress("out of reset");
++  endtask
+ 
++  task automatic run_test();
+     case (test_name)
+       "workload": run_workload();
+       "random": run_random();
+@@ -1545,6 +2062,9 @@
        "short_reset": run_short_reset();
        "edges": run_edges();
        "heights": run_heights();
@@ -655,6 +822,43 @@ diff -ruN a/tb/gourdon_mlaa_tb.sv b/tb/gourdon_mlaa_tb.sv
 +      "soft_meets": run_soft_meets();
        default: fail_now($sformatf("unknown test %s", test_name));
      endcase
+ 
+@@ -1552,6 +2072,36 @@
+     ready_mode = READY_ALWAYS;
+     core_cycles(300);
+     if (current_strip >= 0 || expected_queue.size() != 0) note_error("output of the last strip incomplete");
++  endtask
++
++  // main sequence
++  initial begin
++    string then_name = "";
++
++    $timeformat(-9, 3, " ns", 0);
++    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.952;
++    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
++    if (!$value$plusargs("seed=%d", seed)) seed = 1;
++    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
++    void'($value$plusargs("then=%s", then_name));
++    if (then_name != "") $display("[%t] part 1 of 2: %s, then %s", $realtime, test_name, then_name);
++
++    power_up();
++    run_test();
++
++    // A second part runs only after the first has passed. It starts from
++    // power-up as if it had been started alone.
++    if (then_name != "") begin
++      if (input_busy) note_error("input stream still busy at the end of the first part");
++      $display("[%t] %s: part 1 of 2 ends with strips %0d, lines %0d, pixels compared %0d, mismatches %0d, errors %0d",
++               $realtime, test_name, strips_done, lines_done, pixels_compared, mismatches, errors);
++      if (errors != 0 || mismatches != 0 || pixels_compared == 0) end_run();
++      $display("[%t] part 2 of 2: %s from power-up after %s", $realtime, then_name, test_name);
++      test_name = then_name;
++      clear_run_state();
++      power_up();
++      run_test();
++    end
+     end_run();
+   end
  
 diff -ruN a/tb/unit/faults.tsv b/tb/unit/faults.tsv
 --- a/tb/unit/faults.tsv
