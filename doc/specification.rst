@@ -577,6 +577,9 @@ bundle request and the status acknowledge are held low at the inputs of
 their synchronizers. This keeps an unknown register-side state out of the
 core when the core leaves reset first.
 
+From release 1.2 the core reset synchronizer also takes the software core
+reset request into its plain stages (see ECO 1: software core reset).
+
 The L2 crossing has no reset.
 
 Clocks
@@ -1155,6 +1158,136 @@ grade        period      line, 86 cycles  frame
 
 The frame counts 829,746 cycles, six strips of 1600 lines at six lanes (see
 Strip, flush and frame times).
+
+ECO 1: software core reset
+--------------------------
+
+Release 1.2 adds a software core reset to both speed grades. It is made as a
+functional ECO on each grade's released routed database, so release 1.2 is
+release 1.1 with ECO 1 on both grades, and release 1.1 stays frozen. A write
+of 1 to bit 0 of CORE_RESET (0x20) resets the core as ``rst_core_n`` does.
+The Gourdon-MLAA interface gives what the host and the streams see, in its
+sections Registers and Software reset.
+
+Structure
+~~~~~~~~~
+
+A write of 1 to CORE_RESET sets ``u_regs.core_reset_request`` and
+``u_regs.core_reset_hold``. The hold flop clears at the next ``clk_cfg`` edge
+and the request at the edge after it, so the request is high for two
+``clk_cfg`` cycles. A second write while it is high starts the two cycles
+again, and the register block's reset clears both flops. A write with bit 0
+at 0 sets nothing, and the register reads 0.
+
+The same write sets ``u_regs.core_reset_pending``, which clears once the
+request has ended and the synchronized settings-valid flag reads 0.
+STATUS.CORE_RESET reads 1 while the settings-valid flag is clear or the
+pending flag is set, and STATUS.STRIP_ACTIVE reads 0 while the pending flag
+is set. The synchronized flag shows the reset only some cycles after the
+write, and the pending flag covers that gap, so a STATUS read right after
+the acknowledge already returns CORE_RESET 1.
+
+The request is ANDed with the inverse of the register block's held state
+(``rst_cfg_n`` low or the register block's reset asserted), as the bundle
+request and the status acknowledge are. It then crosses into ``clk_core``
+through the two-flop synchronizer ``u_cdc.u_core_reset_sync``. On
+``clk_core`` it is ANDed with the inverse of ``scan_en`` or ``test_mode`` and
+enters ``u_core_reset`` after the two asynchronously cleared stages. On the
+same edge it sets ``reset_3`` and clears ``reset_4_n`` and the port copy
+``port_reset_n``. Because both plain stages and the port copy take the
+request, a request of one ``clk_core`` cycle holds the core's reset and the
+port gating for two cycles, and never for part of a cycle. The asynchronous
+clears stay on ``rst_core_n`` alone. The register block's reset synchronizer
+has the same request input, tied low.
+
+The test hold-off sits after the synchronizer, because in scan shift and
+capture a synchronizer flop can hold any shifted value. A write while
+``scan_en`` or ``test_mode`` is high therefore does not reset the core. Its
+pending flag stays set until the settings-valid flag has been seen clear, so
+STATUS.CORE_RESET reads 1 until the next core reset, from ``rst_core_n`` or
+from a write outside test.
+
+Crossing
+~~~~~~~~
+
+The request is a level of 20 ns, about 21 ``clk_core`` periods at 1.05 GHz,
+so the synchronizer needs no handshake. The path from
+``u_regs.core_reset_request`` to the first stage falls under the existing
+maximum delay of one ``clk_core`` period between ``clk_cfg`` and
+``clk_core`` (952 ps, or 833 ps at 1.2 GHz), so the ECO adds no timing
+exception. The crossing list of the ECO's sign-off configurations names the
+request as a synchronizer crossing gated by ``u_cfg_reset.reset_4_n``, and
+that reset stage as a reset crossing into it.
+
+A cfg reset while the request is high cuts it short. A ``clk_core`` edge may
+then sample the short pulse, and the second stage resolves the first, so the
+core is either reset for at least two cycles or not reset at all.
+
+Scan
+~~~~
+
+The five new flops are scan flops and join a chain of their own clock. The
+three ``u_regs`` flops go into the register block's chain on ``clk_cfg``,
+and the two synchronizer stages into an engine chain on ``clk_core``. Each
+new flop takes the clock leaf and the scan enable of the nearest ungated
+flop of the same clock and follows that flop in its chain. The second synchronizer
+stage follows the first, so the first stage never ends a chain and drives
+only the second stage.
+
+Building the ECO
+~~~~~~~~~~~~~~~~
+
+You build ECO 1 with ``make eco-final``, and with ``make GRADE=1200
+eco-final`` for the 1.2 GHz grade, in ``build/eco1/`` or
+``build/1200/eco1/``. The released sources, constraints and layout scripts
+are not changed, so ``make signoff`` still rebuilds release 1.1.
+
+``make eco-source`` applies the patches in ``eco/`` to a copy of ``rtl/``,
+``tb/``, ``model/`` and ``design.json`` in the ECO folder. ``make eco-synth``
+synthesizes the patched RTL with the grade's own synthesis settings, and
+``make eco-cones`` compares the released and the patched synthesis and
+writes the list of cones to copy. At 1.05 GHz the comparison finds 5 new
+registers (the three ``u_regs`` flops and the two synchronizer stages),
+5 changed registers (``u_core_reset.reset_3``, ``reset_4_n`` and
+``port_reset_n``, and ``u_regs.rdata_reg[0]`` and ``[2]``) and 51 cone cells.
+
+``make eco-layout`` starts from the released routed database before fill
+(``build/eco/gourdon_mlaa.odb``). It copies the fan-in cones of the changed
+registers, removes the gates that nothing reads any more, and places the new
+cells beside the cells that they connect to, with every start cell locked.
+It connects and chains the new flops as given under Scan, reroutes only the
+nets whose pins changed, and runs the detailed router. ``make eco-final``
+runs the released final stage (fill and views). At 1.05 GHz the layout adds
+56 cells, removes 10 and reroutes 109 nets, with no DRC from the router. The
+run record of ECO 1 gives the 1.2 GHz figures.
+
+The hand-off views of the ECO go in ``views/eco1/`` (1.05 GHz) and
+``views/1200_eco1/`` (1.2 GHz). The view check holds each abstract to the
+released grade's outline and pins.
+
+Targets
+~~~~~~~
+
+The cell and net limits were set from the cone count (51 cone cells and
+5 new registers) before the layout. The timing targets hold each grade to
+within 5 ps of release 1.1 at the sign-off.
+
+=========================================  ====================================
+target                                     limit
+=========================================  ====================================
+cells added                                at most 64
+cells removed                              at most 32
+start cells moved                          none
+nets rerouted                              at most 160
+ports, pins, pin order, outline,           as released, except the new flops as
+placement and clock tree                   clock sinks and the removed cells
+setup at SS, 1.05 GHz                      at least 36.0 ps (41.0 in release 1.1)
+hold at FF, 1.05 GHz                       at least 3.7 ps (8.7 in release 1.1)
+setup at SS, 1.2 GHz                       at least 9.1 ps (14.1 in release 1.1)
+hold at FF, 1.2 GHz                        at least 2.4 ps (7.4 in release 1.1)
+port skew, slew, IR drop, RVT share,       the released limits of each grade
+L2 crossing, DRC and LVS
+=========================================  ====================================
 
 Test
 ----
