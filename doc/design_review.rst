@@ -342,3 +342,77 @@ grade).
        ready's timing at the port, so the RTL keeps it.
      - the ``slack`` check of both grades' whole sign-off, which times the
        path to every gate
+
+Review of ECO 1
+---------------
+
+The software core reset of ECO 1 was reviewed in the same way, from the
+requirements, the interface and the RTL change (rows 19 to 23). The fixes
+are in the RTL change, the interface (Software reset, Requests that meet)
+and the ECO's sign-off configurations, and the specification describes them
+(ECO 1: software core reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 9 25 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - A STATUS read right after the acknowledge of a CORE_RESET write
+       returns CORE_RESET 0 and STRIP_ACTIVE 1. The synchronized
+       settings-valid flag clears only some ``clk_cfg`` cycles after the
+       write, so software can take the reset as done before it has started.
+     - medium
+     - The write sets a pending flag, which holds STATUS.CORE_RESET at 1 and
+       STRIP_ACTIVE at 0 until the request has ended and the settings-valid
+       flag has been seen clear.
+     - ``test=soft_reset``, which reads STATUS every cycle from the cycle
+       after the acknowledge
+   * - 20
+     - A cfg reset 0.5 ns after the write's edge leaves a request pulse of
+       0.5 ns, and a ``clk_core`` edge inside it gives a request of one
+       cycle. With the request in the first plain stage only, the core would
+       be held in reset for one cycle.
+     - medium
+     - The request enters both plain stages and the port copy, so a request
+       of one cycle holds the reset for two. The interface states that a cfg
+       reset while the request crosses may or may not reset the core.
+     - the unit bench ``mlaa_reset_sync_tb`` (one cycle of request gives
+       exactly two of reset), and ``test=soft_meets`` with cfg resets 0.30
+       to 0.70 ns after the write
+   * - 21
+     - Tile fetch cannot withdraw a beat that it holds valid. Once the
+       settings return, the idle core takes that beat without ``tuser`` and
+       counts a framing error, so the recovery raises FRAME_ERROR.
+     - medium
+     - The interface gives the driver's recovery sequence, and the outcome of
+       a write made without it.
+     - ``test=soft_recovery`` (the sequence, then ERROR_COUNT 0, no
+       interrupt and a next strip equal to the model), and
+       ``test=soft_reset`` (the write alone with a held beat gives one
+       framing error)
+   * - 22
+     - The crossing check fails the new synchronizer, because its input is
+       gated by a signal that the crossing list does not name.
+     - low
+     - The crossing entry of the request names ``u_cfg_reset.reset_4_n``
+       under ``gated_by``.
+     - the crossing check of both ECO sign-off configurations
+   * - 23
+     - A frozen table without exceptions fails on every removed cell and on
+       every new flop as a clock sink.
+     - low
+     - The frozen table lists them under ``except``.
+     - the frozen check of both ECO sign-off configurations
+
+The review also worked through, and found sound, the strip-done toggle and
+the interrupt across the software reset, a write with a bundle in flight, a
+write with ``rst_core_n`` low, a write in the cycle of a strip's last beat,
+writes back to back, and the crossing's bound of one ``clk_core`` period at
+952 and 833 ps. The test hold-off is sound only because it sits after the
+synchronizer. Placed before it, the hold-off would leave a shifted 1 in a
+synchronizer flop free to reset the core in shift or capture.
