@@ -176,6 +176,47 @@ The L2 crossing has no reset. Its east pins carry unknown values until two
 ``clk_l2`` edges have passed after power-up. The register map and the port
 protocols are in the Gourdon-MLAA interface, sections Ports and Resets alone.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1 on both speed grades. It adds one
+register, through which software resets the core without ``rst_core_n``.
+The ports, their budgets and every other register stay as they are.
+
+=======  ============  ======  ==========================================================
+address  name          access  fields
+=======  ============  ======  ==========================================================
+0x20     CORE_RESET    WO      bit 0 RESET, a write of 1 resets the core, reads 0
+=======  ============  ======  ==========================================================
+
+The write resets the core as ``rst_core_n`` alone does (see Clocks and
+resets), for at least two ``clk_core`` cycles. STATUS.CORE_RESET reads 1 from
+the cycle after the write's acknowledge until the core has its settings
+again. The write has no effect on the core while ``scan_en`` or
+``test_mode`` is high, and STATUS.CORE_RESET then reads 1 until the next
+core reset. Tile fetch and writeback are not reset.
+
+The hand-off views of release 1.2 are in ``views/eco1/`` (1.05 GHz) and
+``views/1200_eco1/`` (1.2 GHz). Their abstracts have the outline and pins of
+release 1.1, which the view check holds them to, so your top keeps its
+footprint and wiring. The timing models come from the changed layouts, so
+you time the top again with them.
+
+Your driver owns the recovery of the engine. To reset the core without a
+framing error, it must:
+
+#. Write CONTROL with ENABLE at 0.
+#. Write 1 to CORE_RESET.
+#. Stop and reset tile fetch, and discard the partial strip that writeback
+   holds.
+#. Read STATUS until CORE_RESET reads 0.
+#. Write CONTROL with ENABLE at 1.
+
+ERROR_COUNT then reads 0, no interrupt has been raised, and the next strip is
+processed as after ``rst_core_n``. A beat that tile fetch still holds valid
+when the settings return with ENABLE at 1 is discarded and counted as a
+framing error. The driver must not write CORE_RESET in a test mode.
+
 L2 return bus
 -------------
 
