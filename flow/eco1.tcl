@@ -15,6 +15,9 @@ set db [ord::get_db]
 source [flow_input ECO_CONES]
 set prefix [flow_input ECO_PREFIX eco1]
 
+# A new cell whose output spans this many um gets a stronger drive
+set eco(long_net) 40
+
 # Note the start's timing
 proc worst {delay corner} {
     set worst ""
@@ -263,6 +266,51 @@ for {set pass 0} {$pass < 4 && [llength $waiting]} {incr pass} {
 if {[llength $waiting]} {
     error "eco: no connected cell places [[lindex $waiting 0] getName]"
 }
+
+# Keep each synchronizer's stages together at the cell that drives its first
+# stage, so that only the synchronized output travels to the far side
+foreach item $new_registers {
+    lassign $item inst connections plain_name
+    if {![regexp {^(.*g_stage\[)(\d+)(\].*)$} $plain_name -> head stage tail]} { continue }
+    set first [$block findInst [string map {[ \\[ ] \\]} "${head}0$tail"]]
+    set driver ""
+    foreach iterm [[[$first findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![dict exists $placed [$driver getName]]} { error "eco: no placed driver for [$inst getName]" }
+    dict set placed [$inst getName] [dict get $placed [$driver getName]]
+}
+
+# Give a new cell whose output net will be long the strongest drive of its kind
+proc net_span {net placed} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $placed $name]} { continue }
+        lassign [dict get $placed $name] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} { return 0 }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+foreach inst $new_insts {
+    set output [output_iterm $inst]
+    if {$output eq "NULL"} { continue }
+    set span [net_span [$output getNet] $placed]
+    if {$span < [dbu $eco(long_net)]} { continue }
+    if {![regexp {^(.*x)(\d+)(_ASAP7_75t_[RL])$} [[$inst getMaster] getName] -> head drive tail]} { continue }
+    foreach stronger {4 3 2} {
+        set master [$db findMaster "$head$stronger$tail"]
+        if {$master ne "NULL" && $stronger > $drive} {
+            $inst swapMaster $master
+            flow_note "[$inst getName] drives [format %.0f [um $span]] um, so it takes [$master getName]"
+            break
+        }
+    }
+}
+
 foreach inst $new_insts {
     lassign [dict get $placed [$inst getName]] x y
     set master [$inst getMaster]

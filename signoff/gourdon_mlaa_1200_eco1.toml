@@ -22,7 +22,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "833", CORE_UNCERTAINTY_PS = "25", MACRO_LEAD_PS = "104" }
 
-# The released routed database, before fill
+# The released routed database before fill, as DEF
 [frozen]
-start = "$build/eco/gourdon_mlaa.odb"
+start = "$build/eco/gourdon_mlaa.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The new flops join the clock tree as sinks, and the gates of the changed
+# registers' old cones that nothing read any more are swept (the ECO stage's
+# eco_cells.txt lists them)
+except = ["u_cdc.u_core_reset_sync.g_bit[0].g_stage[0].u_flop", "u_cdc.u_core_reset_sync.g_bit[0].g_stage[1].u_flop", "u_regs.core_reset_hold$_DFFE_PP_", "u_regs.core_reset_pending$_DFFE_PP_", "u_regs.core_reset_request$_DFFE_PP_", "hold30316", "rebuffer8763", "_083451_", "_083463_", "hold22117", "_083450_", "_067276_", "_083461_", "_067274_", "_083449_", "_067273_"]
+reason = "the five flops of the software reset are new sinks of the released clock tree; the swept cells are the old cones of u_core_reset's three stages and of STATUS bits 0 and 2 of u_regs.rdata_reg, with their buffers, which the ECO replaces"
