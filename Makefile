@@ -105,7 +105,8 @@ FORCE:
 help:
 	@echo "make platform | synth | floorplan | place | cts | route | final | views | handoff"
 	@echo "make update-views | pin-table | check-views | check-views-faults"
-	@echo "make signoff | signoff-1200 | early | eq-synth | eq-final | test | ci | clean"
+	@echo "make signoff | signoff-1200 | signoff-eco1 | signoff-1200-eco1 | early | eq-synth | eq-final | test | ci | clean"
+	@echo "make eco-source | eco-synth | eco-cones | eco-layout | eco-final | eco-bench | eco-update-views (ECO 1, per GRADE)"
 	@echo "GRADE=1200 before any target builds the 1.2 GHz grade in build/1200"
 
 platform: $(PLATFORM_DIR)/platform.mk
@@ -167,6 +168,15 @@ signoff-run: grade-design
 # The 1.2 GHz grade's whole sign-off, in its own build folder
 signoff-1200:
 	$(MAKE) --no-print-directory GRADE=1200 signoff
+
+# ECO 1 on each grade's released routed database, each with its own sign-off
+# (eco/eco.mk)
+.PHONY: signoff-eco1 signoff-1200-eco1
+signoff-eco1:
+	$(MAKE) --no-print-directory GRADE=1050 eco-signoff
+
+signoff-1200-eco1:
+	$(MAKE) --no-print-directory GRADE=1200 eco-signoff
 
 # A grade other than the default is judged against design.json with its own
 # clk_core, written into its build folder

@@ -62,3 +62,79 @@ eco-layout: eco-cones eco
 eco-final: eco-layout
 	@$(call run_stage,$(ECO_DIR)/final,$(ECO_DIR)/eco/$(DESIGN).odb $(KLAYOUT_TECH_FILE) $(call layout_inputs,final),$(LAYOUT_STAMP),\
 	    BUILD_DIR=$(ECO_DIR) taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(ECO_DIR)/final/final.log flow/final.tcl)
+
+# Views of the ECO'd grade, one corner a session, and the port constraints
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_COMMITTED_VIEWS := views/$(if $(filter 1050,$(GRADE)),$(ECO),$(GRADE)_$(ECO))
+
+eco-views: eco-final $(SDC_VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call run_stage,$(ECO_VIEWS)/$$corner,$(ECO_DIR)/final/$(DESIGN).def $(SDC_VIEWS) flow/views.tcl $(PLATFORM_DIR)/stamp,$(LAYOUT_TOOL_VERSION) $(GRADE_VARS) $$corner,BUILD_DIR=$(ECO_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(SDC_VIEWS) $(RUN_LAYOUT) -log $(ECO_VIEWS)/$$corner/views.log flow/views.tcl); \
+	done
+
+eco-ports: PORTS_DIR := $(ECO_VIEWS)/ports
+eco-ports: eco-final
+	@$(call run_stage,$(PORTS_DIR),$(ECO_DIR)/final/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl $(PLATFORM_DIR)/stamp,$(LAYOUT_TOOL_VERSION),export BUILD_DIR=$(ECO_DIR) && $(PORTS_COMMAND))
+
+# Assemble the hand-off with the released grade's recipe, holding the
+# abstract to the released outline and pins
+ECO_HANDOFF_VARS = HANDOFF_DIR=$(ECO_DIR)/handoff FINAL_DIR=$(ECO_DIR)/final FINAL_DEF=$(ECO_DIR)/final/$(DESIGN).def \
+	FINAL_GDS=$(ECO_DIR)/final/$(DESIGN).gds FINAL_NETLIST=$(ECO_DIR)/final/$(DESIGN).v VIEWS_DIR=$(ECO_VIEWS) \
+	PORTS_DIR=$(ECO_VIEWS)/ports SAME_OUTLINE_AS=views/$(DESIGN).lef COMMITTED_VIEWS_DIR=$(ECO_COMMITTED_VIEWS)
+
+eco-handoff: eco-views eco-ports
+	@$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) eco-handoff-assemble
+
+.PHONY: eco-handoff eco-handoff-assemble eco-update-views eco-ports eco-views
+eco-handoff-assemble:
+	@test -n "$(HANDOFF_COMMIT)" || { echo "eco-handoff: not a git checkout, so no commit to name"; exit 1; }
+	@$(call run_stage,$(HANDOFF_DIR),$(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS),$(HANDOFF_COMMIT) $(HANDOFF_TREE) $(GRADE_VARS) $(ECO),$(HANDOFF_ASSEMBLE))
+	@echo "eco-handoff: $(HANDOFF_DIR)/MANIFEST.txt"
+
+# Copy the ECO'd grade's abstract and timing models into their own folder
+eco-update-views: eco-handoff
+	mkdir -p $(ECO_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO_DIR)/handoff/,$(HANDOFF_VIEWS) MANIFEST.txt) $(ECO_COMMITTED_VIEWS)/
+	@echo "eco-update-views: $(ECO_COMMITTED_VIEWS) written, commit it"
+
+# The project's own checks on the ECO'd grade: threshold voltage, the L2
+# crossing, the four-state run (with a software reset in the patched bench)
+# and the scan shift through every chain, with the ECO's chain listing.
+# The clock arrival check reads the released tree's figures, which the ECO
+# keeps, so it is not repeated here.
+ECO_CHECK_VARS = TB_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(ECO_DIR)/checks CHECK_SYNTH_NETLIST=$(ECO_NETLIST) \
+	CHECK_FINAL_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DEF=$(ECO_FINAL_DEF) CHECK_GDS=$(ECO_DIR)/final/$(DESIGN).gds \
+	SCAN_CHAINS=$(ECO_DIR)/eco/scan_chains.txt
+
+.PHONY: eco-checks eco-eq eco-signoff eco-signoff-run
+eco-checks: eco-final eco-source
+	@failed=0; \
+	for target in check-vt check-l2 check-x check-scan; do \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || { failed=$$((failed + 1)); echo "eco-checks: $$target failed"; }; \
+	done; \
+	echo "eco-checks: $$failed failed"; \
+	test $$failed -eq 0
+
+# Prove the ECO's final netlist equal to the patched RTL
+eco-eq: eco-final eco-source
+	@$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL)" EQ_DIR=$(ECO_DIR)/eq EQ_HINTS=$(ECO_DIR)/synth/stages \
+	    EQ_NETLIST=$(ECO_DIR)/final/$(DESIGN).v eq-final
+
+# The ECO's whole sign-off, every step even after one has failed
+ECO_SIGNOFF_STEPS := eco-handoff eco-eq eco-checks eco-signoff-run
+
+eco-signoff:
+	@failed=""; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	    echo "eco-signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "eco-signoff: $$step passed"; \
+	    else \
+	        failed="$$failed $$step"; echo "eco-signoff: $$step failed"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "eco-signoff: $(words $(ECO_SIGNOFF_STEPS)) steps passed"
+
+eco-signoff-run: eco-source
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)

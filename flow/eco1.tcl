@@ -336,12 +336,22 @@ foreach inst [$block getInsts] {
 check_placement
 
 # Hang the new registers on a clock leaf of their own domain, and their scan
-# enable on a neighbour's, beside the nearest plain flop of that clock
+# enable on a neighbour's, beside the nearest plain flop of that clock that
+# passes its chain on to another flop
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![dict exists $new_names [$inst getName]]} {
         lappend scan_flops $inst
     }
+}
+# A flop whose output feeds the next scan input directly, and not a port
+proc passes_chain_on {flop} {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+    }
+    return 0
 }
 set neighbour_of [dict create]
 foreach item $new_registers {
@@ -362,7 +372,7 @@ foreach item $new_registers {
     set neighbour ""
     foreach pair [lsort -integer -index 0 $keyed] {
         set flop [lindex $pair 1]
-        if {[plain_clock_port [$flop findITerm CLK]] eq $port} {
+        if {[plain_clock_port [$flop findITerm CLK]] eq $port && [passes_chain_on $flop]} {
             set neighbour $flop
             break
         }

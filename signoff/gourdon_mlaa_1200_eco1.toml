@@ -22,6 +22,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "833", CORE_UNCERTAINTY_PS = "25", MACRO_LEAD_PS = "104" }
 
+# Committed hand-off views of the ECO'd grade
+[[rebuilt]]
+committed = "views/1200_eco1/gourdon_mlaa.lef"
+built = "$build/eco1/handoff/gourdon_mlaa.lef"
+
+[[rebuilt]]
+committed = "views/1200_eco1/gourdon_mlaa_*.lib"
+built = "$build/eco1/handoff/gourdon_mlaa_*.lib"
+
 # The released routed database before fill, as DEF
 [frozen]
 start = "$build/eco/gourdon_mlaa.def"
