@@ -138,3 +138,10 @@ eco-signoff:
 
 eco-signoff-run: eco-source
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+# Picture of the ECO'd layout with the added cells framed
+ECO_PICTURE := $(ECO_DIR)/final/$(DESIGN).png
+eco-picture: eco-final
+	$(PYTHON_EXE) scripts/eco_picture.py --cells $(ECO_DIR)/eco/eco_cells.txt --def $(ECO_FINAL_DEF) \
+	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)) --width $(PICTURE_WIDTH) \
+	    --note "ECO 1 cells framed in red, make eco-picture at commit $$(git describe --always --dirty)" -o $(ECO_PICTURE)
