@@ -1256,7 +1256,12 @@ registers (the three ``u_regs`` flops and the two synchronizer stages),
 registers, removes the gates that nothing reads any more, and places the new
 cells beside the cells that they connect to, with every start cell locked.
 It connects and chains the new flops as given under Scan, reroutes only the
-nets whose pins changed, and runs the detailed router. ``make eco-final``
+nets whose pins changed, and runs the detailed router. The two synchronizer
+stages are placed at the cell that drives the first one, so that only the
+synchronized request travels to ``u_core_reset``, about 190 um away. A new
+cell whose net spans 40 um or more takes the strongest drive of its kind,
+which gives the second stage an SDFHx4 (with SDFHx1, that net had 0.50 ns
+of slew at SS against the 320 ps limit). ``make eco-final``
 runs the released final stage (fill and views). At 1.05 GHz the layout adds
 56 cells, removes 10 and reroutes 109 nets, with no DRC from the router. The
 run record of ECO 1 gives the 1.2 GHz figures.

@@ -475,6 +475,16 @@ if {$antennas > 0} {
     detailed_route -output_drc $drc_report -verbose 1
 }
 
+# Count what the router and the antenna check left
+set violations 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
+flow_note "$violations router DRC violations, $antennas antenna violations"
+
 # Write the figures and the database
 set file [open [file join $stage_dir eco_cells.txt] w]
 puts $file "# cells that the ECO adds and sweeps, written by flow/eco1.tcl"
@@ -487,5 +497,6 @@ dict for {name master} $removed {
 close $file
 flow_extract [file join $stage_dir $design.spef]
 flow_note "end: worst setup [worst max slow] ps at SS, worst hold [worst min fast] ps at FF"
-flow_figures [list eco_cells_added [llength $new_insts] eco_cells_swept [dict size $removed] eco_nets_rerouted $rerouted]
+flow_figures [list eco_cells_added [llength $new_insts] eco_cells_swept [dict size $removed] eco_nets_rerouted $rerouted \
+    router_drc_violations $violations antenna_violations $antennas]
 flow_save
