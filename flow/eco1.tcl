@@ -467,13 +467,88 @@ dict for {name net} $touched {
 }
 flow_note "$rerouted nets routed again"
 global_route -end_incremental
+
+# Hold the wiring of every other net as fixed, so that the router routes the
+# changed nets alone and moves no neighbour to make way. Where a changed net
+# still meets a held one, the held nets that the router names in a violation,
+# and those of the cells within eco(free_margin) um of it, are freed and the
+# route runs again. The margin doubles each round, for at most
+# eco(free_rounds) rounds. The held nets then take their wire type back.
+set eco(free_rounds) 4
+set eco(free_margin) 1.0
+set held [dict create]
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    dict set held [$net getName] [list $net [$net getWireType]]
+    $net setWireType FIXED
+}
+flow_note "[dict size $held] nets held as fixed"
+
+# The nets and boxes (in database units) of the router's violations
+proc read_violations {report} {
+    set names [dict create]
+    set boxes {}
+    if {![file exists $report]} { return [list {} {}] }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[string match "net:*" $source]} { dict set names [string range $source 4 end] 1 }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+                [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+        }
+    }
+    close $file
+    return [list [dict keys $names] $boxes]
+}
+
 set drc_report [file join $stage_dir drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
+set freed 0
+set units [$block getDbUnitsPerMicron]
+for {set round 1} {1} {incr round} {
+    detailed_route -output_drc $drc_report -verbose 1
+    lassign [read_violations $drc_report] names boxes
+    if {[llength $boxes] == 0 || $round > $eco(free_rounds)} { break }
+    set margin [expr {round($eco(free_margin) * $units * (1 << ($round - 1)))}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach marker $boxes {
+            lassign $marker x0 y0 x1 y1
+            if {[$box xMax] >= $x0 - $margin && [$box xMin] <= $x1 + $margin &&
+                [$box yMax] >= $y0 - $margin && [$box yMin] <= $y1 + $margin} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL"} { lappend names [$net getName] }
+                }
+                break
+            }
+        }
+    }
+    set free 0
+    foreach name [lsort -unique $names] {
+        if {![dict exists $held $name]} { continue }
+        set net [lindex [dict get $held $name] 0]
+        if {[$net getWireType] eq "FIXED"} {
+            $net setWireType ROUTED
+            incr free
+        }
+    }
+    incr freed $free
+    flow_note "round $round: [llength $boxes] violations, $free held nets beside them freed"
+}
 set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
 if {$antennas > 0} {
     repair_antennas
     detailed_route -output_drc $drc_report -verbose 1
 }
+dict for {name entry} $held {
+    lassign $entry net type
+    $net setWireType $type
+}
+flow_note "$freed held nets freed for the router"
 
 # Count what the router and the antenna check left
 set violations 0
@@ -497,6 +572,6 @@ dict for {name master} $removed {
 close $file
 flow_extract [file join $stage_dir $design.spef]
 flow_note "end: worst setup [worst max slow] ps at SS, worst hold [worst min fast] ps at FF"
-flow_figures [list eco_cells_added [llength $new_insts] eco_cells_swept [dict size $removed] eco_nets_rerouted $rerouted \
+flow_figures [list eco_cells_added [llength $new_insts] eco_cells_swept [dict size $removed] eco_nets_rerouted $rerouted eco_nets_freed $freed \
     router_drc_violations $violations antenna_violations $antennas]
 flow_save
