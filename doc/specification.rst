@@ -1255,16 +1255,22 @@ registers (the three ``u_regs`` flops and the two synchronizer stages),
 (``build/eco/gourdon_mlaa.odb``). It copies the fan-in cones of the changed
 registers, removes the gates that nothing reads any more, and places the new
 cells beside the cells that they connect to, with every start cell locked.
-It connects and chains the new flops as given under Scan, reroutes only the
-nets whose pins changed, and runs the detailed router. The two synchronizer
+It connects and chains the new flops as given under Scan, and routes only
+the nets whose pins changed. Every other net's wiring is held as fixed
+during detailed routing, so that the router moves no neighbour to make way.
+Where a changed net still meets a held one, the held nets that the router
+names in the violation, and those of the cells within 1 um of it, are freed
+and the route runs again, with the margin doubled each round, for at most
+four rounds. Without the hold, the router moved about 700 neighbouring nets
+at 1.05 GHz, against the target of 160 nets rerouted. The two synchronizer
 stages are placed at the cell that drives the first one, so that only the
 synchronized request travels to ``u_core_reset``, about 190 um away. A new
 cell whose net spans 40 um or more takes the strongest drive of its kind,
 which gives the second stage an SDFHx4 (with SDFHx1, that net had 0.50 ns
 of slew at SS against the 320 ps limit). ``make eco-final``
 runs the released final stage (fill and views). At 1.05 GHz the layout adds
-56 cells, removes 10 and reroutes 109 nets, with no DRC from the router. The
-run record of ECO 1 gives the 1.2 GHz figures.
+56 cells and removes 10, with no DRC from the router. The run record of
+ECO 1 gives the sign-off's figures of both grades.
 
 The hand-off views of the ECO go in ``views/eco1/`` (1.05 GHz) and
 ``views/1200_eco1/`` (1.2 GHz). The view check holds each abstract to the
