@@ -27,6 +27,20 @@ gourdon_mlaa_1200,setup_slack_ns,0.014126
 gourdon_mlaa_1200,synth_cells,58873
 gourdon_mlaa_1200,timed_endpoints,72260
 gourdon_mlaa_1200,wire_length_um,1.11243e+06
+gourdon_mlaa_1200_eco1,bench_line_cycles,86
+gourdon_mlaa_1200_eco1,cell_area_um2,13021.3
+gourdon_mlaa_1200_eco1,core_area_um2,44694.2
+gourdon_mlaa_1200_eco1,die_area_um2,45612.1
+gourdon_mlaa_1200_eco1,excepted_endpoints,216
+gourdon_mlaa_1200_eco1,exceptions,16
+gourdon_mlaa_1200_eco1,hold_slack_ns,0.00744
+gourdon_mlaa_1200_eco1,max_delays_ns,0.833
+gourdon_mlaa_1200_eco1,period_ns,0.833
+gourdon_mlaa_1200_eco1,power_mw,108.09
+gourdon_mlaa_1200_eco1,setup_slack_ns,0.013593
+gourdon_mlaa_1200_eco1,synth_cells,59245
+gourdon_mlaa_1200_eco1,timed_endpoints,72280
+gourdon_mlaa_1200_eco1,wire_length_um,1.11321e+06
 gourdon_mlaa_eco1,bench_line_cycles,86
 gourdon_mlaa_eco1,cell_area_um2,12757.7
 gourdon_mlaa_eco1,core_area_um2,44694.2
