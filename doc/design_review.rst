@@ -371,7 +371,8 @@ and the ECO's sign-off configurations, and the specification describes them
        STRIP_ACTIVE at 0 until the request has ended and the settings-valid
        flag has been seen clear.
      - ``test=soft_reset``, which reads STATUS every cycle from the cycle
-       after the acknowledge
+       after the acknowledge, in the bench check of both ECO sign-off runs
+       (run record "ECO 1")
    * - 20
      - A cfg reset 0.5 ns after the write's edge leaves a request pulse of
        0.5 ns, and a ``clk_core`` edge inside it gives a request of one
@@ -382,8 +383,9 @@ and the ECO's sign-off configurations, and the specification describes them
        of one cycle holds the reset for two. The interface states that a cfg
        reset while the request crosses may or may not reset the core.
      - the unit bench ``mlaa_reset_sync_tb`` (one cycle of request gives
-       exactly two of reset), and ``test=soft_meets`` with cfg resets 0.30
-       to 0.70 ns after the write
+       exactly two of reset, and its planted faults are caught), and
+       ``test=soft_meets`` with cfg resets 0.30 to 0.70 ns after the write
+       (``make eco-bench``, and CI's ``ci-eco-bench``)
    * - 21
      - Tile fetch cannot withdraw a beat that it holds valid. Once the
        settings return, the idle core takes that beat without ``tuser`` and
@@ -394,20 +396,20 @@ and the ECO's sign-off configurations, and the specification describes them
      - ``test=soft_recovery`` (the sequence, then ERROR_COUNT 0, no
        interrupt and a next strip equal to the model), and
        ``test=soft_reset`` (the write alone with a held beat gives one
-       framing error)
+       framing error), in the bench check of both ECO sign-off runs
    * - 22
      - The crossing check fails the new synchronizer, because its input is
        gated by a signal that the crossing list does not name.
      - low
      - The crossing entry of the request names ``u_cfg_reset.reset_4_n``
        under ``gated_by``.
-     - the crossing check of both ECO sign-off configurations
+     - the crossing check of both ECO sign-off runs (run record "ECO 1")
    * - 23
      - A frozen table without exceptions fails on every removed cell and on
        every new flop as a clock sink.
      - low
      - The frozen table lists them under ``except``.
-     - the frozen check of both ECO sign-off configurations
+     - the frozen check of both ECO sign-off runs (run record "ECO 1")
 
 The review also worked through, and found sound, the strip-done toggle and
 the interrupt across the software reset, a write with a bundle in flight, a
