@@ -76,6 +76,40 @@ def locate(path, pitch, count, halo):
     return (best[1], best[2]), fit
 
 
+def added_cell_windows(cells_path, def_path, pitch):
+    """Grid window of the origin of each added cell that the ECO list names."""
+    names = []
+    with open(cells_path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "added":
+                names.append(words[1])
+    if not names:
+        raise WindowError(f"{cells_path}: no added cell")
+    wanted = set(names)
+    places = {}
+    units = None
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    found = set()
+    with open(def_path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            match = pattern.match(line)
+            if match and match.group(1) in wanted:
+                # the cell's origin (its lower left corner; no added cell is 3 um wide)
+                x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                places.setdefault((int(x // pitch), int(y // pitch)), []).append(match.group(1))
+                found.add(match.group(1))
+    missing = wanted - found
+    if units is None or missing:
+        raise WindowError(f"{def_path}: {len(missing)} added cells not placed in the DEF, first {sorted(missing)[:1]}")
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the distinct DRC windows judged by sign-off draws")
     parser.add_argument("draws", nargs="+", metavar="LABEL=FOLDER",
@@ -83,7 +117,11 @@ def main():
     parser.add_argument("--die", type=float, required=True, help="die side in um")
     parser.add_argument("--halo", type=float, default=0.6, help="widening of a window in um")
     parser.add_argument("--list", help="write the judged and unjudged windows to this file")
+    parser.add_argument("--cells", help="an ECO stage's eco_cells.txt: report the window of each added cell")
+    parser.add_argument("--def", dest="def_file", help="the DEF that places the cells of --cells")
     args = parser.parse_args()
+    if bool(args.cells) != bool(args.def_file):
+        parser.error("--cells and --def go together")
 
     judged = {}
     unplaced = 0
@@ -142,6 +180,16 @@ def main():
                 for j in range(grid):
                     for i in range(grid):
                         handle.write(f"{i} {j} {judged.get((i, j), '-')}\n")
+    if args.cells and grid is not None:
+        try:
+            places = added_cell_windows(args.cells, args.def_file, args.die / grid)
+            for window, names in sorted(places.items()):
+                label = judged.get(window, "not judged")
+                print(f"added cells in window {window[0]},{window[1]}: {len(names)}, judged by {label}")
+            unjudged = [window for window in places if window not in judged]
+            print(f"windows with added cells: {len(places)}, {len(unjudged)} not judged")
+        except (WindowError, OSError) as error:
+            failures.append(str(error))
     for failure in failures:
         print(f"failed: {failure}")
     print("drc_windows: " + ("PASS" if not failures and grid is not None else "FAIL"))
