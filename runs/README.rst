@@ -64,6 +64,11 @@ eight output gates, 1.05 GHz   8b651e0  route         +35.8      0          +10.
 same, recorded run             b46dc7e  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,753         release 1.1
 release 1.1, 1.05 GHz          cbbdc71  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,753         release 1.1
 release 1.1, 1.2 GHz           cbbdc71  sign-off      +14.1 (s)  0          +7.4 (s)  0         0      13,016         release 1.1
+ECO 1, router free             7421e1f  sign-off      +40.9 (s)  0          +8.7 (s)  0         0      12,758         ECO 1
+ECO 1, other nets held         dacfba8  route         +35.8      0          +10.0     0         0                     ECO 1
+same, recorded run             c2e7694  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,758         ECO 1
+1.2 GHz: ECO 1, others held    dacfba8  route         +9.7       0          +8.4      0         0                     ECO 1
+same, recorded run             3b7af53  sign-off      +13.6 (s)  0          +7.4 (s)  0         0      13,021         ECO 1
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
