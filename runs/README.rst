@@ -69,6 +69,10 @@ ECO 1, other nets held         dacfba8  route         +35.8      0          +10.
 same, recorded run             c2e7694  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,758         ECO 1
 1.2 GHz: ECO 1, others held    dacfba8  route         +9.7       0          +8.4      0         0                     ECO 1
 same, recorded run             3b7af53  sign-off      +13.6 (s)  0          +7.4 (s)  0         0      13,021         ECO 1
+release 1.2, 1.05 GHz ECO 1    a7e35b2  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,758         ECO 1
+release 1.2, 1.2 GHz ECO 1     a7e35b2  sign-off      +13.6 (s)  0          +7.4 (s)  0         0      13,021         ECO 1
+release 1.2, 1.05 GHz          a7e35b2  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,753         ECO 1
+release 1.2, 1.2 GHz           a7e35b2  sign-off      +14.1 (s)  0          +7.4 (s)  0         0      13,016         ECO 1
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
