@@ -271,12 +271,12 @@ DRC windows of the 1.05 GHz ECO layout
 The ECO'd 1.05 GHz layout is the one that ships next, so it was judged on
 more windows than one sign-off run draws. Beside and after the release
 runs, ``signoff run signoff/gourdon_mlaa_eco1.toml --only drc --seed N -j 3``
-ran in the release clone for ``--seed 2`` to ``--seed 17``,
+ran in the release clone for ``--seed 2`` to ``--seed 25``,
 two to four at a time, each with its own ``--out``, at about 18 minutes a
-draw. With the default draw of the release run, 17 draws judged the
+draw. With the default draw of the release run, 25 draws judged the
 layout, and every one passed with no violation.
-``scripts/drc_windows.py`` counts 377 distinct windows judged of 484,
-107 never drawn, and leaves 7 clipped windows that fit two grid cells
+``scripts/drc_windows.py`` counts 412 distinct windows judged of 484,
+72 never drawn, and leaves 9 clipped windows that fit two grid cells
 out of the count (``runs/drc-windows-eco1.txt`` and
 ``runs/drc-windows-eco1.log``, which lists the windows not judged). All 7
 windows that hold the ECO's added cells were judged:
@@ -292,7 +292,7 @@ windows that hold the ECO's added cells were judged:
     added cells in window 11,21: 1, judged by default
 
 The ECO's rerouted nets also run through windows without added cells; any
-of them among the 107 windows not judged were not checked.
+of them among the 72 windows not judged were not checked.
 
 Not checked
 -----------
