@@ -294,6 +294,28 @@ windows that hold the ECO's added cells were judged:
 The ECO's rerouted nets also run through windows without added cells; any
 of them among the 72 windows not judged were not checked.
 
+DRC windows of the 1.2 GHz ECO layout
+--------------------------------------
+
+Once the 1.05 GHz draws had ended, the same command with
+``signoff/gourdon_mlaa_1200_eco1.toml`` ran in the release clone for
+``--seed 2`` to ``--seed 16``, five at a time at about 22 minutes a draw,
+until the session's time for draws ran out. With the default draw of the
+release run, 16 draws judged the layout, and every one passed with no violation.
+``scripts/drc_windows.py`` counts 374 distinct windows judged of 484,
+110 never drawn, and leaves 7 clipped windows out of the count
+(``runs/drc-windows-1200-eco1.txt`` and ``runs/drc-windows-1200-eco1.log``).
+All 6 windows that hold the ECO's added cells were judged:
+
+::
+
+    added cells in window 5,17: 1, judged by seed5
+    added cells in window 8,7: 1, judged by seed2
+    added cells in window 9,21: 23, judged by seed3
+    added cells in window 10,1: 3, judged by seed5
+    added cells in window 10,21: 24, judged by seed2
+    added cells in window 11,21: 3, judged by default
+
 Not checked
 -----------
 
