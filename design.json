@@ -45,13 +45,13 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +then=soft_recovery",
       "+test=random +seed=2",
-      "+test=core_reset",
+      "+test=core_reset +then=soft_reset",
       "+test=cfg_reset",
       "+test=registers",
       "+test=framing",
-      "+test=l2",
+      "+test=l2 +then=soft_meets",
       "+test=frame_end",
       "+test=short_reset",
       "+test=edges",

@@ -324,6 +324,38 @@ def stored_lines(height, period):
     return period, 2 * REPEAT_MARGIN + period
 
 
+# register map
+
+# address, name, access and reset value (None where the register holds no value of its own)
+REGISTERS = (
+    (0x00, "ID", "RO", 0x4D4C4141),
+    (0x04, "CONTROL", "RW", 0),
+    (0x08, "THRESHOLD", "RW", 0x10),
+    (0x0C, "STRIP_HEIGHT", "RW", 0x640),
+    (0x10, "STATUS", "RO", None),
+    (0x14, "IRQ_STATUS", "RW1C", 0),
+    (0x18, "STRIP_COUNT", "RO", 0),
+    (0x1C, "ERROR_COUNT", "RO", 0),
+    (0x20, "CORE_RESET", "WO", None),
+)
+REGISTER_ADDRESS = {name: address for address, name, _, _ in REGISTERS}
+
+
+def reset_registers():
+    """Return the register values after a cfg reset, by name."""
+    return {name: value for _, name, _, value in REGISTERS if value is not None}
+
+
+def software_core_reset(registers):
+    """Return the register values after a write of 1 to CORE_RESET."""
+    unknown = set(registers) - set(REGISTER_ADDRESS)
+    if unknown:
+        raise ValueError(f"no register named {', '.join(sorted(unknown))}")
+    state = dict(registers)
+    state["ERROR_COUNT"] = 0
+    return state
+
+
 # hex files as the testbench reads them
 
 def read_words(path):

@@ -60,6 +60,9 @@ module gourdon_mlaa (
   logic                  cfg_rst;
   logic                  cfg_port_rst;
   logic                  test_en;
+  logic                  core_reset_request;
+  logic                  core_reset_core;
+  logic                  core_soft_reset;
 
   // register side
   logic                  bundle_req;
@@ -160,10 +163,15 @@ module gourdon_mlaa (
   assign test_en = scan_en | test_mode;
   assign scan_out = '0;
 
+  // Hold the software reset off in scan shift and capture, where a synchronizer
+  // flop may hold any shifted value.
+  assign core_soft_reset = core_reset_core & ~test_en;
+
   // synchronize the resets
   mlaa_reset_sync u_core_reset (
     .clk      (clk_core),
     .rst_n_in (rst_core_n),
+    .request  (core_soft_reset),
     .rst_out  (core_rst),
     .port_rst (core_port_rst)
   );
@@ -171,6 +179,7 @@ module gourdon_mlaa (
   mlaa_reset_sync u_cfg_reset (
     .clk      (clk_cfg),
     .rst_n_in (rst_cfg_n),
+    .request  (1'b0),
     .rst_out  (cfg_rst),
     .port_rst (cfg_port_rst)
   );
@@ -196,6 +205,7 @@ module gourdon_mlaa (
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
     .cfg_irq          (cfg_irq),
+    .core_reset_request (core_reset_request),
     .bundle_req       (bundle_req),
     .bundle_restore   (bundle_restore),
     .bundle_enable    (bundle_enable),
@@ -220,6 +230,7 @@ module gourdon_mlaa (
     .bundle_threshold   (bundle_threshold),
     .bundle_height      (bundle_height),
     .bundle_ack         (bundle_ack),
+    .core_reset_request (core_reset_request),
     .cfg_settings_valid (cfg_settings_valid),
     .cfg_strip_toggle   (cfg_strip_toggle),
     .cfg_sample_valid   (cfg_sample_valid),
@@ -232,6 +243,7 @@ module gourdon_mlaa (
     .set_enable         (set_enable),
     .set_threshold      (set_threshold),
     .set_height         (set_height),
+    .core_reset_core    (core_reset_core),
     .strip_done         (strip_done),
     .strip_active       (strip_active),
     .frame_error        (frame_error)

@@ -11,6 +11,7 @@ module mlaa_cdc_bundle (
   input  logic [7:0]  bundle_threshold,
   input  logic [11:0] bundle_height,
   output logic        bundle_ack,
+  input  logic        core_reset_request,
   output logic        cfg_settings_valid,
   output logic        cfg_strip_toggle,
   output logic        cfg_sample_valid,
@@ -25,6 +26,7 @@ module mlaa_cdc_bundle (
   output logic        set_enable,
   output logic [7:0]  set_threshold,
   output logic [11:0] set_height,
+  output logic        core_reset_core,
   input  logic        strip_done,
   input  logic        strip_active,
   input  logic        frame_error
@@ -52,6 +54,7 @@ module mlaa_cdc_bundle (
   logic        sample_active;
   logic [15:0] sample_count;
   logic        received_valid;
+  logic        core_reset_crossing;
   logic        received_active;
   logic [15:0] received_count;
 
@@ -70,6 +73,15 @@ module mlaa_cdc_bundle (
   );
 
   assign bundle_capture = bundle_req_core & ~bundle_taken;
+
+  // software core reset into the core
+  assign core_reset_crossing = core_reset_request & ~cfg_held;
+
+  mlaa_sync u_core_reset_sync (
+    .clk (clk_core),
+    .d   (core_reset_crossing),
+    .q   (core_reset_core)
+  );
 
   // The acknowledge has no reset and always follows the request. Clearing it in a core
   // reset could end a handshake early and let the holding copy change under a capture.

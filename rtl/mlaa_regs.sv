@@ -14,6 +14,9 @@ module mlaa_regs (
   output logic [31:0] cfg_rdata,
   output logic        cfg_irq,
 
+  // software core reset
+  output logic        core_reset_request,
+
   // settings bundle
   output logic        bundle_req,
   output logic        bundle_restore,
@@ -39,6 +42,7 @@ module mlaa_regs (
   localparam logic [7:0] ADDR_IRQ_STATUS = 8'h14;
   localparam logic [7:0] ADDR_STRIP_COUNT = 8'h18;
   localparam logic [7:0] ADDR_ERROR_COUNT = 8'h1C;
+  localparam logic [7:0] ADDR_CORE_RESET = 8'h20;
 
   localparam logic [31:0] ID_VALUE = 32'h4D4C4141;
   localparam logic [7:0] THRESHOLD_RESET = 8'h10;
@@ -69,6 +73,9 @@ module mlaa_regs (
   logic        irq_strip_done;
   logic        irq_frame_error;
   logic [15:0] strip_count;
+  logic        core_reset_write;
+  logic        core_reset_hold;
+  logic        core_reset_pending;
 
   // register port
   assign take = cfg_req & ~cfg_ack & ~cfg_rst;
@@ -83,8 +90,8 @@ module mlaa_regs (
       ADDR_CONTROL:      read_value = {29'd0, irq_error_enable, irq_done_enable, control_enable};
       ADDR_THRESHOLD:    read_value = {24'd0, threshold};
       ADDR_STRIP_HEIGHT: read_value = {20'd0, strip_height};
-      ADDR_STATUS:       read_value = {29'd0, strip_active & settings_valid, settings_pending,
-                                       ~settings_valid};
+      ADDR_STATUS:       read_value = {29'd0, strip_active & settings_valid & ~core_reset_pending,
+                                       settings_pending, ~settings_valid | core_reset_pending};
       ADDR_IRQ_STATUS:   read_value = {30'd0, irq_frame_error, irq_strip_done};
       ADDR_STRIP_COUNT:  read_value = {16'd0, strip_count};
       ADDR_ERROR_COUNT:  read_value = {16'd0, error_count};
@@ -170,6 +177,36 @@ module mlaa_regs (
       settings_pending <= 1'b1;
     end else if (bundle_req && bundle_ack && !settings_dirty) begin
       settings_pending <= 1'b0;
+    end
+  end
+
+  // software core reset
+  assign core_reset_write = write & (cfg_addr == ADDR_CORE_RESET) & cfg_wdata[0];
+
+  // Hold the request for two cycles, so that the core side sees it on many of its edges.
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_rst) begin
+      core_reset_request <= 1'b0;
+      core_reset_hold <= 1'b0;
+    end else if (core_reset_write) begin
+      core_reset_request <= 1'b1;
+      core_reset_hold <= 1'b1;
+    end else if (core_reset_hold) begin
+      core_reset_hold <= 1'b0;
+    end else begin
+      core_reset_request <= 1'b0;
+    end
+  end
+
+  // The synchronized settings-valid flag shows the reset only some cycles after the
+  // write, so a pending flag covers STATUS until the flag has been seen clear.
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_rst) begin
+      core_reset_pending <= 1'b0;
+    end else if (core_reset_write) begin
+      core_reset_pending <= 1'b1;
+    end else if (!core_reset_request && !settings_valid) begin
+      core_reset_pending <= 1'b0;
     end
   end
 

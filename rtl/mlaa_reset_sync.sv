@@ -3,6 +3,7 @@
 module mlaa_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic request,
   output logic rst_out,
   output logic port_rst
 );
@@ -35,9 +36,11 @@ module mlaa_reset_sync (
 
   // Retime to clock edges. The last stage holds the complement so that both plain
   // flops map to QN-only cells without an inverter.
+  // A synchronous request enters both plain stages and the port copy, so that a
+  // request of one cycle still holds every reset output for two cycles.
   always_ff @(posedge clk) begin
-    reset_3 <= reset_2;
-    reset_4_n <= reset_3_n;
+    reset_3 <= reset_2 | request;
+    reset_4_n <= reset_3_n & ~request;
   end
 
   assign reset_3_n = ~reset_3;
@@ -46,7 +49,7 @@ module mlaa_reset_sync (
   // Copy the last stage for the port gates alone, so that the port paths start at a flop
   // with a fanout of one or two instead of the reset tree.
   always_ff @(posedge clk) begin
-    port_reset_n <= reset_3_n;
+    port_reset_n <= reset_3_n & ~request;
   end
 
   assign port_rst = ~port_reset_n;

@@ -92,6 +92,10 @@ load_ff = 5.0
 # macro power at full rate, at the slow corner of the targets
 [power]
 corner = "SS"
+# power while every stream runs, from launch line 9 to the end of the
+# workload strip's 24 input lines, which starts at about 236 ns
+from_ns = 1050
+to_ns = 2150
 macro_mw = { fakeram7_64x256 = 2.0, fakeram_256x64 = 1.2, fakeregfile_64x64 = 0.6 }
 
 # one strip line per ceil(512 / 6) = 86 cycles at six lanes, from the workload's FIGURE line_cycles
@@ -104,3 +108,15 @@ max = 86
 [[goal]]
 figure = "die_area_um2"
 max = 45613
+
+# power at full rate a fifth below release 1.2 (104.53 mW in the same window), an estimate
+# because the macros have a typical model only and their Liberty charges every clock edge
+[[goal]]
+figure = "power_mw"
+max = 83.6
+
+# standard-cell power at full rate a tenth below release 1.2 (27.64 mW in the same window)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.9

@@ -93,6 +93,10 @@ load_ff = 5.0
 # macro power at full rate, scaled from 1.05 to 1.2 GHz (8/7) and rounded up, at the slow corner of the targets
 [power]
 corner = "SS"
+# power while every stream runs, from launch line 9 to the end of the
+# workload strip's 24 input lines, which starts at about 236 ns
+from_ns = 950
+to_ns = 1900
 macro_mw = { fakeram7_64x256 = 2.29, fakeram_256x64 = 1.38, fakeregfile_64x64 = 0.69 }
 
 # one strip line per ceil(512 / 6) = 86 cycles at six lanes, from the workload's FIGURE line_cycles
@@ -107,3 +111,15 @@ max = 86
 figure = "die_area_um2"
 min = 45612
 max = 45613
+
+# power at full rate a fifth below release 1.2 (119.04 mW in the same window), an estimate
+# because the macros have a typical model only and their Liberty charges every clock edge
+[[goal]]
+figure = "power_mw"
+max = 95.2
+
+# standard-cell power at full rate a tenth below release 1.2 (31.48 mW in the same window)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.3

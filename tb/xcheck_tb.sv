@@ -25,6 +25,7 @@ module xcheck_tb;
   localparam logic [7:0] ADDR_THRESHOLD = 8'h08;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
   localparam logic [7:0] ADDR_IRQ_STATUS = 8'h14;
+  localparam logic [7:0] ADDR_CORE_RESET = 8'h20;
   localparam logic [31:0] ID_VALUE = 32'h4D4C_4141;
 
   logic clk_core = 1'b0;
@@ -186,6 +187,23 @@ module xcheck_tb;
     repeat (AFTER_CORE_CYCLES) @(posedge clk_core);
     access(1'b0, ADDR_STATUS, '0, data);
     $display("xcheck: pix_in_tready is %b with the engine enabled", pix_in_tready);
+
+    // software reset through the register port
+    access(1'b1, ADDR_CORE_RESET, 32'h1, data);
+    access(1'b0, ADDR_STATUS, '0, data);
+    if (data[0] !== 1'b1) begin
+      $display("xcheck: STATUS reads 0x%08h after the CORE_RESET write, CORE_RESET 1 expected", data);
+      errors++;
+    end
+
+    // let the settings reach the core again
+    repeat (AFTER_CORE_CYCLES) @(posedge clk_core);
+    access(1'b0, ADDR_STATUS, '0, data);
+    if (data[0] !== 1'b0) begin
+      $display("xcheck: STATUS reads 0x%08h after the software reset, CORE_RESET 0 expected", data);
+      errors++;
+    end
+    $display("xcheck: pix_in_tready is %b after the software reset", pix_in_tready);
 
     checking = 1'b0;
     $display("xcheck: %0d clk_core and %0d clk_cfg cycles checked, %0d unknown values, %0d other errors",

@@ -46,6 +46,8 @@ module mlaa_regs_tb;
   logic        strip_done = 1'b0;
   logic        strip_active = 1'b0;
   logic        frame_error = 1'b0;
+  logic        core_reset_request;
+  logic        core_reset_core;
 
   int   errors = 0;
   bit   irq_allowed = 1'b0;
@@ -59,12 +61,14 @@ module mlaa_regs_tb;
   mlaa_reset_sync u_core_reset (
     .clk      (clk_core),
     .rst_n_in (rst_core_n),
+    .request  (core_reset_core),
     .rst_out  (core_rst)
   );
 
   mlaa_reset_sync u_cfg_reset (
     .clk      (clk_cfg),
     .rst_n_in (rst_cfg_n),
+    .request  (1'b0),
     .rst_out  (cfg_rst),
     .port_rst (cfg_port_rst)
   );
@@ -80,6 +84,7 @@ module mlaa_regs_tb;
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
     .cfg_irq          (cfg_irq),
+    .core_reset_request (core_reset_request),
     .bundle_req       (bundle_req),
     .bundle_restore   (bundle_restore),
     .bundle_enable    (bundle_enable),
@@ -104,6 +109,7 @@ module mlaa_regs_tb;
     .bundle_threshold   (bundle_threshold),
     .bundle_height      (bundle_height),
     .bundle_ack         (bundle_ack),
+    .core_reset_request (core_reset_request),
     .cfg_settings_valid (cfg_settings_valid),
     .cfg_strip_toggle   (cfg_strip_toggle),
     .cfg_sample_valid   (cfg_sample_valid),
@@ -116,6 +122,7 @@ module mlaa_regs_tb;
     .set_enable         (set_enable),
     .set_threshold      (set_threshold),
     .set_height         (set_height),
+    .core_reset_core    (core_reset_core),
     .strip_done         (strip_done),
     .strip_active       (strip_active),
     .frame_error        (frame_error)
