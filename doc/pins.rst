@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``8b651e0d6116``.
+``make pin-table`` wrote this table from the routed DEF of commit ``119f3129c110``.
 
 =====  ========================  =====  ====  ========  ===========  ==============
 edge   pins                      layer  bits  bit 0 at  last bit at  step

@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``8b651e0d6116``.
+``make pin-table`` wrote this table from the routed DEF of commit ``119f3129c110``.
 
 =======  =====  =====  ======  =============================  ==================
 net      layer  width  straps  x of centre                    y
