@@ -1,18 +1,19 @@
 name,figure,value
 gourdon_mlaa,bench_line_cycles,86
-gourdon_mlaa,cell_area_um2,12752.5
+gourdon_mlaa,cell_area_um2,12680.6
+gourdon_mlaa,cell_power_mw,27.6347
 gourdon_mlaa,core_area_um2,44694.2
 gourdon_mlaa,die_area_um2,45612.1
-gourdon_mlaa,excepted_endpoints,208
+gourdon_mlaa,excepted_endpoints,216
 gourdon_mlaa,exceptions,16
-gourdon_mlaa,hold_slack_ns,0.008688
+gourdon_mlaa,hold_slack_ns,0.008276
 gourdon_mlaa,max_delays_ns,0.952
 gourdon_mlaa,period_ns,0.952
-gourdon_mlaa,power_mw,95.1945
-gourdon_mlaa,setup_slack_ns,0.040987
-gourdon_mlaa,synth_cells,57608
-gourdon_mlaa,timed_endpoints,72260
-gourdon_mlaa,wire_length_um,1.13638e+06
+gourdon_mlaa,power_mw,104.538
+gourdon_mlaa,setup_slack_ns,0.047865
+gourdon_mlaa,synth_cells,57758
+gourdon_mlaa,timed_endpoints,72280
+gourdon_mlaa,wire_length_um,1.14769e+06
 gourdon_mlaa_1200,bench_line_cycles,86
 gourdon_mlaa_1200,cell_area_um2,13016.3
 gourdon_mlaa_1200,core_area_um2,44694.2
