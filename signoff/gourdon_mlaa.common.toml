@@ -62,6 +62,13 @@ scheme = "qualified"
 from = ["u_regs.bundle_enable", "u_regs.bundle_threshold", "u_regs.bundle_height", "u_regs.bundle_restore"]
 reason = "holding copy of the settings, which changes only while request and acknowledge are low and is taken on the synchronized request"
 
+# Software core reset into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_reset_request"]
+gated_by = ["u_cfg_reset.reset_4_n"]
+reason = "software core reset request, held two clk_cfg cycles, two flops into clk_core, held low while the register block is in reset"
+
 # Status out of the core
 [[crossing]]
 scheme = "synchroniser"
@@ -106,4 +113,4 @@ reason = "resets asserted asynchronously and released through their own synchron
 [[crossing]]
 scheme = "reset"
 from = ["u_cfg_reset.reset_4_n"]
-reason = "the register block's synchronous reset holds the settings request and the status acknowledge low at the inputs of their synchronizers into clk_core, and reaches that domain through those synchronizers alone"
+reason = "the register block's synchronous reset holds the settings request, the status acknowledge and the software core reset request low at the inputs of their synchronizers into clk_core, and reaches that domain through those synchronizers alone"
