@@ -105,8 +105,7 @@ FORCE:
 help:
 	@echo "make platform | synth | floorplan | place | cts | route | final | views | handoff"
 	@echo "make update-views | pin-table | check-views | check-views-faults"
-	@echo "make signoff | signoff-1200 | signoff-eco1 | signoff-1200-eco1 | early | eq-synth | eq-final | test | ci | clean"
-	@echo "make eco-source | eco-synth | eco-cones | eco-layout | eco-final | eco-bench | eco-update-views (ECO 1, per GRADE)"
+	@echo "make signoff | signoff-1200 | early | eq-synth | eq-final | test | ci | clean"
 	@echo "GRADE=1200 before any target builds the 1.2 GHz grade in build/1200"
 
 platform: $(PLATFORM_DIR)/platform.mk
@@ -168,15 +167,6 @@ signoff-run: grade-design
 # The 1.2 GHz grade's whole sign-off, in its own build folder
 signoff-1200:
 	$(MAKE) --no-print-directory GRADE=1200 signoff
-
-# ECO 1 on each grade's released routed database, each with its own sign-off
-# (eco/eco.mk)
-.PHONY: signoff-eco1 signoff-1200-eco1
-signoff-eco1:
-	$(MAKE) --no-print-directory GRADE=1050 eco-signoff
-
-signoff-1200-eco1:
-	$(MAKE) --no-print-directory GRADE=1200 eco-signoff
 
 # A grade other than the default is judged against design.json with its own
 # clk_core, written into its build folder
@@ -253,22 +243,6 @@ ci-random: bench-random
 
 ci-units: units units-faults mutant-proofs
 
-# ECO 1's patched bench: the sign-off's design and bench checks with the
-# ECO's design file, and the Verilator runs, unit benches and faults
-.PHONY: ci-eco-bench ci-eco-layout
-ci-eco-bench: eco-source
-	signoff run $(ECO_CONFIG) --only design,bench --out $(ECO_DIR)/signoff-ci
-	$(MAKE) --no-print-directory eco-bench
-
-# ECO 1 on the 1.05 GHz grade that ci-layout routed: the cone comparison,
-# the ECO stage with its routing and slack bars, and the equivalence of its
-# netlist with the patched RTL. The 1.2 GHz ECO is left to the sign-off.
-ci-eco-layout:
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) LAYOUT_CPUS=$(CI_CPUS_1050) eco-final
-	python3 scripts/check_route_figures.py $(ECO_DIR)/eco/figures.txt $(ECO_DIR)/eco/$(DESIGN).def \
-	    --earlier $(ROUTE_DIR)/figures.txt --name $(basename $(notdir $(ECO_CONFIG)))
-	$(MAKE) --no-print-directory eco-eq
-
 # The layouts start first and run beside the sign-off's design checks and the
 # benches, which use the other cores
 ci:
@@ -276,7 +250,7 @@ ci:
 	@echo "ci: ci-layout, in the background, log in build/ci/layout.log"
 	@$(MAKE) --no-print-directory ci-layout > build/ci/layout.log 2>&1 & layout=$$!; \
 	passed=0; failed=0; \
-	for step in ci-design ci-random ci-units ci-eco-bench ci-layout ci-eco-layout ci-eq ci-early ci-floorplan; do \
+	for step in ci-design ci-random ci-units ci-layout ci-eq ci-early ci-floorplan; do \
 	    echo "ci: $$step"; \
 	    status=0; \
 	    if [ $$step = ci-layout ]; then \
