@@ -96,7 +96,7 @@ run_stage = mkdir -p $(1); \
 include tools/tools.mk
 include tools/eq.mk
 include tools/checks.mk
-include eco/eco.mk
+include flow/functional_eco.mk
 
 .PHONY: help platform synth floorplan place cts route final views handoff signoff early test ci clean FORCE \
 	ci-design ci-layout ci-grade-layout ci-eq ci-early ci-grade-early ci-floorplan ci-random ci-units
@@ -106,6 +106,8 @@ help:
 	@echo "make platform | synth | floorplan | place | cts | route | final | views | handoff"
 	@echo "make update-views | pin-table | check-views | check-views-faults"
 	@echo "make signoff | signoff-1200 | early | eq-synth | eq-final | test | ci | clean"
+	@echo "make FUNCTIONAL_ECO=NAME functional-eco-source | -synth | -bench | -cones | -layout | -final | -picture"
+	@echo "make FUNCTIONAL_ECO=NAME functional-eco-views | -handoff | -update-views | -eq | -checks | -signoff"
 	@echo "GRADE=1200 before any target builds the 1.2 GHz grade in build/1200"
 
 platform: $(PLATFORM_DIR)/platform.mk

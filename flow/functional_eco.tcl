@@ -13,7 +13,7 @@ flow_read_spef [flow_input ECO_START_SPEF]
 set block [ord::get_db_block]
 set db [ord::get_db]
 source [flow_input ECO_CONES]
-set prefix [flow_input ECO_PREFIX eco1]
+set prefix [flow_input ECO_PREFIX]
 
 # A new cell whose output spans this many um gets a stronger drive
 set eco(long_net) 40
@@ -562,7 +562,7 @@ flow_note "$violations router DRC violations, $antennas antenna violations"
 
 # Write the figures and the database
 set file [open [file join $stage_dir eco_cells.txt] w]
-puts $file "# cells that the ECO adds and sweeps, written by flow/eco1.tcl"
+puts $file "# cells that the ECO adds and sweeps, written by flow/functional_eco.tcl"
 foreach inst $new_insts {
     puts $file "added [$inst getName] [[$inst getMaster] getName]"
 }
