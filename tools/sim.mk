@@ -5,7 +5,7 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 
-# The design file and testbench folder; an ECO names its patched copies
+# The design file and testbench folder; the functional ECO names its patched copies
 DESIGN_JSON ?= design.json
 TB_DIR ?= tb
 
