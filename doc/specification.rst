@@ -577,10 +577,65 @@ bundle request and the status acknowledge are held low at the inputs of
 their synchronizers. This keeps an unknown register-side state out of the
 core when the core leaves reset first.
 
-From release 1.2 the core reset synchronizer also takes the software core
-reset request into its plain stages (see ECO 1: software core reset).
+The core reset synchronizer also takes the software core reset request into
+its plain stages (see Software core reset).
 
 The L2 crossing has no reset.
+
+Software core reset
+-------------------
+
+A write of 1 to bit 0 of CORE_RESET (0x20) resets the core as ``rst_core_n``
+does. The Gourdon-MLAA interface gives what the host and the streams see, in
+its sections Registers and Software reset.
+
+A write of 1 to CORE_RESET sets ``u_regs.core_reset_request`` and
+``u_regs.core_reset_hold``. The hold flop clears at the next ``clk_cfg`` edge
+and the request at the edge after it, so the request is high for two
+``clk_cfg`` cycles. A second write while it is high starts the two cycles
+again, and the register block's reset clears both flops. A write with bit 0
+at 0 sets nothing, and the register reads 0.
+
+The same write sets ``u_regs.core_reset_pending``, which clears once the
+request has ended and the synchronized settings-valid flag reads 0.
+STATUS.CORE_RESET reads 1 while the settings-valid flag is clear or the
+pending flag is set, and STATUS.STRIP_ACTIVE reads 0 while the pending flag
+is set. The synchronized flag shows the reset only some cycles after the
+write, and the pending flag covers that gap, so a STATUS read right after
+the acknowledge already returns CORE_RESET 1.
+
+The request is ANDed with the inverse of the register block's held state
+(``rst_cfg_n`` low or the register block's reset asserted), as the bundle
+request and the status acknowledge are. It then crosses into ``clk_core``
+through the two-flop synchronizer ``u_cdc.u_core_reset_sync``. On
+``clk_core`` it is ANDed with the inverse of ``scan_en`` or ``test_mode`` and
+enters ``u_core_reset`` after the two asynchronously cleared stages. On the
+same edge it sets ``reset_3`` and clears ``reset_4_n`` and the port copy
+``port_reset_n``. Because both plain stages and the port copy take the
+request, a request of one ``clk_core`` cycle holds the core's reset and the
+port gating for two cycles, and never for part of a cycle. The asynchronous
+clears stay on ``rst_core_n`` alone. The register block's reset synchronizer
+has the same request input, tied low.
+
+The test hold-off sits after the synchronizer, because in scan shift and
+capture a synchronizer flop can hold any shifted value. A write while
+``scan_en`` or ``test_mode`` is high therefore does not reset the core. Its
+pending flag stays set until the settings-valid flag has been seen clear, so
+STATUS.CORE_RESET reads 1 until the next core reset, from ``rst_core_n`` or
+from a write outside test.
+
+The request is a level of 20 ns, about 21 ``clk_core`` periods at 1.05 GHz,
+so the synchronizer needs no handshake. The path from
+``u_regs.core_reset_request`` to the first stage falls under the existing
+maximum delay of one ``clk_core`` period between ``clk_cfg`` and
+``clk_core`` (952 ps, or 833 ps at 1.2 GHz), so the reset needs no timing
+exception of its own. The sign-off's crossing list names the request as a
+synchronizer crossing gated by ``u_cfg_reset.reset_4_n``, and that reset
+stage as a reset crossing into it.
+
+A cfg reset while the request is high cuts it short. A ``clk_core`` edge may
+then sample the short pulse, and the second stage resolves the first, so the
+core is either reset for at least two cycles or not reset at all.
 
 Clocks
 ------
@@ -975,6 +1030,23 @@ on VSS, both at color banks (run record "Fifth whole sign-off", commit
 ``641fc51``). Without them the drop was 10.2% at the run-table macros (run
 record "Third whole sign-off").
 
+Power at full rate is taken at SS over the window of the workload in which
+every stream runs, from 1,050 to 2,150 ns at 1.05 GHz and from 950 to
+1,900 ns at 1.2 GHz:
+
+==================  ================  ================  ==================================
+goal                1.05 GHz          1.2 GHz           figure
+==================  ================  ================  ==================================
+``power_mw``        at most 83.6 mW   at most 95.2 mW   the block, macros included
+``cell_power_mw``   at most 24.9 mW   at most 28.3 mW   ``power_mw`` less ``macro_power_mw``
+==================  ================  ================  ==================================
+
+``power_mw`` is an estimate on the macro models, whose Liberty charges the
+energy of each macro clock pin on every clock edge. The saving of the macro
+clock gates therefore rests on those models, and a compiled SRAM that stops
+its own clock would gain less from them. ``cell_power_mw`` is the block's own
+standard-cell power.
+
 Clock structure
 ---------------
 
@@ -1159,146 +1231,106 @@ grade        period      line, 86 cycles  frame
 The frame counts 829,746 cycles, six strips of 1600 lines at six lanes (see
 Strip, flush and frame times).
 
-ECO 1: software core reset
---------------------------
+Functional ECO
+--------------
 
-Release 1.2 adds a software core reset to both speed grades. It is made as a
-functional ECO on each grade's released routed database, so release 1.2 is
-release 1.1 with ECO 1 on both grades, and release 1.1 stays frozen. A write
-of 1 to bit 0 of CORE_RESET (0x20) resets the core as ``rst_core_n`` does.
-The Gourdon-MLAA interface gives what the host and the streams see, in its
-sections Registers and Software reset.
+A functional ECO changes the function of a released layout without laying it
+out again. The patched RTL is synthesized, the fan-in cones of the registers
+that change are copied into the released routed database, and only the nets
+whose pins change are routed. The outline, pins, placement and clock tree
+stay as released, so the top keeps its footprint and wiring.
 
-Structure
-~~~~~~~~~
+Release 1.2 (commit ``a7e35b2``) carried the software core reset in this way
+as ECO 1, on the routed database of release 1.1 of each grade, with its own
+sign-off configurations (``gourdon_mlaa_eco1`` and
+``gourdon_mlaa_1200_eco1``) and committed views. At 1.05 GHz it added 56
+cells, removed 10 and rerouted 123 nets, and at 1.2 GHz 55, 11 and 125,
+against limits of 64, 32 and 160 set from its cone count. Setup at SS
+stayed at +41.0 ps and came to +13.6 ps (14.1 before), and hold at FF at
++8.7 and +7.4 ps. Both ECO grades passed their whole sign-off (run record
+"ECO 1"). From release 1.3 the reset is part of the sources, and both grades
+are laid out from them.
 
-A write of 1 to CORE_RESET sets ``u_regs.core_reset_request`` and
-``u_regs.core_reset_hold``. The hold flop clears at the next ``clk_cfg`` edge
-and the request at the edge after it, so the request is high for two
-``clk_cfg`` cycles. A second write while it is high starts the two cycles
-again, and the register block's reset clears both flops. A write with bit 0
-at 0 sets nothing, and the register reads 0.
+Building a functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same write sets ``u_regs.core_reset_pending``, which clears once the
-request has ended and the synchronized settings-valid flag reads 0.
-STATUS.CORE_RESET reads 1 while the settings-valid flag is clear or the
-pending flag is set, and STATUS.STRIP_ACTIVE reads 0 while the pending flag
-is set. The synchronized flag shows the reset only some cycles after the
-write, and the pending flag covers that gap, so a STATUS read right after
-the acknowledge already returns CORE_RESET 1.
+You name the ECO with ``FUNCTIONAL_ECO=NAME`` on every make command, and
+give it these files:
 
-The request is ANDed with the inverse of the register block's held state
-(``rst_cfg_n`` low or the register block's reset asserted), as the bundle
-request and the status acknowledge are. It then crosses into ``clk_core``
-through the two-flop synchronizer ``u_cdc.u_core_reset_sync``. On
-``clk_core`` it is ANDed with the inverse of ``scan_en`` or ``test_mode`` and
-enters ``u_core_reset`` after the two asynchronously cleared stages. On the
-same edge it sets ``reset_3`` and clears ``reset_4_n`` and the port copy
-``port_reset_n``. Because both plain stages and the port copy take the
-request, a request of one ``clk_core`` cycle holds the core's reset and the
-port gating for two cycles, and never for part of a cycle. The asynchronous
-clears stay on ``rst_core_n`` alone. The register block's reset synchronizer
-has the same request input, tied low.
+=========================================  ==================================================
+file                                       contents
+=========================================  ==================================================
+``eco/NAME/*.patch``                       patches against the repository's root, applied in
+                                           name order with ``patch -p1`` to a copy of
+                                           ``rtl/``, ``tb/``, ``model/`` and ``design.json``
+``eco/NAME/focus.txt``                     instance prefixes of the units that the patches
+                                           change, one a line (for example ``u_regs.``)
+``signoff/gourdon_mlaa_NAME.toml``         sign-off configuration of the 1.05 GHz ECO
+``signoff/gourdon_mlaa_1200_NAME.toml``    sign-off configuration of the 1.2 GHz ECO
+=========================================  ==================================================
 
-The test hold-off sits after the synchronizer, because in scan shift and
-capture a synchronizer flop can hold any shifted value. A write while
-``scan_en`` or ``test_mode`` is high therefore does not reset the core. Its
-pending flag stays set until the settings-valid flag has been seen clear, so
-STATUS.CORE_RESET reads 1 until the next core reset, from ``rst_core_n`` or
-from a write outside test.
+The ECO is built in ``build/functional_eco/NAME/`` (in
+``build/1200/functional_eco/NAME/`` with ``GRADE=1200``). It starts from the
+grade's routed database before fill (``build/eco/gourdon_mlaa.odb``), which
+``make`` builds from the sources of the checkout, so you apply the ECO on the
+commit of the release that it changes. Every target stops with a message when
+``FUNCTIONAL_ECO`` is not set or ``eco/NAME/`` holds no patch.
 
-Crossing
-~~~~~~~~
+==================================  ================================================================
+target                              result
+==================================  ================================================================
+``functional-eco-source``           the patched copy and its ``design.json``, with the grade's
+                                    ``clk_core``
+``functional-eco-synth``            the patched copy synthesized with the grade's own settings
+``functional-eco-bench``            the patched bench with Verilator, the unit benches and their
+                                    faults
+``functional-eco-cones``            the comparison of both syntheses and the cones to copy
+``functional-eco-layout``           the cones in the routed database, placed and routed
+``functional-eco-final``            fill, DEF, GDS and netlist by the flow's final stage
+``functional-eco-picture``          the layout drawn by unit with the added cells framed
+``functional-eco-handoff``          views, port constraints and hand-off, the abstract held to
+                                    the released outline and pins
+``functional-eco-update-views``     the views copied to ``views/NAME/`` (``views/1200_NAME/``)
+``functional-eco-eq``               equivalence of the ECO's final netlist with the patched RTL
+``functional-eco-checks``           the project's Vt, L2, four-state and scan shift checks
+``functional-eco-signoff``          hand-off, equivalence, checks and the whole sign-off run,
+                                    every step even after one has failed
+==================================  ================================================================
 
-The request is a level of 20 ns, about 21 ``clk_core`` periods at 1.05 GHz,
-so the synchronizer needs no handshake. The path from
-``u_regs.core_reset_request`` to the first stage falls under the existing
-maximum delay of one ``clk_core`` period between ``clk_cfg`` and
-``clk_core`` (952 ps, or 833 ps at 1.2 GHz), so the ECO adds no timing
-exception. The crossing list of the ECO's sign-off configurations names the
-request as a synchronizer crossing gated by ``u_cfg_reset.reset_4_n``, and
-that reset stage as a reset crossing into it.
+``functional-eco-cones`` compares the synthesis of the sources with that of
+the patched copy on the same random register states, and compares the
+registers of the focus units also on every combination of their cones'
+leaves. It lists the new registers, the changed ones and their cones. The
+comparison is by simulation. The equivalence check of the ECO's final
+netlist with the patched RTL is what proves the list complete.
 
-A cfg reset while the request is high cuts it short. A ``clk_core`` edge may
-then sample the short pulse, and the second stage resolves the first, so the
-core is either reset for at least two cycles or not reset at all.
+``functional-eco-layout`` copies the cones, removes the gates that nothing
+reads any more, and places the new cells beside the cells that they connect
+to, with every start cell locked. The new cells and nets take the ECO's name
+as a prefix. Each new flop takes the clock leaf and the scan enable of the
+nearest ungated flop of the same clock, and follows a flop that passes its
+chain on to a flop. The stages of a new synchronizer are placed at the cell
+that drives the first one, and the second stage follows the first in its
+chain, so the first stage never ends a chain. A new cell whose net spans
+40 um or more takes the strongest drive of its kind.
 
-Scan
-~~~~
-
-The five new flops are scan flops and join a chain of their own clock. The
-three ``u_regs`` flops go into the register block's chain on ``clk_cfg``,
-and the two synchronizer stages into an engine chain on ``clk_core``. Each
-new flop takes the clock leaf and the scan enable of the nearest ungated
-flop of the same clock and follows that flop in its chain. The second synchronizer
-stage follows the first, so the first stage never ends a chain and drives
-only the second stage.
-
-Building the ECO
-~~~~~~~~~~~~~~~~
-
-You build ECO 1 with ``make eco-final``, and with ``make GRADE=1200
-eco-final`` for the 1.2 GHz grade, in ``build/eco1/`` or
-``build/1200/eco1/``. The released sources, constraints and layout scripts
-are not changed, so ``make signoff`` still rebuilds release 1.1.
-
-``make eco-source`` applies the patches in ``eco/`` to a copy of ``rtl/``,
-``tb/``, ``model/`` and ``design.json`` in the ECO folder. ``make eco-synth``
-synthesizes the patched RTL with the grade's own synthesis settings, and
-``make eco-cones`` compares the released and the patched synthesis and
-writes the list of cones to copy. At 1.05 GHz the comparison finds 5 new
-registers (the three ``u_regs`` flops and the two synchronizer stages),
-5 changed registers (``u_core_reset.reset_3``, ``reset_4_n`` and
-``port_reset_n``, and ``u_regs.rdata_reg[0]`` and ``[2]``) and 51 cone cells.
-
-``make eco-layout`` starts from the released routed database before fill
-(``build/eco/gourdon_mlaa.odb``). It copies the fan-in cones of the changed
-registers, removes the gates that nothing reads any more, and places the new
-cells beside the cells that they connect to, with every start cell locked.
-It connects and chains the new flops as given under Scan, and routes only
-the nets whose pins changed. Every other net's wiring is held as fixed
+Only the changed nets are routed. Every other net's wiring is held as fixed
 during detailed routing, so that the router moves no neighbour to make way.
 Where a changed net still meets a held one, the held nets that the router
 names in the violation, and those of the cells within 1 um of it, are freed
 and the route runs again, with the margin doubled each round, for at most
-four rounds. Without the hold, the router moved about 700 neighbouring nets
-at 1.05 GHz, against the target of 160 nets rerouted. The two synchronizer
-stages are placed at the cell that drives the first one, so that only the
-synchronized request travels to ``u_core_reset``, about 190 um away. A new
-cell whose net spans 40 um or more takes the strongest drive of its kind,
-which gives the second stage an SDFHx4 (with SDFHx1, that net had 0.50 ns
-of slew at SS against the 320 ps limit). ``make eco-final``
-runs the released final stage (fill and views). At 1.05 GHz the layout adds
-56 cells and removes 10, with no DRC from the router. The run record of
-ECO 1 gives the sign-off's figures of both grades.
+four rounds. Without the hold, the router of ECO 1 moved about 700
+neighbouring nets at 1.05 GHz.
 
-The hand-off views of the ECO go in ``views/eco1/`` (1.05 GHz) and
-``views/1200_eco1/`` (1.2 GHz). The view check holds each abstract to the
-released grade's outline and pins.
-
-Targets
-~~~~~~~
-
-The cell and net limits were set from the cone count (51 cone cells and
-5 new registers) before the layout. The timing targets hold each grade to
-within 5 ps of release 1.1 at the sign-off.
-
-=========================================  ====================================
-target                                     limit
-=========================================  ====================================
-cells added                                at most 64
-cells removed                              at most 32
-start cells moved                          none
-nets rerouted                              at most 160
-ports, pins, pin order, outline,           as released, except the new flops as
-placement and clock tree                   clock sinks and the removed cells
-setup at SS, 1.05 GHz                      at least 36.0 ps (41.0 in release 1.1)
-hold at FF, 1.05 GHz                       at least 3.7 ps (8.7 in release 1.1)
-setup at SS, 1.2 GHz                       at least 9.1 ps (14.1 in release 1.1)
-hold at FF, 1.2 GHz                        at least 2.4 ps (7.4 in release 1.1)
-port skew, slew, IR drop, RVT share,       the released limits of each grade
-L2 crossing, DRC and LVS
-=========================================  ====================================
+The ECO's sign-off configuration includes limits with the released grade's
+targets on its outline and the grade's shared part, reads ``design.json`` and the netlists from the ECO's folder,
+and adds the ECO's crossings and its goals for ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``nets_rerouted``, which you set from
+the cone count before the layout. Its ``[frozen]`` table takes
+``build/eco/gourdon_mlaa.def`` as the start and keeps the ports, pins, pin
+order, outline, placement and clock tree, with the new flops as clock sinks
+and the removed cells under ``except`` (the ECO stage lists both in
+``eco_cells.txt``).
 
 Test
 ----
