@@ -176,12 +176,11 @@ The L2 crossing has no reset. Its east pins carry unknown values until two
 ``clk_l2`` edges have passed after power-up. The register map and the port
 protocols are in the Gourdon-MLAA interface, sections Ports and Resets alone.
 
-Release 1.2
------------
+Software reset
+--------------
 
-Release 1.2 is release 1.1 with ECO 1 on both speed grades. It adds one
-register, through which software resets the core without ``rst_core_n``.
-The ports, their budgets and every other register stay as they are.
+Software resets the core without ``rst_core_n`` through one register, which
+both grades have from release 1.2:
 
 =======  ============  ======  ==========================================================
 address  name          access  fields
@@ -196,11 +195,13 @@ again. The write has no effect on the core while ``scan_en`` or
 ``test_mode`` is high, and STATUS.CORE_RESET then reads 1 until the next
 core reset. Tile fetch and writeback are not reset.
 
-The hand-off views of release 1.2 are in ``views/eco1/`` (1.05 GHz) and
-``views/1200_eco1/`` (1.2 GHz). Their abstracts have the outline and pins of
-release 1.1, which the view check holds them to, so your top keeps its
-footprint and wiring. The timing models come from the changed layouts, so
-you time the top again with them.
+Release 1.2 added the register to the layouts of release 1.1 by a
+functional ECO, and its views are in ``views/eco1/`` (1.05 GHz) and
+``views/1200_eco1/`` (1.2 GHz) of commit ``a7e35b2``. Their abstracts have
+the outline and pins of release 1.1, so a top built for either release
+keeps its footprint and wiring. From release 1.3 the register is in the
+sources. The views in ``views/`` and ``views/1200/`` stay those of release
+1.1's layouts until both grades are laid out again from these sources.
 
 Your driver owns the recovery of the engine. To reset the core without a
 framing error, it must:
@@ -325,6 +326,16 @@ following figures rest on it and are therefore estimates:
   macros, and the macros' 50 ps input hold
 - the block's power, and with it the block's IR drop and the top's share in
   the table above
+
+The specification's power goal at full rate, ``power_mw``, is at most
+83.6 mW at 1.05 GHz and 95.2 mW at 1.2 GHz, taken at SS over the window of
+the workload in which every stream runs (1,050 to 2,150 ns and 950 to
+1,900 ns). It is an estimate on the macro models, whose Liberty charges the
+energy of each macro clock pin on every clock edge. The saving of the macro
+clock gates rests on those models, and with compiled SRAMs that stop their
+own clock when idle the gates would gain less than the models show. The
+standard-cell goal, ``cell_power_mw`` (``power_mw`` less ``macro_power_mw``,
+at most 24.9 and 28.3 mW), is the block's own.
 
 The timing models are not among them, because no arc of the models passes
 through a macro. The view check traces every data input forward and every

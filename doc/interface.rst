@@ -140,8 +140,8 @@ by up to that much.
 
 Any write to CONTROL, THRESHOLD or STRIP_HEIGHT sends the bundle again, even
 one that changes only the interrupt enables. CORE_RESET exists from release
-1.2, which adds it to both speed grades as an ECO. All eight address bits are
-decoded, so an address that is not a multiple of four reads 0.
+1.2 in both speed grades. All eight address bits are decoded, so an address
+that is not a multiple of four reads 0.
 
 Register port
 -------------
