@@ -349,8 +349,10 @@ Review of ECO 1
 The software core reset of ECO 1 was reviewed in the same way, from the
 requirements, the interface and the RTL change (rows 19 to 23). The fixes
 are in the RTL change, the interface (Software reset, Requests that meet)
-and the ECO's sign-off configurations, and the specification describes them
-(ECO 1: software core reset).
+and the sign-off's crossing list, and the specification describes them
+(Software core reset). Release 1.2 carried the change as ECO 1, and the
+rows name the ECO's runs. From release 1.3 the sources carry it, and the
+sign-off's bench check runs the same tests.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +387,7 @@ and the ECO's sign-off configurations, and the specification describes them
      - the unit bench ``mlaa_reset_sync_tb`` (one cycle of request gives
        exactly two of reset, and its planted faults are caught), and
        ``test=soft_meets`` with cfg resets 0.30 to 0.70 ns after the write
-       (``make eco-bench``, and CI's ``ci-eco-bench``)
+       (the sign-off's bench check, which CI runs)
    * - 21
      - Tile fetch cannot withdraw a beat that it holds valid. Once the
        settings return, the idle core takes that beat without ``tuser`` and
