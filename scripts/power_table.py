@@ -11,6 +11,7 @@ import sys
 TOLERANCE_MW = 0.1
 FILL = ("FILLER", "TAPCELL", "DECAP")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+PERIOD = re.compile(r"runs clk_core at ([\d.]+) ns")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z_][\w.\-]*|-?[\d.]+(?:[eE][-+]?\d+)?|[(){}:;,\\]')
 
@@ -29,12 +30,20 @@ def need(path):
 
 def read_report(folder):
     with open(need(os.path.join(folder, "report.json"))) as handle:
-        figures = json.load(handle).get("figures", {})
-    wanted = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw",
-              "leakage_power_mw", "period_clk_core_ns"]
+        report = json.load(handle)
+    figures = dict(report.get("figures", {}))
+    wanted = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw"]
     missing = [name for name in wanted if name not in figures]
     if missing:
         raise TableError(f"report.json lacks {', '.join(missing)}")
+
+    # take the clk_core period that the power check ran, which a partial run has as text only
+    items = report.get("checks", {}).get("power", {}).get("items", [])
+    texts = [item.get("text", "") for item in items if item.get("name") == "period/clk_core"]
+    period = PERIOD.search(texts[0]) if texts else None
+    if not period:
+        raise TableError("report.json has no clk_core period in its power check")
+    figures["period_clk_core_ns"] = float(period.group(1))
     return figures
 
 
@@ -214,7 +223,7 @@ def build(folder):
     if abs(edges - 2.0) > 0.1:
         raise TableError(f"clk_core has {edges:.3f} transitions a period in the activity, not 2")
 
-    parts, units, cells = {}, {}, {}
+    parts, units, cells, unit_macros = {}, {}, {}, {}
     macro_liberty = 0.0
     macro_count = 0
     for name, cell, internal, switching, leakage, total in rows:
@@ -231,6 +240,7 @@ def build(folder):
                 raise TableError(f"{name}: clock pins take {clock:.4f} mW, over its internal {internal:.4f} mW")
             add(parts, "macro clock pins", (clock, 0.0, 0.0, clock))
             add(parts, "macro data pins and leakage", (internal - clock, switching, leakage, total - clock))
+            unit_macros[unit_of(name, cell)] = unit_macros.get(unit_of(name, cell), 0.0) + total
         else:
             add(parts, part_of(name, cell), (internal, switching, leakage, total))
             add(cells, cell, (internal, switching, leakage, total))
@@ -245,6 +255,7 @@ def build(folder):
                          f"Liberty power {macro_liberty:.3f}")
     parts["macro fixed figures"] = [macro_count, 0.0, 0.0, 0.0, fixed]
     units["macro fixed figures"] = [macro_count, 0.0, 0.0, 0.0, fixed]
+    unit_macros["macro fixed figures"] = fixed
 
     # compare the sums with the report
     for index, figure in ((1, "internal_power_mw"), (2, "switching_power_mw"), (3, "leakage_power_mw"),
@@ -257,7 +268,7 @@ def build(folder):
     unit_total = sum(entry[4] for entry in units.values())
     if abs(unit_total - figures["power_mw"]) > TOLERANCE_MW:
         raise TableError(f"units add up to {unit_total:.3f} mW, report.json has {figures['power_mw']:.3f} mW")
-    return figures, parts, units, cells
+    return figures, parts, units, cells, unit_macros
 
 
 def render(title, header, rows, rst):
@@ -291,10 +302,11 @@ def main():
     parser.add_argument("folder", help="the sign-off run's --out folder")
     parser.add_argument("--rst", action="store_true", help="print reStructuredText tables")
     parser.add_argument("--top", type=int, default=15, help="cell types to list")
+    parser.add_argument("--min-mw", type=float, default=0.0, help="fold units below this power into one row")
     args = parser.parse_args()
 
     try:
-        figures, parts, units, cells = build(args.folder)
+        figures, parts, units, cells, unit_macros = build(args.folder)
     except (TableError, OSError, json.JSONDecodeError) as error:
         print(f"power_table: FAIL: {error}", file=sys.stderr)
         return 1
@@ -310,9 +322,22 @@ def main():
                "100.0"]
     print(render("Power by part (mW)", header, rows_of(parts, total, order) + [summary], args.rst))
 
-    header[0] = "unit"
-    summary[0] = "all"
-    print(render("Power by unit (mW)", header, rows_of(units, total) + [summary], args.rst))
+    # fold the small units into one row
+    small = [key for key, entry in units.items() if entry[4] < args.min_mw]
+    if len(small) < 2:
+        small = []
+    unit_rows = rows_of({key: entry for key, entry in units.items() if key not in small}, total)
+    if small:
+        label = f"{len(small)} rows below {args.min_mw:g} mW"
+        unit_macros[label] = sum(unit_macros.get(key, 0.0) for key in small)
+        unit_rows += rows_of({label: [sum(units[key][index] for key in small) for index in range(5)]}, total)
+
+    # show the macros' share of each unit
+    for row in unit_rows:
+        row.insert(6, f"{unit_macros.get(row[0], 0.0):.2f}")
+    unit_summary = summary[:6] + [f"{figures['macro_power_mw']:.2f}", summary[6]]
+    unit_header = ["unit"] + header[1:6] + ["macros", "%"]
+    print(render("Power by unit (mW)", unit_header, unit_rows + [unit_summary], args.rst))
 
     standard = {key: entry for key, entry in cells.items() if entry[4] > 0 or not key.startswith(FILL)}
     cell_total = sum(entry[4] for entry in standard.values())
