@@ -1,0 +1,273 @@
+Power recovery
+==============
+
+The limits of both grades now take power over the full-rate window of the
+workload, from launch line 9 to the end of the strip's 24 input lines:
+1050 to 2150 ns at 1.05 GHz and 950 to 1900 ns at 1.2 GHz. In that window
+``power_mw`` must fall a fifth and the standard-cell power
+(``power_mw - macro_power_mw``) a tenth below release 1.2. This record
+starts from release 1.2's ECO layouts measured in the window. The base
+layouts of release 1.3, with ECO 1 rolled into the source, follow.
+
+Release 1.2 in the window
+-------------------------
+
+Release 1.2 (commit ``a7e35b2``) was cloned apart from the repository, its
+build folder was the release build, read only, and both new limits files
+were copied into the clone's ``signoff/``. The ECO configurations include
+limits files of their own, which name no window, so the new files were
+copied over those as well. Copied over the base limits alone, they would
+have left the ECO runs on the whole workload. The power check alone then
+ran in the clone, one grade after the other, each with its own ``--out``
+folder (``OUT_1050`` and ``OUT_1200`` below):
+
+::
+
+    signoff run signoff/gourdon_mlaa_eco1.toml --only power --out OUT_1050 -j 4
+    signoff run signoff/gourdon_mlaa_1200_eco1.toml --only power --out OUT_1200 -j 4
+    python3 scripts/power_table.py --rst --min-mw 0.1 --top 10 OUT_1050
+    python3 scripts/power_table.py --rst --min-mw 0.1 --top 10 OUT_1200
+
+Both ended SIGNOFF PARTIAL with the power check passed, in 504 s and 661 s:
+
+::
+
+    PASS  power        5 of 5 items passed, 504 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 1050 to 2150 ns of the run's 3342.68
+    figures: power_mw=104.53
+
+    PASS  power        5 of 5 items passed, 661 s
+            note: activity is counted from 950 to 1900 ns of the run's 2976.76
+    figures: power_mw=119.04
+
+``scripts/power_table.py`` also ran on the whole-workload folders of the
+release's sign-off runs. Its parts add up to ``power_mw`` within 0.001 mW
+in all four runs.
+
+=========================  ===========  ==========  ===========  ==========
+figure, mW                 1.05 GHz,    1.05 GHz,   1.2 GHz,     1.2 GHz,
+                           whole run    window      whole run    window
+=========================  ===========  ==========  ===========  ==========
+``power_mw``               95.21        104.53      108.09       119.04
+``macro_power_mw``         76.01        76.89       86.55        87.56
+standard cells             19.20        27.64       21.54        31.48
+goal, ``power_mw``                      83.6                     95.2
+goal, standard cells                    24.9                     28.3
+=========================  ===========  ==========  ===========  ==========
+
+Power by part
+-------------
+
+The sign-off adds a fixed figure for each macro (``power.macro_mw``) to the
+power of the netlist, and counts it in ``macro_power_mw`` with the macros'
+Liberty power. The script takes it as ``macro_power_mw`` less the macros'
+rows of ``instances.tsv``, which gives 24.80 and 28.42 mW, the sum of the
+configured figures of the 15 macros at each grade.
+
+Each macro's Liberty charges 1.345 pJ on every rise and every fall of each
+clock pin, with no condition on its enables, and the run-table register
+files have two clock pins (``rclk`` and ``wclk``). The script reads these
+energies from the macro Liberty files that the check used and the pins'
+transition rates from its activity. Every one of the 17 macro clock pins
+toggles at the clock's rate (2.10e9 transitions a second at 1.05 GHz and
+2.40e9 at 1.2 GHz), so the clock pins take 17 × 1.345 pJ × 2 / 0.952 ns =
+48.04 mW at 1.05 GHz and 54.83 mW at 1.2 GHz, the same in the window as
+over the whole run. The rest of the macros' internal power, 0.08 and
+0.09 mW, is their data pins.
+
+1.05 GHz, 1050 to 2150 ns:
+
+===========================  ======  ========  =========  =======  ======  =====
+part                          cells  internal  switching  leakage   total      %
+===========================  ======  ========  =========  =======  ======  =====
+macro fixed figures              15      0.00       0.00     0.00   24.80   23.7
+macro clock pins                 15     48.04       0.00     0.00   48.04   46.0
+macro data pins and leakage      15      0.08       2.04     1.93    4.05    3.9
+flops                         16102     11.09       0.70     0.09   11.88   11.4
+clock-tree buffers             1068      2.22       3.38     0.01    5.61    5.4
+macro clock chains               66      0.29       0.37     0.00    0.66    0.6
+clock gates                     117      0.14       0.16     0.00    0.30    0.3
+hold buffers                  12312      0.14       0.09     0.01    0.24    0.2
+other logic                   52053      2.29       6.47     0.18    8.94    8.6
+fill, tap and edge cells     356278      0.00       0.00     0.00    0.00    0.0
+all                          438011     64.29      13.21     2.22  104.53  100.0
+===========================  ======  ========  =========  =======  ======  =====
+
+1.2 GHz, 950 to 1900 ns:
+
+===========================  ======  ========  =========  =======  ======  =====
+part                          cells  internal  switching  leakage   total      %
+===========================  ======  ========  =========  =======  ======  =====
+macro fixed figures              15      0.00       0.00     0.00   28.42   23.9
+macro clock pins                 15     54.83       0.00     0.00   54.83   46.1
+macro data pins and leakage      15      0.09       2.29     1.93    4.32    3.6
+flops                         16102     12.56       0.74     0.11   13.40   11.3
+clock-tree buffers             1049      2.51       3.72     0.01    6.24    5.2
+macro clock chains               60      0.30       0.39     0.00    0.69    0.6
+clock gates                     117      0.17       0.23     0.00    0.40    0.3
+hold buffers                  14284      0.19       0.12     0.01    0.32    0.3
+other logic                   53844      2.84       7.32     0.26   10.42    8.8
+fill, tap and edge cells     346556      0.00       0.00     0.00    0.00    0.0
+all                          432027     73.50      14.81     2.32  119.04  100.0
+===========================  ======  ========  =========  =======  ======  =====
+
+Whole run against the window, total of each part:
+
+===========================  ===========  ==========  ===========  ==========
+part, mW                     1.05 GHz,    1.05 GHz,   1.2 GHz,     1.2 GHz,
+                             whole run    window      whole run    window
+===========================  ===========  ==========  ===========  ==========
+macro fixed figures          24.80        24.80       28.42        28.42
+macro clock pins             48.03        48.04       54.83        54.83
+macro data pins and leakage  3.18         4.05        3.30         4.32
+flops                        8.49         11.88       9.42         13.40
+clock-tree buffers           4.24         5.61        4.70         6.24
+macro clock chains           0.66         0.66        0.69         0.69
+clock gates                  0.24         0.30        0.32         0.40
+hold buffers                 0.14         0.24        0.18         0.32
+other logic                  5.42         8.94        6.23         10.42
+all                          95.21        104.53      108.09       119.04
+===========================  ===========  ==========  ===========  ==========
+
+Power by unit
+-------------
+
+The unit is the first level of the instance name, so the run tables count
+under ``u_vsearch`` (``u_vsearch.u_runtable``). The macros column is the
+Liberty power of the unit's macros. Synthesis named about 41,000 gates
+without their unit, and they stand in one row. Each kind of cell that the
+layout added has its own row (``rebuffer``, ``hold``, ``max_length`` and so
+on), with the clock-tree buffers in one.
+
+1.05 GHz, 1050 to 2150 ns:
+
+==========================  ======  ========  =========  =======  ======  ======  =====
+unit                         cells  internal  switching  leakage   total  macros      %
+==========================  ======  ========  =========  =======  ======  ======  =====
+u_linebuf                     3697     30.52       2.23     1.31   34.06   31.56   32.6
+macro fixed figures             15      0.00       0.00     0.00   24.80   24.80   23.7
+u_vsearch                      859     12.09       0.12     0.26   12.47   11.62   11.9
+u_edgebuf                      431      8.86       0.07     0.39    9.32    8.91    8.9
+clock-tree buffers            1068      2.22       3.38     0.01    5.61    0.00    5.4
+synthesized gates, no unit   40532      1.64       2.49     0.11    4.24    0.00    4.1
+rebuffer                      6774      0.46       3.29     0.05    3.81    0.00    3.6
+u_blend                       2310      2.46       0.16     0.02    2.64    0.00    2.5
+u_l2_pipe                     1152      1.56       0.00     0.01    1.57    0.00    1.5
+u_stream_out                  4387      1.05       0.08     0.02    1.15    0.00    1.1
+u_stream_in                   1664      0.92       0.07     0.01    1.00    0.00    1.0
+macro_clock                     66      0.29       0.37     0.00    0.66    0.00    0.6
+u_hsearch                      620      0.63       0.02     0.00    0.65    0.00    0.6
+u_ctrl                         479      0.53       0.08     0.00    0.62    0.00    0.6
+u_area                         484      0.51       0.03     0.00    0.54    0.00    0.5
+max_length                     791      0.06       0.36     0.00    0.42    0.00    0.4
+hold                         12312      0.14       0.09     0.01    0.24    0.00    0.2
+load_slew                     1349      0.03       0.17     0.00    0.21    0.00    0.2
+remap                          589      0.05       0.09     0.00    0.15    0.00    0.1
+16 rows below 0.1 mW        358447      0.28       0.09     0.01    0.37    0.00    0.4
+all                         438011     64.29      13.21     2.22  104.53   76.89  100.0
+==========================  ======  ========  =========  =======  ======  ======  =====
+
+1.2 GHz, 950 to 1900 ns:
+
+==========================  ======  ========  =========  =======  ======  ======  =====
+unit                         cells  internal  switching  leakage   total  macros      %
+==========================  ======  ========  =========  =======  ======  ======  =====
+u_linebuf                     3697     34.86       2.48     1.32   38.65   35.80   32.5
+macro fixed figures             15      0.00       0.00     0.00   28.42   28.42   23.9
+u_vsearch                      859     13.80       0.15     0.26   14.21   13.24   11.9
+u_edgebuf                      431     10.11       0.10     0.39   10.60   10.11    8.9
+clock-tree buffers            1049      2.51       3.72     0.01    6.24    0.00    5.2
+synthesized gates, no unit   41459      1.95       2.66     0.17    4.78    0.00    4.0
+rebuffer                      7492      0.65       3.96     0.07    4.68    0.00    3.9
+u_blend                       2309      2.88       0.17     0.03    3.08    0.00    2.6
+u_l2_pipe                     1152      1.56       0.00     0.01    1.57    0.00    1.3
+u_stream_out                  4387      1.19       0.08     0.02    1.30    0.00    1.1
+u_stream_in                   1664      1.05       0.08     0.01    1.15    0.00    1.0
+u_hsearch                      620      0.72       0.03     0.00    0.75    0.00    0.6
+u_ctrl                         479      0.62       0.10     0.00    0.73    0.00    0.6
+macro_clock                     60      0.30       0.39     0.00    0.69    0.00    0.6
+u_area                         484      0.59       0.03     0.00    0.62    0.00    0.5
+max_length                     789      0.07       0.38     0.00    0.46    0.00    0.4
+hold                         14284      0.19       0.12     0.01    0.32    0.00    0.3
+remap                          953      0.11       0.16     0.01    0.28    0.00    0.2
+17 rows below 0.1 mW        349859      0.33       0.19     0.01    0.53    0.00    0.4
+all                         432027     73.50      14.81     2.32  119.04   87.56  100.0
+==========================  ======  ========  =========  =======  ======  ======  =====
+
+Largest standard-cell types
+---------------------------
+
+The share is of the standard-cell power in the window.
+
+1.05 GHz:
+
+===================  =====  ========  =========  =======  =====  =====
+cell type            cells  internal  switching  leakage  total      %
+===================  =====  ========  =========  =======  =====  =====
+SDFHx1_ASAP7_75t_R   13462      7.84       0.45     0.05   8.35   30.2
+BUFx12f_ASAP7_75t_R    896      2.08       3.18     0.01   5.27   19.1
+SDFHx4_ASAP7_75t_R    1165      1.58       0.00     0.01   1.59    5.7
+SDFHx1_ASAP7_75t_L     844      0.94       0.09     0.02   1.04    3.8
+BUFx8_ASAP7_75t_R      125      0.28       0.43     0.00   0.71    2.6
+BUFx3_ASAP7_75t_L      709      0.08       0.49     0.01   0.58    2.1
+BUFx4_ASAP7_75t_R     1379      0.21       0.31     0.00   0.53    1.9
+BUFx3_ASAP7_75t_R     1620      0.07       0.42     0.00   0.49    1.8
+SDFHx2_ASAP7_75t_R     329      0.35       0.07     0.00   0.42    1.5
+INVx1_ASAP7_75t_R     7265      0.07       0.35     0.00   0.42    1.5
+all standard cells   81718     16.17      11.18     0.29  27.64  100.0
+===================  =====  ========  =========  =======  =====  =====
+
+1.2 GHz:
+
+===================  =====  ========  =========  =======  =====  =====
+cell type            cells  internal  switching  leakage  total      %
+===================  =====  ========  =========  =======  =====  =====
+SDFHx1_ASAP7_75t_R   12728      8.09       0.44     0.05   8.57   27.2
+BUFx12f_ASAP7_75t_R    862      2.33       3.60     0.01   5.94   18.9
+SDFHx1_ASAP7_75t_L    1384      1.77       0.12     0.03   1.92    6.1
+SDFHx4_ASAP7_75t_R    1170      1.59       0.01     0.01   1.60    5.1
+BUFx6f_ASAP7_75t_L     422      0.12       0.52     0.01   0.65    2.1
+BUFx4_ASAP7_75t_R     1421      0.29       0.34     0.00   0.64    2.0
+BUFx8_ASAP7_75t_R       94      0.26       0.35     0.00   0.61    1.9
+INVx1_ASAP7_75t_L     4288      0.11       0.41     0.01   0.53    1.7
+BUFx3_ASAP7_75t_L      627      0.08       0.42     0.01   0.51    1.6
+SDFHx2_ASAP7_75t_R     369      0.45       0.06     0.00   0.51    1.6
+all standard cells   85456     18.57      12.53     0.38  31.48  100.0
+===================  =====  ========  =========  =======  =====  =====
+
+Observations
+------------
+
+The five largest standard-cell contributors in the window, at 1.05 and
+1.2 GHz:
+
+- Flops take 11.88 and 13.40 mW, nearly all of it internal power. The
+  SDFHx1 RVT flops alone take 8.35 and 8.57 mW.
+- Other logic takes 8.94 and 10.42 mW over about 52,000 and 54,000 cells,
+  about 70% of it switching power.
+- Clock-tree buffers take 5.61 and 6.24 mW, and the macro clock chains a
+  further 0.66 and 0.69 mW. The BUFx12f cells, all but 10 and 6 of them
+  in these two parts, take 5.27 and 5.94 mW.
+- The 1,152 SDFHx4 flops of the L2 crossing (``u_l2_pipe``) take 1.57 mW
+  at both grades with almost no switching power, because ``clk_l2`` runs at
+  1 ns in both and none of their data inputs toggles in the workload.
+- The SDFHx1 LVT flops take 1.04 and 1.92 mW.
+
+The macro clock pins are the largest single part, 46% of the window's
+power at both grades. The standard-cell power rises by 8.4 and 9.9 mW from
+the whole run to the window, most of it in flops, other logic and the
+clock-tree buffers.
+
+Not checked
+-----------
+
+- Only the power check ran on the clone. Its figures are those of the
+  released layouts, and no other check was repeated.
+- The activity comes from a run without cell delays, so glitch power is
+  left out, and the macros have a typical model only, so every macro figure
+  is an estimate.
+- The clock-pin split rests on the Liberty energy being the same at every
+  slew, which holds for these files. The script fails where it does not.
+- The gates that synthesis named without their unit were not traced to a
+  unit through the netlist.
