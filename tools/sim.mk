@@ -101,6 +101,11 @@ bench-seed: $(VERILATOR_DIR)/sim
 
 # Unit testbenches in the four-state simulator, each file's module as top
 UNIT_BENCHES := $(sort $(wildcard $(TB_DIR)/unit/*_tb.sv))
+
+# The benches also compile every RTL file that the design list leaves out,
+# such as wrappers that only a bench instantiates. A file is left out by its
+# name, so an ECO's patched copies still replace the originals.
+UNIT_RTL := $(BENCH_RTL) $(filter-out $(addprefix %/,$(notdir $(BENCH_RTL))),$(wildcard rtl/*.sv))
 UNIT_DIR := $(BENCH_DIR)/units
 POPPY_UNIT = poppy sim $(KIT_CELLS) $(MACRO_MODELS) $(1) $(2) --top $(3) --timescale 1ns/1ps --seed 1 --threads 1
 
@@ -121,7 +126,7 @@ units:
 	for bench in $(UNIT_BENCHES); do \
 	    name=$$(basename $$bench .sv); \
 	    start=$$(date +%s%N); \
-	    $(call unit_run,$(BENCH_RTL),$$bench,$$name,$(UNIT_DIR)/$$name.log); \
+	    $(call unit_run,$(UNIT_RTL),$$bench,$$name,$(UNIT_DIR)/$$name.log); \
 	    elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    [ $$verdict = PASS ] || failed=$$((failed + 1)); \
 	    note=$$(grep -m 1 -w FAIL $(UNIT_DIR)/$$name.log || tail -n 1 $(UNIT_DIR)/$$name.log); \
@@ -148,7 +153,7 @@ units-faults:
 	    total=$$((total + 1)); \
 	    dir=$(FAULT_DIR)/$$name; \
 	    mkdir -p $$dir/rtl; \
-	    cp $(BENCH_RTL) $$dir/rtl/; \
+	    cp $(UNIT_RTL) $$dir/rtl/; \
 	    planted=1; \
 	    while IFS=$$tab read -r row bench expected file expression; do \
 	        [ "$$row" = "$$name" ] || continue; \
@@ -162,7 +167,7 @@ units-faults:
 	    fi; \
 	    bench=$$(grep "^$$name$$tab" $(FAULT_LIST) | head -n 1 | cut -f 2); \
 	    expected=$$(grep "^$$name$$tab" $(FAULT_LIST) | head -n 1 | cut -f 3); \
-	    rtl=""; for source in $(BENCH_RTL); do rtl="$$rtl $$dir/rtl/$$(basename $$source)"; done; \
+	    rtl=""; for source in $(UNIT_RTL); do rtl="$$rtl $$dir/rtl/$$(basename $$source)"; done; \
 	    start=$$(date +%s%N); \
 	    $(call unit_run,$$rtl,$(TB_DIR)/unit/$$bench.sv,$$bench,$$dir/$$bench.log); \
 	    elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
