@@ -1,7 +1,9 @@
 // Gated run table register file
 
 module mlaa_gated_rf_64x64 #(
-  parameter bit AHEAD = 1'b1
+  parameter bit AHEAD = 1'b1,
+  parameter bit READ_AHEAD = AHEAD,
+  parameter bit WRITE_AHEAD = AHEAD
 ) (
   input  logic        clk,
   input  logic        core_rst,
@@ -26,15 +28,15 @@ module mlaa_gated_rf_64x64 #(
   logic write_clk;
 
   // Register the next cycle's accesses beside the gates. Where the unit
-  // cannot know them a cycle early (AHEAD at 0), the gates' latches take
-  // this cycle's.
+  // cannot know a port's access a cycle early (its AHEAD at 0), that gate's
+  // latch takes this cycle's.
   always_ff @(posedge clk) begin
     read_enable_q <= read_next;
     write_enable_q <= write_next;
   end
 
-  assign read_enable = AHEAD ? read_enable_q : rd_en;
-  assign write_enable = AHEAD ? write_enable_q : wr_en;
+  assign read_enable = READ_AHEAD ? read_enable_q : rd_en;
+  assign write_enable = WRITE_AHEAD ? write_enable_q : wr_en;
 
   // Each port has its own gate, because reads and writes of one macro
   // overlap in most cycles.
