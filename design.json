@@ -7,7 +7,9 @@
     "rtl/mlaa_reset_sync.sv",
     "rtl/mlaa_sram_64x256.sv",
     "rtl/mlaa_sram_256x64.sv",
-    "rtl/mlaa_rf_64x64.sv",
+    "rtl/mlaa_gated_sram_64x256.sv",
+    "rtl/mlaa_gated_sram_256x64.sv",
+    "rtl/mlaa_gated_rf_64x64.sv",
     "rtl/mlaa_classify.sv",
     "rtl/mlaa_luma.sv",
     "rtl/mlaa_edge.sv",

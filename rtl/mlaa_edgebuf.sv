@@ -61,6 +61,8 @@ module mlaa_edgebuf #(
   logic                           write_half;
   logic                           address_gated_clk;
   logic [MACROS-1:0]              write_enable;
+  logic [MACROS-1:0]              read_next;
+  logic [MACROS-1:0]              write_next;
 
   // Return the slot and macro of a line, {slot, macro}, from the line plus
   // 4 * ahead modulo 12. A line 4 q + r is r + 4 (q mod 3) modulo 12, and q mod
@@ -201,6 +203,13 @@ module mlaa_edgebuf #(
 
   assign read_address = {g_stage[READ_STAGE].g_address.slot, g_stage[READ_STAGE].g_address.word};
 
+  // find next cycle's reads one stage early
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_read_next
+    assign read_next[macro] = g_stage[READ_STAGE-1].valid & ~core_rst & g_stage[READ_STAGE-1].g_fetch.fetch
+                              & g_stage[READ_STAGE-1].g_fetch.readable
+                              & (g_stage[READ_STAGE-1].g_fetch.macro == 2'(macro));
+  end
+
   // shift the word into the buffer, zeros for lines before the strip
   always_comb begin
     case (g_stage[READ_STAGE+1].g_fetch.macro)
@@ -316,14 +325,21 @@ module mlaa_edgebuf #(
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     assign write_enable[macro] = write_pending & ~core_rst & (write_macro == 2'(macro));
 
-    mlaa_sram_256x64 u_sram (
-      .clk     (clk),
-      .rd_en   (read_enable[macro]),
-      .rd_addr (read_address),
-      .wr_en   (write_enable[macro]),
-      .wr_addr (write_address),
-      .wr_data (write_half ? assembly[127:64] : assembly[63:0]),
-      .rd_data (read_data[macro])
+    // find next cycle's write from the group arriving now
+    assign write_next[macro] = wr_valid & ~core_rst & (write_first[2:0] >= 3'(WORD_RECORDS - LANES))
+                               & (write_place[1:0] == 2'(macro));
+
+    mlaa_gated_sram_256x64 #(.AHEAD(1'b1)) u_sram (
+      .clk         (clk),
+      .core_rst    (core_rst),
+      .test_en     (test_en),
+      .access_next (read_next[macro] | write_next[macro]),
+      .rd_en       (read_enable[macro]),
+      .rd_addr     (read_address),
+      .wr_en       (write_enable[macro]),
+      .wr_addr     (write_address),
+      .wr_data     (write_half ? assembly[127:64] : assembly[63:0]),
+      .rd_data     (read_data[macro])
     );
 
     // In any cycle the write belongs to a launch at most four launches before

@@ -292,20 +292,26 @@ module mlaa_linebuf #(
     end
   end
 
-  // drive the banks
+  // Gate each bank on this cycle's access. Its reads are ordered by the
+  // controller in the same cycle (launch and read stages) and the queue
+  // writes only in a cycle without a read of the bank, so the access is
+  // not known a cycle ahead.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign bank_read[bank] = above_select[bank] | top_select[bank] | bottom_select[bank] | center_select[bank];
     assign bank_address[bank*6 +: 6] = above_select[bank] ? above_word : read_word;
     assign bank_write[bank] = drain & head_select[bank];
 
-    mlaa_sram_64x256 u_bank (
-      .clk     (clk),
-      .rd_en   (bank_read[bank]),
-      .rd_addr (bank_address[bank*6 +: 6]),
-      .wr_en   (bank_write[bank]),
-      .wr_addr (head_word),
-      .wr_data (head_data),
-      .rd_data (bank_data[bank*256 +: 256])
+    mlaa_gated_sram_64x256 #(.AHEAD(1'b0)) u_bank (
+      .clk         (clk),
+      .core_rst    (core_rst),
+      .test_en     (test_en),
+      .access_next (1'b0),
+      .rd_en       (bank_read[bank]),
+      .rd_addr     (bank_address[bank*6 +: 6]),
+      .wr_en       (bank_write[bank]),
+      .wr_addr     (head_word),
+      .wr_data     (head_data),
+      .rd_data     (bank_data[bank*256 +: 256])
     );
   end
 

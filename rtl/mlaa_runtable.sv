@@ -76,6 +76,7 @@ module mlaa_runtable #(
   logic [MACROS-1:0]       window_completes;
   logic [5:0]              write_address [MACROS];
   logic [MACROS-1:0]       write_enable;
+  logic [MACROS-1:0]       write_next;
 
   // Place the group among the table words. Word w is in macro w mod 2 at
   // address w / 2, so the two words of a group are always in different macros.
@@ -156,14 +157,20 @@ module mlaa_runtable #(
     logic [63:0] word;
     logic        gated_clk;
 
-    mlaa_rf_64x64 u_rf (
-      .clk     (clk),
-      .rd_en   (read_enable[macro]),
-      .rd_addr (read_address[macro]),
-      .rd_data (read_data[macro]),
-      .wr_en   (write_enable[macro]),
-      .wr_addr (write_address[macro]),
-      .wr_data (pending[macro*64 +: 64])
+    // Gate the read port on this cycle's read, because it follows in_valid
+    // of the same cycle. The write port takes its enable a cycle ahead.
+    mlaa_gated_rf_64x64 #(.READ_AHEAD(1'b0), .WRITE_AHEAD(1'b1)) u_rf (
+      .clk        (clk),
+      .core_rst   (core_rst),
+      .test_en    (test_en),
+      .read_next  (1'b0),
+      .write_next (write_next[macro]),
+      .rd_en      (read_enable[macro]),
+      .rd_addr    (read_address[macro]),
+      .rd_data    (read_data[macro]),
+      .wr_en      (write_enable[macro]),
+      .wr_addr    (write_address[macro]),
+      .wr_data    (pending[macro*64 +: 64])
     );
 
     // Hold each word read for the next group, which shares it. The held word
@@ -277,9 +284,10 @@ module mlaa_runtable #(
     assign pending[column*ENTRY_BITS +: ENTRY_BITS] = kept;
   end
 
-  // write back two cycles after the read
+  // write back two cycles after the read, known one cycle before
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_write_enable
     assign write_enable[macro] = out_valid & ~core_rst & window_completes[macro];
+    assign write_next[macro] = read_valid & ~core_rst & read_completes[macro];
   end
 
   // Hold the checks off until the first reset, because a two-state
