@@ -521,6 +521,124 @@ No read reaches a word still to be written. The last word of line ``y - 8``
 is written eight cycles after the flag stage of the line's last group, and
 its slot is next written by line ``y + 4``.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The macro models charge energy on every clock edge, so each macro clock pin
+has a clock gate of its own (``mlaa_clock_gate``) that is open in exactly
+the cycles in which that pin's port is accessed. The 17 gates sit in the
+gated memory modules, which take the place of the memory wrappers in the
+units:
+
+================  =====  ========================  ========  =============
+ports             count  gate                      pin       enable
+================  =====  ========================  ========  =============
+color banks       10     ``u_bank.u_gate``         ``clk``   same cycle
+record macros     3      ``u_sram.u_gate``         ``clk``   a cycle ahead
+run-table reads   2      ``u_rf.u_read_gate``      ``rclk``  same cycle
+run-table writes  2      ``u_rf.u_write_gate``     ``wclk``  a cycle ahead
+================  =====  ========================  ========  =============
+
+A color bank's gate and a record macro's gate open the macro's single port
+for both reads and writes. The gates lie in ``g_bank[b]`` of ``u_linebuf``,
+``g_macro[m]`` of ``u_edgebuf`` and ``g_macro[m]`` of
+``u_vsearch.u_runtable``. The two ports of a run-table macro have gates of
+their own, because its reads and writes fall in the same cycle most of the
+time.
+
+Enable timing
+^^^^^^^^^^^^^
+
+A cycle-ahead gate (``AHEAD`` 1) takes its enable from a flop beside the
+gate, which registers the unit's next-cycle access. A same-cycle gate
+(``AHEAD`` 0) takes this cycle's access (``rd_en | wr_en``, or the port's
+enable) into the gate's latch. The next-cycle input is then tied to 0.
+
+- Record macros, a cycle ahead. A read is issued at stage 4 after the flag
+  stage from the unit's own stage registers, so stage 3 (its valid, fetch,
+  readable and macro fields) gives the next cycle's read. A write goes out
+  in the cycle after its group arrives, so the arriving group (``wr_valid``,
+  its first pixel and its line's macro) gives the next cycle's write.
+- Run-table write ports, a cycle ahead. A write is issued two cycles after
+  the read stage, and the read-stage registers (``read_valid`` and the
+  word's completion) give the next cycle's write.
+- Run-table read ports, same cycle. A read follows ``in_valid`` of the same
+  cycle, which comes from the search's delay stages outside
+  ``mlaa_runtable``. The unit has no earlier view of it.
+- Color banks, same cycle. The line-above read follows the controller's
+  launch decision of the same cycle (stage 0), and the blender reads follow
+  the controller's stage-12 controls. ``mlaa_linebuf`` has no input from
+  which it can see either a cycle early. A queue write goes to a bank only in
+  a cycle without a read of that bank, so it cannot be decided earlier than
+  the reads either.
+
+Both same-cycle cases would need a new input on a unit, the controller's
+next-cycle launch and stage-11 controls for the line buffer or the search's
+fourth delay stage for the run table. Their ports stay those of release 1.2,
+which their unit testbenches connect by name, so these gates take the access
+in the same cycle. The queue's write enable therefore still ends at the
+banks in the same cycle, now at the gates' latches as well as at the macros.
+
+Access duty
+^^^^^^^^^^^
+
+The duties below were counted in the four-state simulator over the top-level
+testbench's workload run, which takes 86 cycles a line. In every counted
+cycle each gate was open exactly when its port was accessed. A slot is 86
+cycles from one launch of group 0 to the next.
+
+=================  ==============================  ======  =============
+ports              accesses in a full-rate slot    duty    duty over the
+                                                           whole run
+=================  ==============================  ======  =============
+color banks        320, in 5 banks with 57 to 74   37.2%   26.5%
+                   each and 5 banks idle
+record macros      128, as 62, 60 and 6            49.6%   42.2%
+run-table reads    64 each                         74.4%   70.0%
+run-table writes   64 each                         74.4%   72.2%
+=================  ==============================  ======  =============
+
+The duty of the color banks and of the record macros is averaged over the
+macros of the group, because the lines rotate through them. The full-rate
+slots are the 13 slots (lines 11 to 23 of the run) in which every port
+repeats the same counts. The whole run of 33 slots adds the filling of the
+pipeline and the flush.
+
+Reset and test
+^^^^^^^^^^^^^^
+
+Every gate's enable is ORed with ``core_rst``, so all macros are clocked
+while the core is in reset, as they were before the gates. The
+gates take ``scan_en`` or ``test_mode`` as their test enable, so in scan
+shift and capture every macro is clocked in every cycle as before the gates.
+The cycle-ahead flops have no reset. Their next-cycle inputs are low while
+``core_rst`` is asserted, so they hold 0 in the first cycle after the
+release, when the units' valid bits are clear and no access is made.
+
+Each gated module asserts that its gate is open in every access cycle
+(``gate_on_access``, ``read_gate_on_access``, ``write_gate_on_access``) and
+closed in every other cycle (``gate_off_idle``, ``read_gate_off_idle``,
+``write_gate_off_idle``), outside reset and test.
+
+Read data in a gated cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A macro's output changes only on an edge of its clock. On a clocked edge
+without a read it becomes unknown in the models, and while the gate is
+closed it keeps the value of the last edge: the last word read, or unknown
+after a write of a color bank or record macro. No path uses it then, because
+every unit takes read data only in the cycle after its own read:
+
+- The line buffer picks bank data with the read selects registered one cycle
+  (``above_taken``, ``top_taken``, ``center_taken``, ``bottom_taken``), and a
+  stream with no bank selected reads as zero.
+- The record buffer captures a word only when stage 5 holds a fetch, which
+  was read at stage 4, and masks it to zero when the line was not readable,
+  in which case no read was issued.
+- The run table takes a macro's word only while ``read_fresh``, the
+  registered read enable, is set, and otherwise the copy held from the last
+  read. The held copy is loaded in the same cycles only.
+
 Settings and control
 --------------------
 
