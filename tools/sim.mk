@@ -102,10 +102,10 @@ bench-seed: $(VERILATOR_DIR)/sim
 # Unit testbenches in the four-state simulator, each file's module as top
 UNIT_BENCHES := $(sort $(wildcard $(TB_DIR)/unit/*_tb.sv))
 
-# The benches also compile every RTL file that the design list leaves out,
-# such as wrappers that only a bench instantiates. A file is left out by its
-# name, so an ECO's patched copies still replace the originals.
-UNIT_RTL := $(BENCH_RTL) $(filter-out $(addprefix %/,$(notdir $(BENCH_RTL))),$(wildcard rtl/*.sv))
+# The benches also compile every file beside the design's own that the design
+# list leaves out, such as wrappers that only a bench instantiates. An ECO's
+# list names its patched folder, so the extra files come from there too.
+UNIT_RTL := $(BENCH_RTL) $(filter-out $(BENCH_RTL),$(wildcard $(dir $(firstword $(BENCH_RTL)))*.sv))
 UNIT_DIR := $(BENCH_DIR)/units
 POPPY_UNIT = poppy sim $(KIT_CELLS) $(MACRO_MODELS) $(1) $(2) --top $(3) --timescale 1ns/1ps --seed 1 --threads 1
 
