@@ -74,14 +74,25 @@ module mlaa_gated_rf_64x64 #(
   read_inside: assert property (@(posedge clk) rd_en === 1'b1 |-> !$isunknown(rd_addr) && int'(rd_addr) < DEPTH);
   write_inside: assert property (@(posedge clk) wr_en === 1'b1 |-> !$isunknown(wr_addr) && int'(wr_addr) < DEPTH);
 
+  // Hold the gate checks off until the first reset, because a two-state
+  // simulation starts the enable flops and the reset synchronizer at random
+  // values.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // each gate open in exactly its port's access cycles
-  read_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  read_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     rd_en === 1'b1 |-> read_enable === 1'b1);
-  read_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  read_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     rd_en === 1'b0 |-> read_enable === 1'b0);
-  write_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  write_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     wr_en === 1'b1 |-> write_enable === 1'b1);
-  write_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  write_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     wr_en === 1'b0 |-> write_enable === 1'b0);
 
 endmodule

@@ -44,10 +44,21 @@ module mlaa_gated_sram_256x64 #(
     .rd_data (rd_data)
   );
 
+  // Hold the gate checks off until the first reset, because a two-state
+  // simulation starts the enable flops and the reset synchronizer at random
+  // values.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // gate open in exactly the access cycles
-  gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     (rd_en | wr_en) === 1'b1 |-> enable === 1'b1);
-  gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     (rd_en | wr_en) === 1'b0 |-> enable === 1'b0);
 
 endmodule
