@@ -164,6 +164,10 @@ module mlaa_linebuf #(
   logic [5:0]             head_word;
   logic                   head_used;
   logic [BANKS-1:0]       head_select;
+  logic [QUEUE-1:0]       used_next;
+  logic [QUEUE-1:0]       head_next;
+  logic [3:0]             head_bank_next;
+  logic [BANKS-1:0]       head_pending;
   logic                   drain;
   logic                   stale_read;
 
@@ -250,7 +254,32 @@ module mlaa_linebuf #(
     assign head_select[bank] = head_bank == 4'(bank);
   end
 
-  assign drain = head_used & ~|(bank_read & head_select);
+  // Keep the bank of the oldest word in a register, set a cycle ahead from
+  // the queue's next state, so that a bank's write waits only on its own
+  // read in the cycle. A word written into an empty queue is the next head.
+  assign used_next = (queue_used & ~({QUEUE{drain}} & queue_head)) | ({QUEUE{write_valid}} & queue_tail);
+  assign head_next = drain ? {queue_head[QUEUE-2:0], queue_head[QUEUE-1]} : queue_head;
+
+  always_comb begin
+    head_bank_next = '0;
+    for (int index = 0; index < QUEUE; index++) begin
+      if (head_next[index]) begin
+        head_bank_next = (queue_used[index] & ~(drain & queue_head[index])) ? queue_bank[index] : write_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      head_pending <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        head_pending[bank] <= |(used_next & head_next) && head_bank_next == 4'(bank);
+      end
+    end
+  end
+
+  assign drain = |(head_pending & ~bank_read);
 
   for (genvar index = 0; index < QUEUE; index++) begin : g_queue
     logic         entry_clk;
@@ -282,10 +311,8 @@ module mlaa_linebuf #(
       queue_head <= QUEUE'(1);
       queue_tail <= QUEUE'(1);
     end else begin
-      queue_used <= (queue_used & ~({QUEUE{drain}} & queue_head)) | ({QUEUE{write_valid}} & queue_tail);
-      if (drain) begin
-        queue_head <= {queue_head[QUEUE-2:0], queue_head[QUEUE-1]};
-      end
+      queue_used <= used_next;
+      queue_head <= head_next;
       if (write_valid) begin
         queue_tail <= {queue_tail[QUEUE-2:0], queue_tail[QUEUE-1]};
       end
@@ -293,13 +320,13 @@ module mlaa_linebuf #(
   end
 
   // Gate each bank on this cycle's access. Its reads are ordered by the
-  // controller in the same cycle (launch and read stages) and the queue
-  // writes only in a cycle without a read of the bank, so the access is
-  // not known a cycle ahead.
+  // controller in the same cycle (launch and read stages), so the access is
+  // not known a cycle ahead. The gate's enable reduces to the bank's read
+  // or its registered pending write.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign bank_read[bank] = above_select[bank] | top_select[bank] | bottom_select[bank] | center_select[bank];
     assign bank_address[bank*6 +: 6] = above_select[bank] ? above_word : read_word;
-    assign bank_write[bank] = drain & head_select[bank];
+    assign bank_write[bank] = head_pending[bank] & ~bank_read[bank];
 
     mlaa_gated_sram_64x256 #(.AHEAD(1'b0)) u_bank (
       .clk         (clk),
@@ -509,6 +536,10 @@ module mlaa_linebuf #(
   end
 
   queue_clear: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen) !stale_read);
+
+  // the registered pending write matches the queue's head
+  head_ahead: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen)
+    head_pending == ({BANKS{head_used}} & head_select));
 
   queue_room: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     !(write_valid && (queue_used & queue_tail & ~({QUEUE{drain}} & queue_head)) != '0));
