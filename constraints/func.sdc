@@ -5,7 +5,7 @@
 # lead of the macro clock that the constraints model before the tree, in ps.
 # A grade's build and sign-off configuration set them as variables; where
 # none is set they are those of the 1.05 GHz grade.
-foreach {grade_name grade_default} {CORE_PERIOD_PS 952 CORE_UNCERTAINTY_PS 28.6 MACRO_LEAD_PS 60} {
+foreach {grade_name grade_default} {CORE_PERIOD_PS 952 CORE_UNCERTAINTY_PS 28.6 MACRO_LEAD_PS 60 MACRO_GATE_PS 40} {
     if {[info exists $grade_name]} {
         continue
     } elseif {[info exists ::env($grade_name)] && $::env($grade_name) ne ""} {
@@ -34,6 +34,18 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"]
     set macro_clock_pins [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
     set_clock_latency -$MACRO_LEAD_PS $macro_clock_pins
+
+    # A macro's clock gate stands on its branch just ahead of the macro, so
+    # its clock pin is taken earlier again by the gate's own delay.
+    set macro_gate_clock_pins {}
+    foreach net [get_nets -of_objects $macro_clock_pins] {
+        foreach gate [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"] -filter "ref_name =~ ICG*"] {
+            lappend macro_gate_clock_pins [get_pins -of_objects $gate -filter "name == CLK"]
+        }
+    }
+    if {[llength $macro_gate_clock_pins]} {
+        set_clock_latency -[expr {$MACRO_LEAD_PS + $MACRO_GATE_PS}] $macro_gate_clock_pins
+    }
 }
 
 # Derates

@@ -51,19 +51,43 @@ proc mean_arrival {arrivals clock {of registers}} {
     return [expr {$count ? $sum / $count : 0.0}]
 }
 
-# Take the macros' clock pins off the tree, to hang them on a branch of their own
+# The clock gate that drives a net, or nothing
+proc driving_gate {net} {
+    foreach iterm [signal_iterms $net OUTPUT] {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        foreach pattern $::cts(clock_gates) {
+            if {[string match $pattern $master_name]} { return [$iterm getInst] }
+        }
+    }
+    return ""
+}
+
+# Take the macros' clock pins off the tree, to hang them on a branch of their
+# own. A macro behind clock gates hangs by the gates' clock pins, so that each
+# gate ends its macro's branch in place of the last buffer.
 set macro_pins {}
+set measured_pins [dict create]
+set gate_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [string match *clk [$mterm getName]]} {
-            lappend macro_pins [list $iterm [$iterm getNet]]
+        if {[$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || ![string match *clk [$mterm getName]]} { continue }
+        dict lappend measured_pins [$inst getName] $iterm
+        set gate [driving_gate [$iterm getNet]]
+        if {$gate eq ""} {
+            lappend macro_pins [list $iterm [$iterm getNet] [$inst getName]]
             $iterm disconnect
+            continue
         }
+        set sink [$gate findITerm CLK]
+        if {[$sink getNet] eq "NULL"} { continue }
+        lappend macro_pins [list $sink [$sink getNet] [$inst getName]]
+        lappend gate_pins $sink
+        $sink disconnect
     }
 }
-flow_note "[llength $macro_pins] macro clock pins taken off the tree"
+flow_note "[llength $macro_pins] macro clock pins taken off the tree, [llength $gate_pins] of them through clock gates"
 
 # Build the register trees on deliberate clock wires
 set_wire_rc -clock -layer $cts(wire_layer)
@@ -74,8 +98,8 @@ set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
 # Drop the early macro clock that the constraints give before the tree
-unset_clock_latency [lmap item $macro_pins {
-    get_pins "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"
+unset_clock_latency [lmap iterm [concat {*}[dict values $measured_pins] $gate_pins] {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }]
 
 # Early clock arrival at a pin at a corner, as {clock ps}
@@ -168,8 +192,8 @@ proc build_branch {name tap count iterms} {
     set input $tap
     set made {}
     for {set k 0} {$k < $count} {incr k} {
-        set x [expr {$x0 + ($x1 - $x0) * $k / ($count - 1)}]
-        set y [expr {$y0 + ($y1 - $y0) * $k / ($count - 1)}]
+        set x [expr {$count > 1 ? $x0 + ($x1 - $x0) * $k / ($count - 1) : $x1}]
+        set y [expr {$count > 1 ? $y0 + ($y1 - $y0) * $k / ($count - 1) : $y1}]
         set buffer [odb::dbInst_create $block $master "${name}_$k"]
         $buffer setLocation {*}[clear_of_macros $x $y]
         $buffer setPlacementStatus PLACED
@@ -212,8 +236,9 @@ proc register_root {source} {
 # Group the macro clock pins by macro and source
 set branches [dict create]
 foreach item $macro_pins {
-    lassign $item iterm net
-    dict lappend branches "[[$iterm getInst] getName] [$net getName]" $iterm
+    lassign $item iterm net macro_name
+    dict lappend branches "$macro_name [$net getName]" $iterm
+    dict set macro_of "$macro_name [$net getName]" $macro_name
 }
 set index 0
 dict for {key iterms} $branches {
@@ -241,9 +266,24 @@ foreach source_name [lsort -unique [lmap key [dict keys $branches] {lindex $key 
 set first_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
 flow_note [format "first guess of a branch buffer's delay %.1f ps at FF" $first_step]
 set buffer_delay [dict create]
+set gate_delay [dict create]
 dict for {key iterms} $branches {
     dict set buffer_delay $key $first_step
+    dict set gate_delay $key [expr {[lsearch -exact $gate_pins [lindex $iterms 0]] >= 0 ? $first_step : 0.0}]
 }
+
+# Stand each macro clock gate beside its macro's clock pin, clear of the
+# halo. A gate drives the macro's 25 fF clock pin, which the smallest gate
+# does slowly.
+foreach sink $gate_pins {
+    set gate [$sink getInst]
+    set pin [lindex [signal_iterms [[$gate findITerm GCLK] getNet] INPUT] 0]
+    set box [$pin getBBox]
+    $gate swapMaster [$db findMaster $cts(macro_gate)]
+    $gate setLocation {*}[clear_of_macros [$box xCenter] [$box yCenter]]
+    $gate setPlacementStatus PLACED
+}
+flow_note "[llength $gate_pins] macro clock gates moved beside their macros as $cts(macro_gate)"
 
 # Aim each macro at the mean register arrival of its clock, less the lead,
 # at the fast corner, where the macros' hold binds. Each round builds the
@@ -251,7 +291,8 @@ dict for {key iterms} $branches {
 # Among taps within the tolerance the shortest branch wins, because it
 # shares the most of the register tree. Where a macro cannot come early
 # enough even from the source, the register tree is delayed behind its root
-# by one buffer and the branches are tried afresh.
+# by one buffer and the branches are tried afresh. Only a measured branch
+# can call for that, since the first guess of a stage's delay is coarse.
 set made_of [dict create]
 set tap_of [dict create]
 set error_of [dict create]
@@ -280,8 +321,9 @@ for {set round 0} {$round < 12} {incr round} {
         foreach tap [dict get $taps_of $source_name] {
             lassign $tap net time x y
             set shortest [buffer_count [list $x $y] $to]
-            for {set count $shortest} {$count <= $shortest + 2} {incr count} {
-                set error [expr {$time + $step * $count - $aim}]
+            set fewest [expr {[lsearch -exact $gate_pins [lindex $iterms 0]] >= 0 ? $shortest - 1 : $shortest}]
+            for {set count $fewest} {$count <= $shortest + 2} {incr count} {
+                set error [expr {$time + $step * $count + [dict get $gate_delay $key] - $aim}]
                 if {$earliest eq "" || $error < $earliest} { set earliest $error }
                 if {[dict exists $tried $key [$net getName] $count]} { continue }
                 set outside [expr {abs($error) > $cts(lead_tolerance)}]
@@ -292,7 +334,7 @@ for {set round 0} {$round < 12} {incr round} {
                 }
             }
         }
-        if {$earliest > $cts(lead_tolerance)} {
+        if {$earliest > $cts(lead_tolerance) && [dict exists $error_of $key]} {
             lappend late $source_name
         }
         if {$best eq ""} { continue }
@@ -321,12 +363,14 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     if {$late ne {}} { continue }
     dict for {key iterms} $branches {
-        set arrival [macro_arrival $iterms]
+        set arrival [macro_arrival [dict get $measured_pins [dict get $macro_of $key]]]
+        set sink_arrival [macro_arrival $iterms]
         lassign [dict get $tap_of $key] net_name count
         set net [$block findNet $net_name]
         set time [lindex [early_arrival [driver_pin $net] fast] 1]
         set error [expr {$arrival - [dict get $mean_of [lindex $key 1]] + $cts(macro_lead)}]
-        dict set buffer_delay $key [expr {($arrival - $time) / $count}]
+        dict set buffer_delay $key [expr {($sink_arrival - $time) / $count}]
+        dict set gate_delay $key [expr {$arrival - $sink_arrival}]
         dict set error_of $key $error
         dict set tried $key $net_name $count $error
     }
@@ -388,6 +432,13 @@ flow_note "$slowed steps to slower L2 input buffers for hold"
 
 # Repair setup and hold at both corners behind the tree
 repair_timing -setup -setup_margin $place(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+
+# Give the slack that the paths keep beyond the margin back as power, by
+# smaller cells and a higher threshold voltage
+estimate_parasitics -placement
+repair_timing -recover_power 100 -setup_margin $cts(recover_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 

@@ -13,12 +13,14 @@ if {$scan_enable eq "NULL"} {
     error "scan_swap: no scan_en net"
 }
 
-# Mark the crossing flops, which take the strong scan flop for the long wire
+# Mark the crossing flops. The west stage takes the strong scan flop for the
+# long wire, and the east stage, which drives only its port buffer, the
+# smallest, because the L2 clock runs in every cycle.
 set crossing_flops [dict create]
 foreach bit [crossing_bits] {
     lassign $bit index west west_buffers first second
-    dict set crossing_flops [$first getName] 1
-    dict set crossing_flops [$second getName] 1
+    dict set crossing_flops [$first getName] $crossing(flop)
+    dict set crossing_flops [$second getName] $crossing(east_flop)
 }
 flow_note "[dict size $crossing_flops] crossing flops"
 
@@ -29,7 +31,7 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(DFF[HL]Q[N]?x\d+)_ASAP7_75t_([RL])$} $master_name -> kind flavour]} { continue }
     if {[dict exists $crossing_flops [$inst getName]]} {
-        set scan_name $crossing(flop)
+        set scan_name [dict get $crossing_flops [$inst getName]]
     } elseif {[dict exists $scan(swap) $kind]} {
         set scan_name "[dict get $scan(swap) $kind]_ASAP7_75t_$flavour"
     } else {

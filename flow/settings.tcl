@@ -27,6 +27,7 @@ set pins(min_tracks) 2
 set pins(north_pitch) 0.96
 set pins(crossing_gap_rows) 4
 set crossing(flop) SDFHx4_ASAP7_75t_R
+set crossing(east_flop) SDFHx1_ASAP7_75t_R
 set crossing(port_buffer) BUFx4_ASAP7_75t_R
 set crossing(hold_buffers) {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
     HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -94,7 +95,8 @@ set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* *_SL *SLVT* DFFHQx4* DFFLQx4* ICGx
 # clock trees
 set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts(root_buffer) BUFx12f_ASAP7_75t_R
-set cts(macro_buffer) BUFx12f_ASAP7_75t_R
+set cts(macro_buffer) BUFx6f_ASAP7_75t_R
+set cts(macro_gate) ICGx3_ASAP7_75t_R
 set cts(wire_layer) M5
 set cts(clock_gates) {ICG*}
 set cts(macro_lead) 60
@@ -103,6 +105,7 @@ set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(branch_span) 70.0
 set cts(port_window) 30
 set cts(hold_margin) 5
+set cts(recover_margin) 25
 
 # routing
 set route(signal_layers) M2-M7
