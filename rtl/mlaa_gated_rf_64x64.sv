@@ -1,7 +1,9 @@
 // Gated run table register file
 
 module mlaa_gated_rf_64x64 #(
-  parameter bit AHEAD = 1'b1
+  parameter bit AHEAD = 1'b1,
+  parameter bit READ_AHEAD = AHEAD,
+  parameter bit WRITE_AHEAD = AHEAD
 ) (
   input  logic        clk,
   input  logic        core_rst,
@@ -26,15 +28,15 @@ module mlaa_gated_rf_64x64 #(
   logic write_clk;
 
   // Register the next cycle's accesses beside the gates. Where the unit
-  // cannot know them a cycle early (AHEAD at 0), the gates' latches take
-  // this cycle's.
+  // cannot know a port's access a cycle early (its AHEAD at 0), that gate's
+  // latch takes this cycle's.
   always_ff @(posedge clk) begin
     read_enable_q <= read_next;
     write_enable_q <= write_next;
   end
 
-  assign read_enable = AHEAD ? read_enable_q : rd_en;
-  assign write_enable = AHEAD ? write_enable_q : wr_en;
+  assign read_enable = READ_AHEAD ? read_enable_q : rd_en;
+  assign write_enable = WRITE_AHEAD ? write_enable_q : wr_en;
 
   // Each port has its own gate, because reads and writes of one macro
   // overlap in most cycles.
@@ -72,14 +74,25 @@ module mlaa_gated_rf_64x64 #(
   read_inside: assert property (@(posedge clk) rd_en === 1'b1 |-> !$isunknown(rd_addr) && int'(rd_addr) < DEPTH);
   write_inside: assert property (@(posedge clk) wr_en === 1'b1 |-> !$isunknown(wr_addr) && int'(wr_addr) < DEPTH);
 
+  // Hold the gate checks off until the first reset, because a two-state
+  // simulation starts the enable flops and the reset synchronizer at random
+  // values.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // each gate open in exactly its port's access cycles
-  read_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  read_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     rd_en === 1'b1 |-> read_enable === 1'b1);
-  read_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  read_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     rd_en === 1'b0 |-> read_enable === 1'b0);
-  write_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  write_gate_on_access: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     wr_en === 1'b1 |-> write_enable === 1'b1);
-  write_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0)
+  write_gate_off_idle: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || test_en !== 1'b0 || !reset_seen)
     wr_en === 1'b0 |-> write_enable === 1'b0);
 
 endmodule
