@@ -568,16 +568,19 @@ enable) into the gate's latch. The next-cycle input is then tied to 0.
 - Color banks, same cycle. The line-above read follows the controller's
   launch decision of the same cycle (stage 0), and the blender reads follow
   the controller's stage-12 controls. ``mlaa_linebuf`` has no input from
-  which it can see either a cycle early. A queue write goes to a bank only in
-  a cycle without a read of that bank, so it cannot be decided earlier than
-  the reads either.
+  which it can see either a cycle early. A queue write goes to a bank in any
+  cycle without a read of that bank. The bank of the oldest queued word is
+  registered a cycle ahead (``head_pending``), so the bank's write is that
+  register less the bank's read, and its gate's enable is the bank's read or
+  ``head_pending``.
 
 Both same-cycle cases would need a new input on a unit, the controller's
 next-cycle launch and stage-11 controls for the line buffer or the search's
 fourth delay stage for the run table. Their ports stay those of release 1.2,
 which their unit testbenches connect by name, so these gates take the access
-in the same cycle. The queue's write enable therefore still ends at the
-banks in the same cycle, now at the gates' latches as well as at the macros.
+in the same cycle. The line buffer's gates then wait on the controller's
+registered read controls and one register each, not on the queue's whole
+drain decision.
 
 Access duty
 ^^^^^^^^^^^
