@@ -7,50 +7,6 @@ flow_open place 0 placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Clock arrival at each register clock pin, in ps, from the paths into its D
-proc register_arrivals {corner} {
-    set arrivals [dict create]
-    foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 1000000 \
-        -endpoint_path_count 1] {
-        set pin [$end pin]
-        set inst [$pin instance]
-        if {$inst eq "NULL"} { continue }
-        set odb_inst [sta::sta_to_db_inst $inst]
-        if {$odb_inst eq "NULL"} { continue }
-        set master_name [[$odb_inst getMaster] getName]
-        set gate 0
-        foreach pattern $::cts(clock_gates) {
-            if {[string match $pattern $master_name]} { set gate 1 }
-        }
-        if {$gate} { continue }
-        set clock [$end target_clk]
-        if {$clock eq "NULL" || $clock eq ""} { continue }
-        # Paths bounded with their clock latency ignored show none, so such
-        # ends are passed over and the latest arrival of a register is kept.
-        set time [expr {[$end target_clk_delay] * 1e12}]
-        if {$time <= 0} { continue }
-        set name [$odb_inst getName]
-        if {[dict exists $arrivals $name] && [lindex [dict get $arrivals $name] 1] > $time} { continue }
-        dict set arrivals $name [list [get_name $clock] $time]
-    }
-    return $arrivals
-}
-
-# Mean over the registers of a clock, or over its macros
-proc mean_arrival {arrivals clock {of registers}} {
-    set sum 0.0
-    set count 0
-    dict for {name item} $arrivals {
-        lassign $item item_clock time
-        if {$item_clock ne $clock} { continue }
-        set is_macro [[[[ord::get_db_block] findInst $name] getMaster] isBlock]
-        if {$is_macro != ($of eq "macros")} { continue }
-        set sum [expr {$sum + $time}]
-        incr count
-    }
-    return [expr {$count ? $sum / $count : 0.0}]
-}
-
 # The clock gate that drives a net, or nothing
 proc driving_gate {net} {
     foreach iterm [signal_iterms $net OUTPUT] {
@@ -101,17 +57,6 @@ estimate_parasitics -placement
 unset_clock_latency [lmap iterm [concat {*}[dict values $measured_pins] $gate_pins] {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }]
-
-# Early clock arrival at a pin at a corner, as {clock ps}
-proc early_arrival {pin corner} {
-    sta::redirect_string_begin
-    report_arrival -scene $corner $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\((\S+) \^\) r ([-0-9.]+):} $text -> clock time]} {
-        error "cts: no rising clock arrival at [get_full_name $pin]"
-    }
-    return [list $clock $time]
-}
 
 proc driver_location {net} {
     foreach bterm [$net getBTerms] {

@@ -83,3 +83,11 @@ slack-classes: platform
 	mkdir -p $(BUILD)/slack_classes
 	taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(BUILD)/slack_classes/slack_classes.log flow/slack_classes.tcl
 	cat $(BUILD)/slack_classes/slack_classes.txt
+
+# Lead of each macro clock pin on the registers and the slack of each macro
+# clock gate's enable, on the routed database
+.PHONY: macro-gates
+macro-gates: platform
+	mkdir -p $(BUILD)/macro_gates
+	taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(BUILD)/macro_gates/macro_gates.log flow/macro_gates.tcl
+	cat $(BUILD)/macro_gates/macro_gates.txt

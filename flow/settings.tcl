@@ -270,6 +270,100 @@ proc flow_save {} {
     write_def [file join $::stage_dir $::design.def]
 }
 
+# Clock arrival at each register clock pin, in ps, from the paths into its D
+proc register_arrivals {corner} {
+    set arrivals [dict create]
+    foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+        set pin [$end pin]
+        set inst [$pin instance]
+        if {$inst eq "NULL"} { continue }
+        set odb_inst [sta::sta_to_db_inst $inst]
+        if {$odb_inst eq "NULL"} { continue }
+        set master_name [[$odb_inst getMaster] getName]
+        set gate 0
+        foreach pattern $::cts(clock_gates) {
+            if {[string match $pattern $master_name]} { set gate 1 }
+        }
+        if {$gate} { continue }
+        set clock [$end target_clk]
+        if {$clock eq "NULL" || $clock eq ""} { continue }
+        # Paths bounded with their clock latency ignored show none, so such
+        # ends are passed over and the latest arrival of a register is kept.
+        set time [expr {[$end target_clk_delay] * 1e12}]
+        if {$time <= 0} { continue }
+        set name [$odb_inst getName]
+        if {[dict exists $arrivals $name] && [lindex [dict get $arrivals $name] 1] > $time} { continue }
+        dict set arrivals $name [list [get_name $clock] $time]
+    }
+    return $arrivals
+}
+
+# Mean over the registers of a clock, or over its macros
+proc mean_arrival {arrivals clock {of registers}} {
+    set sum 0.0
+    set count 0
+    dict for {name item} $arrivals {
+        lassign $item item_clock time
+        if {$item_clock ne $clock} { continue }
+        set is_macro [[[[ord::get_db_block] findInst $name] getMaster] isBlock]
+        if {$is_macro != ($of eq "macros")} { continue }
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Early clock arrival at a pin at a corner, as {clock ps}
+proc early_arrival {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):} $text -> clock time]} {
+        error "cts: no rising clock arrival at [get_full_name $pin]"
+    }
+    return [list $clock $time]
+}
+
+# Route again the nets that detailed routing left in violation, with their
+# wires removed, up to a few times. An incremental detailed route on a
+# crowded block can leave shorts on nets that it did not need to touch.
+proc route_violations_again {drc_report {tries 2}} {
+    set violations 0
+    for {set try 0} {$try <= $tries} {incr try} {
+        set violations 0
+        set names [dict create]
+        if {[file exists $drc_report]} {
+            set file [open $drc_report]
+            set text [read $file]
+            close $file
+            set violations [regexp -all -line {^\s*violation type} $text]
+            foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+                dict set names $name 1
+            }
+        }
+        if {$violations == 0 || $try == $tries} { break }
+        global_route -start_incremental
+        set block [ord::get_db_block]
+        set cleared 0
+        foreach name [dict keys $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} { continue }
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm ne ""} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        global_route -end_incremental
+        flow_note "$violations router violations: $cleared nets routed again"
+        detailed_route -output_drc $drc_report -verbose 1
+    }
+    return $violations
+}
+
 # Order instance names by the numbers in them, so that bank 10 follows bank 9.
 proc by_index {a b} {
     set key_a [regexp -all -inline {\d+} $a]
