@@ -152,10 +152,14 @@ while {$rounds < $round_limit && ($setup ne "" || $hold ne "" || $limits > 0 || 
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1
+    set left [route_violations_again $drc_report]
     foreach keep_out $keep_outs {
         odb::dbObstruction_destroy $keep_out
     }
     set crowded {}
+    if {$left > 0} {
+        break
+    }
     if {$rounds < $round_limit} {
         flow_save
         flow_extract [file join $stage_dir $design.spef]
@@ -181,6 +185,20 @@ if {$rounds > 0} {
     set file [open [file join $build route figures.txt]]
     regexp -line {^router_drc_violations (\d+)} [read $file] -> violations
     close $file
+}
+
+# Keep the routed database where the repair's routing could not be made
+# clean, since extraction refuses shorts and the sign-off judges the routed
+# wires as they are.
+if {$violations > 0} {
+    flow_note "the repair left $violations router violations, so the routed database is kept"
+    foreach name [list $design.odb $design.def $design.spef figures.txt] {
+        file copy -force [file join $build route $name] [file join $stage_dir $name]
+    }
+    set file [open [file join $stage_dir figures.txt] a]
+    puts $file "eco_rounds 0"
+    close $file
+    exit 0
 }
 
 flow_save

@@ -126,12 +126,7 @@ flow_note "$antennas antenna violations"
 # Route in detail
 set drc_report [file join $stage_dir drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
+set violations [route_violations_again $drc_report]
 flow_note "$violations router DRC violations"
 
 # Measure the crossing wires on each layer, vias aside
