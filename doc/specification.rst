@@ -1244,16 +1244,19 @@ variable                 1.05 GHz    1.2 GHz
 =======================  ==========  ==========
 ``CORE_PERIOD_PS``       952         833
 ``CORE_UNCERTAINTY_PS``  28.6        25
-``MACRO_LEAD_PS``        60          104
+``MACRO_LEAD_PS``        60          74
 =======================  ==========  ==========
 
 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
 
 The stage and memory budgets follow the 1.05 GHz derivation with the shorter
-period. Before the tree the constraints take the macro clock 104 ps early,
-the lead that the tree gives at SS, because setup into the macros binds at
-SS.
+period. Before the tree the constraints take the macro clock 74 ps early,
+the lead that the gated branches give at SS, because setup into the macros
+binds at SS. Before the macro clock gates the branches gave 104 ps at SS.
+With the gate in place of the branch's last buffer, the lead that the tree
+holds at FF (55 ps) gave 74 ps at SS on the first gated layout
+(``make GRADE=1200 final`` at commit 5d04653, figure ``macro_lead_slow``).
 
 ===============================================  =========  =========
 term                                             stage      to SRAM
@@ -1261,17 +1264,17 @@ term                                             stage      to SRAM
 period                                           833        833
 setup uncertainty                                -25        -25
 setup of the capturing flop or SRAM input        -33        -50
-early macro clock at SS                                     -104
+early macro clock at SS                                     -74
 clock derate                                     -10        -10
-remainder                                        765        644
-divided by 1.05                                  728.6      613.3
+remainder                                        765        674
+divided by 1.05                                  728.6      641.9
 clock-to-output of an SDFHx1 at SS with RVT      -110       -110
-logic                                            618.6      503.3
+logic                                            618.6      531.9
 ===============================================  =========  =========
 
 With LVT flops a stage has about 660 ps of logic. A read path has
-(833 - 25 - 33 - 10) / 1.05 - 240 = 488.6 ps after the access, and 592.6 ps
-with the 104 ps lead at SS.
+(833 - 25 - 33 - 10) / 1.05 - 240 = 488.6 ps after the access, and 562.6 ps
+with the 74 ps lead at SS.
 
 ==================  =========  ==============  ==============================
 interface           clock      outside delay   time left inside the block
