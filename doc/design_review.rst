@@ -420,3 +420,90 @@ writes back to back, and the crossing's bound of one ``clk_core`` period at
 952 and 833 ps. The test hold-off is sound only because it sits after the
 synchronizer. Placed before it, the hold-off would leave a shifted 1 in a
 synchronizer flop free to reset the core in shift or capture.
+
+Review of the power recovery
+----------------------------
+
+The section Macro clock gates and both grades' full-rate power goals were
+reviewed in one pass, given the requirements, the plan, the limits, the
+specification and interface, the memory wrappers, the line, record and
+run-table buffers, the clock tree script, the constraints and release 1.2's
+power figures. It found four faults. One more was found while the gates
+were built (row 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 9 25 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - 24
+     - A memory wrapper that holds the gate needs the enable, the core reset
+       and the test enable as new inputs. The memory unit bench instantiates
+       the wrappers with their released ports, so those inputs float, the
+       gate never opens and the bench's first read returns unknown data.
+     - medium
+     - The wrappers keep their ports. The gate, its enable flop and the
+       assertions go into a gated module around each wrapper, with a unit
+       bench of its own.
+     - ``make units`` (``mlaa_mem_tb`` unchanged and passing, and
+       ``mlaa_gated_mem_tb``) and ``make units-faults`` (six planted gate
+       faults, each caught)
+   * - 25
+     - Where a bank's branch taps ``clk_core`` at the port, a gate at the
+       branch's head adds 18 to 26 ps at FF that the branch cannot take
+       back, and the macro's lead falls under its 50 ps input hold. Delaying
+       the register tree instead clocks the gate far ahead of its enable
+       flop, about 200 um from it.
+     - medium
+     - Each gate ends its macro's branch beside the macro's clock pin, in
+       place of the last buffer, and the constraints take the gate's clock
+       pin early by the lead and the gate's delay before the tree.
+     - ``make macro-gates`` on both grades' routed layouts (lead per macro
+       at SS and FF, each enable's slack at SS and FF) and the slack check
+       of both whole sign-off runs (run record "Power recovery")
+   * - 26
+     - The run-table wrapper ties ``rclk`` and ``wclk`` to one net. At six
+       lanes macro 0 is read in cycles 0 to 2 of every 4 and written in 1
+       to 3, so one gate over both pins is open in every cycle and saves
+       nothing.
+     - low
+     - Each run-table clock pin has its own gate, in
+       ``mlaa_gated_rf_64x64``, which holds the macro itself.
+     - the power check's activity on the first gated 1.2 GHz layout: each
+       run-table clock pin toggles in 0.743 of the cycles, 64 of 86 (run
+       record "Power recovery")
+   * - 27
+     - The whole saving could come from the macro models, whose Liberty
+       charges every clock edge, so the block could meet its power goal with
+       no saving of its own.
+     - medium
+     - A second goal holds standard-cell power a tenth under release 1.2,
+       and the README, the specification and the integration guide mark
+       ``power_mw`` as an estimate on the macro models.
+     - the goals check of both grades' whole sign-off runs
+   * - 28
+     - The launch unit bench instantiates the controller and the line buffer
+       and connects them by name, and the run-table bench instantiates the
+       run table alone. A next-cycle access input on either unit would
+       float in those benches, so the banks' and the run-table reads' gates
+       cannot take their enable a cycle ahead.
+     - medium
+     - Those gates take the access of the same cycle into the gate's latch.
+       The line buffer registers the bank of its oldest queued word a cycle
+       ahead, so a bank's gate waits only on the controller's registered
+       read controls and that register.
+     - the slack of each bank gate's enable at SS in ``make macro-gates``,
+       and ``head_ahead``, the line buffer's assertion that the register
+       equals the queue's head, in every bench run
+
+The review also checked, and found sound, the windows of the power goals
+(the workload's strip starts at about 216 ns, and both windows lie between
+launch line 9 and the end of the input), the duty of each macro port and the
+saving expected on the macro clock pins, that every unit uses read data only
+in the cycle after its read, resets, the software reset, the cfg reset and
+test mode with the enable ORed with the core reset, and the IR drop taken at
+the window's power.
