@@ -380,13 +380,6 @@ repair_timing -setup -setup_margin $place(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 
-# Give the slack that the paths keep beyond the margin back as power, by
-# smaller cells and a higher threshold voltage
-estimate_parasitics -placement
-repair_timing -recover_power 100 -setup_margin $cts(recover_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
-detailed_placement
-
 # Repair hold on the scan paths, which only the shift mode times
 flow_read_sdc [flow_input SDC_SHIFT]
 estimate_parasitics -placement

@@ -105,7 +105,6 @@ set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(branch_span) 70.0
 set cts(port_window) 30
 set cts(hold_margin) 5
-set cts(recover_margin) 25
 
 # routing
 set route(signal_layers) M2-M7
