@@ -642,6 +642,38 @@ every unit takes read data only in the cycle after its own read:
   registered read enable, is set, and otherwise the copy held from the last
   read. The held copy is loaded in the same cycles only.
 
+Places on the clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each macro is clocked from a branch of its own, a chain of buffers from a
+net of the register tree, so that it takes its clock the lead ahead of the
+registers' mean arrival at FF (60 ps at 1.05 GHz, 55 ps at 1.2 GHz), which
+its 50 ps of input hold needs. In the base layouts, before the gates, the
+far banks take their branch from the earliest net there is. At 1.05 GHz
+banks 0, 1 and 3 tap ``clk_core`` at the port with seven buffers. At 1.2 GHz
+the register tree stands behind two delay buffers, and banks 0, 1, 2 and 4
+tap the first delay buffer's output with five or six. A gate at the head of
+such a branch adds its own delay (18 to 26 ps at FF for an ICGx1), which no
+earlier tap can take back, so the lead would fall under the macros' hold
+unless the whole register tree were delayed further.
+
+Every gate therefore ends its macro's branch, beside the macro's clock pin,
+in place of the branch's last buffer. The tree stage takes the gates' clock
+pins off the tree, stands each gate beside its macro's pin, builds the
+branch to the gate and aims it at the macro's pin, through the gate. A gate
+at the head of a branch would also stop the branch in gated cycles, but the
+branches of the cycle-ahead gates, the only ones whose enable could close
+from there, hold one to three buffers, and all fifteen branches draw 0.34 to
+0.48 mW at full rate on the gated layouts, so it would save under 0.1 mW.
+
+The macro clock pin is a 25 fF load. An ICGx1 drove it with a slew of
+0.39 ns at SS, over the 0.32 ns limit, so the layout sizes the macro gates
+to ICGx3. Before the tree the constraints take a gate's clock pin early by
+the macro lead and 40 ps (``MACRO_GATE_PS``), the gate's delay at SS, so
+that synthesis and placement size the enable paths for the clock that the
+gate will see. ``make macro-gates`` reports each macro's lead at SS and FF
+and each enable's slack on the routed layout.
+
 Settings and control
 --------------------
 
@@ -1244,19 +1276,22 @@ variable                 1.05 GHz    1.2 GHz
 =======================  ==========  ==========
 ``CORE_PERIOD_PS``       952         833
 ``CORE_UNCERTAINTY_PS``  28.6        25
-``MACRO_LEAD_PS``        60          74
+``MACRO_LEAD_PS``        60          104
 =======================  ==========  ==========
 
 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
 
 The stage and memory budgets follow the 1.05 GHz derivation with the shorter
-period. Before the tree the constraints take the macro clock 74 ps early,
-the lead that the gated branches give at SS, because setup into the macros
-binds at SS. Before the macro clock gates the branches gave 104 ps at SS.
-With the gate in place of the branch's last buffer, the lead that the tree
-holds at FF (55 ps) gave 74 ps at SS on the first gated layout
-(``make GRADE=1200 final`` at commit 5d04653, figure ``macro_lead_slow``).
+period. Before the tree the constraints take the macro clock 104 ps early,
+the lead that the ungated branches gave at SS, because setup into the
+macros binds at SS. The gated branches give less at SS for the same 55 ps at
+FF: 74 ps on the first gated layout and 82 ps on the next (figure
+``macro_lead_slow``). That next layout, with the lead modelled at 74 ps
+and without the power recovery behind the tree, missed setup by 32 ps on the
+routed wires, where the first one, at 104 ps and with the recovery, had
++39 ps. The two causes were not taken apart, so the model keeps 104 ps,
+which errs toward the paths into the macros.
 
 ===============================================  =========  =========
 term                                             stage      to SRAM
@@ -1264,17 +1299,17 @@ term                                             stage      to SRAM
 period                                           833        833
 setup uncertainty                                -25        -25
 setup of the capturing flop or SRAM input        -33        -50
-early macro clock at SS                                     -74
+early macro clock at SS                                     -104
 clock derate                                     -10        -10
-remainder                                        765        674
-divided by 1.05                                  728.6      641.9
+remainder                                        765        644
+divided by 1.05                                  728.6      613.3
 clock-to-output of an SDFHx1 at SS with RVT      -110       -110
-logic                                            618.6      531.9
+logic                                            618.6      503.3
 ===============================================  =========  =========
 
 With LVT flops a stage has about 660 ps of logic. A read path has
-(833 - 25 - 33 - 10) / 1.05 - 240 = 488.6 ps after the access, and 562.6 ps
-with the 74 ps lead at SS.
+(833 - 25 - 33 - 10) / 1.05 - 240 = 488.6 ps after the access, and 592.6 ps
+with the 104 ps lead at SS.
 
 ==================  =========  ==============  ==============================
 interface           clock      outside delay   time left inside the block

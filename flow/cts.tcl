@@ -380,6 +380,14 @@ repair_timing -setup -setup_margin $place(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 
+# Give the slack beyond the grade's margin back as power
+if {[info exists cts(recover_margin)]} {
+    estimate_parasitics -placement
+    repair_timing -recover_power 100 -setup_margin $cts(recover_margin)
+    repair_timing -hold -hold_margin $cts(hold_margin)
+    detailed_placement
+}
+
 # Repair hold on the scan paths, which only the shift mode times
 flow_read_sdc [flow_input SDC_SHIFT]
 estimate_parasitics -placement

@@ -86,8 +86,19 @@ slack-classes: platform
 
 # Lead of each macro clock pin on the registers and the slack of each macro
 # clock gate's enable, on the routed database
-.PHONY: macro-gates
+.PHONY: macro-gates gates-picture
 macro-gates: platform
 	mkdir -p $(BUILD)/macro_gates
 	taskset -c $(LAYOUT_CPUS) $(RUN_LAYOUT) -log $(BUILD)/macro_gates/macro_gates.log flow/macro_gates.tcl
 	cat $(BUILD)/macro_gates/macro_gates.txt
+
+# Picture of the routed layout with each macro clock gate framed in red. The
+# gates are listed in the ECO picture's cell list format.
+GATES_PICTURE := $(FINAL_DIR)/$(DESIGN)_gates.png
+gates-picture: final
+	grep -o '^- [^ ]*\(u_bank\.u_gate\|u_sram\.u_gate\|u_rf\.u_read_gate\|u_rf\.u_write_gate\)\.u_icg ICG[^ ]*' $(FINAL_DEF) \
+	    | awk '{print "added", $$2, $$3}' > $(FINAL_DIR)/macro_gates.txt
+	test $$(wc -l < $(FINAL_DIR)/macro_gates.txt) -eq 17
+	$(PYTHON_EXE) scripts/eco_picture.py --cells $(FINAL_DIR)/macro_gates.txt --def $(FINAL_DEF) \
+	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)) --width $(PICTURE_WIDTH) \
+	    --note "macro clock gates framed in red, make gates-picture at commit $$(git describe --always --dirty)" -o $(GATES_PICTURE)

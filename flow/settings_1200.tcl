@@ -12,6 +12,11 @@ set floorplan(core_rows) 783
 # 50 ps input hold, and by about 95 ps at SS
 set cts(macro_lead) 55
 
+# Behind the tree the slack beyond 25 ps is given back as power, by smaller
+# cells and RVT. The 1.05 GHz grade leaves it out, because there it left
+# drivers too small for their routed wires.
+set cts(recover_margin) 25
+
 # routing
 # A second round of the routed-database repair starts from the wires that the
 # first one routed, where the first round's own estimate read 17 ps too high

@@ -16,17 +16,16 @@ gds = "$build/final/gourdon_mlaa.gds"
 # Modes
 # The grade's variables set the core period and setup uncertainty and the
 # macro clock lead before the tree in the shared constraints, in ps; the build
-# reads them from here (scripts/grade_vars.py). The lead is the gated
-# branches' lead at SS, 74 ps on the first layout with the macro clock gates.
+# reads them from here (scripts/grade_vars.py).
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "833", CORE_UNCERTAINTY_PS = "25", MACRO_LEAD_PS = "74" }
+vars = { CORE_PERIOD_PS = "833", CORE_UNCERTAINTY_PS = "25", MACRO_LEAD_PS = "104" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "833", CORE_UNCERTAINTY_PS = "25", MACRO_LEAD_PS = "74" }
+vars = { CORE_PERIOD_PS = "833", CORE_UNCERTAINTY_PS = "25", MACRO_LEAD_PS = "104" }
 
 # Committed hand-off views
 [[rebuilt]]
