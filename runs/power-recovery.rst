@@ -271,3 +271,125 @@ Not checked
   slew, which holds for these files. The script fails where it does not.
 - The gates that synthesis named without their unit were not traced to a
   unit through the netlist.
+
+Base of release 1.3
+-------------------
+
+The base is the source with the software core reset rolled in, laid out
+again on both grades before any power change (``make final`` and
+``make GRADE=1200 final`` at commit ``119f312``) and signed off whole with
+``--record`` (commit ``1dc1886``; the 1.2 GHz run had the crossing entry of
+the software reset request, which the 1.05 GHz run lacked, so that run
+failed the crossing check alone, and ``--only crossings`` with the entry
+then passed 14 of 14):
+
+::
+
+    SIGNOFF FAIL gourdon_mlaa (not signed off): 27 passed; failed: crossings; open: goals
+    SIGNOFF OPEN gourdon_mlaa_1200 (not signed off): 27 passed; open: goals
+
+=============================  ==========  ==========
+base, in the window            1.05 GHz    1.2 GHz
+=============================  ==========  ==========
+``power_mw``                   104.54      119.33
+standard cells                 27.63       31.79
+static IR drop                 2.25%       2.57%
+setup slack at SS              +47.9 ps    +40.3 ps
+hold slack at FF               +8.3 ps     +8.6 ps
+port skew, ``clk_core``        23.2 ps     23.2 ps
+worst slew                     303 ps      304 ps
+=============================  ==========  ==========
+
+By part, in mW, from ``scripts/power_table.py`` on each base run:
+
+===========================  ==========  ==========
+part                         1.05 GHz    1.2 GHz
+===========================  ==========  ==========
+macro fixed figures          24.80       28.42
+macro clock pins             48.04       54.83
+macro data pins, leakage     4.07        4.30
+flops                        11.87       13.45
+clock-tree buffers           5.58        6.33
+macro clock chains           0.65        0.68
+clock gates                  0.33        0.35
+hold buffers                 0.19        0.25
+other logic                  9.02        10.73
+all                          104.54      119.33
+===========================  ==========  ==========
+
+The macros' clock pins are 46% of the power at both grades: 17 pins, each
+charged 1.345 pJ on every edge. Of the standard cells, the flops' clock
+pins, the clock tree and the macro branches are 18.1 mW at 1.05 GHz. Of the
+16,102 flops, 5,494 are clocked in every cycle and draw 7.6 mW at 1.2 GHz:
+the pipeline registers of the blender, the searches and the window, which
+hold a valid group in every cycle at full rate, so no gate can stop them.
+
+Macro clock gates
+-----------------
+
+The first gated layouts put a gate on each macro clock pin at the end of its
+branch. Their power checks (``signoff run ... --only power`` and
+``--only slack,electrical,power``, each with its own ``--out``):
+
+===========================  ======  ======  ======  ======  ======
+part, mW                     1.05    1.05    1.05    1.2     1.2
+                             base    gated   gated   base    gated
+                                     (a)     (b)             (c)
+===========================  ======  ======  ======  ======  ======
+macro fixed figures          24.80   24.80   24.80   28.42   28.42
+macro clock pins             48.04   23.15   23.15   54.83   26.42
+macro data pins, leakage     4.07    2.74    2.70    4.30    2.82
+flops                        11.87   11.88   11.68   13.45   13.20
+clock-tree buffers           5.58    5.52    5.58    6.33    6.47
+macro clock chains           0.65    0.48    0.41    0.68    0.34
+clock gates                  0.33    0.40    0.40    0.35    0.47
+hold buffers                 0.19    0.20    0.30    0.25    0.27
+other logic                  9.02    8.67    9.13    10.73   10.00
+all                          104.54  77.84   78.16   119.33  88.42
+standard cells               27.63   27.15   27.51   31.79   30.76
+===========================  ======  ======  ======  ======  ======
+
+- Layout (a): gates on the same cycle in every unit, ICGx1, BUFx12f
+  branches. Setup +2.7 ps at SS on the flow's own timing.
+- Layout (b): as (a), with the line buffer's pending write registered a
+  cycle ahead and the L2 east stage on SDFHx1. Setup missed by 0.06 ps at a
+  port, and slew over its limit at the ICGx1 outputs.
+- Layout (c), 1.2 GHz: the record and run-table write gates a cycle ahead,
+  the gates as ICGx3, BUFx6f branches and the power recovery behind the
+  tree. Setup +39.0 ps at SS, hold +7.7 ps at FF, slew and load within their
+  limits.
+
+The macro clock pins fell by 24.9 mW at 1.05 GHz and 28.4 mW at 1.2 GHz,
+as the duties predict. The macro outputs now hold in gated cycles, so the
+macros' data pins and the read-data trees switch less (1.3 to 1.5 mW). Each
+run-table clock pin toggles in 0.743 of the cycles in (c), 64 of 86. In (a)
+and (b) the ICGx1 drove the macro pin with 0.39 ns of slew at SS, over the
+0.32 ns limit, which the ICGx3 mends.
+
+Standard cells
+--------------
+
+The standard-cell goal is 24.9 and 28.3 mW, a tenth under release 1.2. The
+table above leaves the gated layouts 2.3 and 2.5 mW short. Three fixes were
+tried, each from the rows that it names:
+
+=====  ===================================  ===============  ====================
+try    from the rows                        change           result
+=====  ===================================  ===============  ====================
+1      ``u_l2_pipe.stage_2``, 576 SDFHx4    east stage on    -0.2 mW in flops,
+       at 2.0 GHz with no data (0.78 mW)    SDFHx1           (a) to (b)
+2      BUFx12f leaves, 610 of 844, 3.27 mW  leaves of at     the router left 101
+       of the tree's 5.52 (1.05 GHz, (a))   most BUFx8       shorts, not judged
+3      repair buffers and LVT cells (other  power recovery   -0.07 mW at 1.2 GHz
+       logic 8.7 to 10.0 mW)                after global     for 31 ps of setup
+                                            routing, 20 ps
+=====  ===================================  ===============  ====================
+
+The recovery behind the tree, in (c), held at 1.2 GHz. At 1.05 GHz it left
+drivers too small for their routed wires (slew up to 488 ps), and the
+repair's 47 buffers beside the macros could not be routed clean, so that
+grade leaves it out. The rest of the standard-cell power is the flops'
+clock pins, 1.08 uW a flop at 1.05 GHz at any size or threshold voltage,
+the clock tree that drives them, and the datapath's switching at full rate.
+The goal stays open on both grades, with the figures of the release runs
+below.
