@@ -95,7 +95,7 @@ set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* *_SL *SLVT* DFFHQx4* DFFLQx4* ICGx
 # clock trees
 set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts(root_buffer) BUFx12f_ASAP7_75t_R
-set cts(macro_buffer) BUFx6f_ASAP7_75t_R
+set cts(macro_buffer) BUFx12f_ASAP7_75t_R
 set cts(macro_gate) ICGx3_ASAP7_75t_R
 set cts(wire_layer) M5
 set cts(clock_gates) {ICG*}

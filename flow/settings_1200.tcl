@@ -17,6 +17,11 @@ set cts(macro_lead) 55
 # drivers too small for their routed wires.
 set cts(recover_margin) 25
 
+# The macro branches take BUFx6f, a smaller buffer than the 1.05 GHz grade's.
+# At 1.05 GHz, where the recovery is left out, BUFx6f branches missed setup by
+# 15 ps on a read path out of bank 7, and BUFx12f branches met it.
+set cts(macro_buffer) BUFx6f_ASAP7_75t_R
+
 # routing
 # A second round of the routed-database repair starts from the wires that the
 # first one routed, where the first round's own estimate read 17 ps too high
