@@ -96,7 +96,7 @@ macro-gates: platform
 # gates are listed in the ECO picture's cell list format.
 GATES_PICTURE := $(FINAL_DIR)/$(DESIGN)_gates.png
 gates-picture: final
-	grep -o '^- [^ ]*\(u_bank\.u_gate\|u_sram\.u_gate\|u_rf\.u_read_gate\|u_rf\.u_write_gate\)\.u_icg ICG[^ ]*' $(FINAL_DEF) \
+	grep -o '^ *- [^ ]*\(u_bank\.u_gate\|u_sram\.u_gate\|u_rf\.u_read_gate\|u_rf\.u_write_gate\)\.u_icg ICG[^ ]*' $(FINAL_DEF) \
 	    | awk '{print "added", $$2, $$3}' > $(FINAL_DIR)/macro_gates.txt
 	test $$(wc -l < $(FINAL_DIR)/macro_gates.txt) -eq 17
 	$(PYTHON_EXE) scripts/eco_picture.py --cells $(FINAL_DIR)/macro_gates.txt --def $(FINAL_DEF) \
