@@ -200,8 +200,8 @@ functional ECO, and its views are in ``views/eco1/`` (1.05 GHz) and
 ``views/1200_eco1/`` (1.2 GHz) of commit ``a7e35b2``. Their abstracts have
 the outline and pins of release 1.1, so a top built for either release
 keeps its footprint and wiring. From release 1.3 the register is in the
-sources. The views in ``views/`` and ``views/1200/`` stay those of release
-1.1's layouts until both grades are laid out again from these sources.
+sources, and the views in ``views/`` and ``views/1200/`` are those of the
+layouts laid out from them, with the same outline and pins.
 
 Your driver owns the recovery of the engine. To reset the core without a
 framing error, it must:

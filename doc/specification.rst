@@ -669,10 +669,13 @@ from there, hold one to three buffers, and all fifteen branches draw 0.34 to
 The macro clock pin is a 25 fF load. An ICGx1 drove it with a slew of
 0.39 ns at SS, over the 0.32 ns limit, so the layout sizes the macro gates
 to ICGx3. Before the tree the constraints take a gate's clock pin early by
-the macro lead and 40 ps (``MACRO_GATE_PS``), the gate's delay at SS, so
-that synthesis and placement size the enable paths for the clock that the
-gate will see. ``make macro-gates`` reports each macro's lead at SS and FF
-and each enable's slack on the routed layout.
+the macro lead and 40 ps (``MACRO_GATE_PS``), so that synthesis and
+placement time the enable paths against the clock that the gate will see.
+On the routed 1.2 GHz layout of release 1.3 the gates take 74 to 77 ps at
+SS from their clock pin to the macro's, so the model is about 35 ps short,
+and every enable still keeps 90 ps or more of setup slack at SS.
+``make macro-gates`` reports each macro's lead at SS and FF, each gate's
+delay and each enable's slack on the routed layout.
 
 Settings and control
 --------------------

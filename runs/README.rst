@@ -73,6 +73,17 @@ release 1.2, 1.05 GHz ECO 1    a7e35b2  sign-off      +41.0 (s)  0          +8.7
 release 1.2, 1.2 GHz ECO 1     a7e35b2  sign-off      +13.6 (s)  0          +7.4 (s)  0         0      13,021         ECO 1
 release 1.2, 1.05 GHz          a7e35b2  sign-off      +41.0 (s)  0          +8.7 (s)  0         0      12,753         ECO 1
 release 1.2, 1.2 GHz           a7e35b2  sign-off      +14.1 (s)  0          +7.4 (s)  0         0      13,016         ECO 1
+base 1.3, 1.05 GHz             1dc1886  sign-off      +47.9 (s)  0          +8.3 (s)  0         0      12,681         power recovery
+base 1.3, 1.2 GHz              1dc1886  sign-off      +40.3 (s)  0          +8.6 (s)  0         0      13,016         power recovery
+1.05 GHz gates, same cycle     (w)      route         +2.7       0          +10.8     0         0                     power recovery
+1.05 GHz gates, write ahead    (w)      sign-off      -0.06 (s)  -0.06 (s)  +6.1 (s)                                  power recovery
+1.2 GHz gates, ICGx3, BUFx6f   5d04653  sign-off      +39.0 (s)  0          +7.7 (s)  0         0                     power recovery
+1.05 GHz smaller tree leaves   (w)      route                                                   101                   power recovery
+1.2 GHz recovery at global     (w)      route         +7.9       0          +9.3      0         0                     power recovery
+1.05 GHz BUFx6f, no recovery   1156699  route         -15.0      -15.0      -3.4      0         0                     power recovery
+1.2 GHz 74 ps lead, no recov.  1156699  route         -32.1                           0         0                     power recovery
+1.05 GHz BUFx12f branches      20bd4e2  route         +41.2      0          +12.0     0         0                     power recovery
+1.2 GHz recovery kept          46dc991  route         +40.0      0          +13.3     0         0                     power recovery
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own
