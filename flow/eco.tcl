@@ -92,12 +92,13 @@ set before [total_misses]
 set worst_before [worst_slack]
 
 # Mend the last slew, load, setup and hold misses with sized cells and
-# buffers, then route what changed. A grade may ask for further rounds, each
-# on the wires that the round before extracted.
+# buffers, then route what changed. A second round starts from the wires
+# that the first one routed, which can leave slews over their limit, and a
+# grade may ask for more.
 set rounds 0
 set drc_report [file join $stage_dir drc.rpt]
 file delete $drc_report
-set round_limit [expr {[info exists route(eco_rounds)] ? $route(eco_rounds) : 1}]
+set round_limit [expr {[info exists route(eco_rounds)] ? $route(eco_rounds) : 2}]
 while {$rounds < $round_limit && ($setup ne "" || $hold ne "" || $limits > 0 || $crowded ne {})} {
     incr rounds
     flow_note "round $rounds: mending slew, load, setup and hold on the routed database"
