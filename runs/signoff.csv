@@ -1,19 +1,19 @@
 name,figure,value
 gourdon_mlaa,bench_line_cycles,86
-gourdon_mlaa,cell_area_um2,12680.6
-gourdon_mlaa,cell_power_mw,27.6347
+gourdon_mlaa,cell_area_um2,12798.8
+gourdon_mlaa,cell_power_mw,27.2564
 gourdon_mlaa,core_area_um2,44694.2
 gourdon_mlaa,die_area_um2,45612.1
 gourdon_mlaa,excepted_endpoints,216
 gourdon_mlaa,exceptions,16
-gourdon_mlaa,hold_slack_ns,0.008276
+gourdon_mlaa,hold_slack_ns,0.005123
 gourdon_mlaa,max_delays_ns,0.952
 gourdon_mlaa,period_ns,0.952
-gourdon_mlaa,power_mw,104.538
-gourdon_mlaa,setup_slack_ns,0.047865
-gourdon_mlaa,synth_cells,57758
-gourdon_mlaa,timed_endpoints,72280
-gourdon_mlaa,wire_length_um,1.14769e+06
+gourdon_mlaa,power_mw,77.9557
+gourdon_mlaa,setup_slack_ns,0.046361
+gourdon_mlaa,synth_cells,58290
+gourdon_mlaa,timed_endpoints,72374
+gourdon_mlaa,wire_length_um,1.14068e+06
 gourdon_mlaa_1200_eco1,bench_line_cycles,86
 gourdon_mlaa_1200_eco1,cell_area_um2,13021.3
 gourdon_mlaa_1200_eco1,core_area_um2,44694.2
