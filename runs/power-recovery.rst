@@ -393,3 +393,69 @@ clock pins, 1.08 uW a flop at 1.05 GHz at any size or threshold voltage,
 the clock tree that drives them, and the datapath's switching at full rate.
 The goal stays open on both grades, with the figures of the release runs
 below.
+
+Release 1.3
+-----------
+
+Commit ``978aeb7`` was cloned beside the locked limits with an empty build
+folder. ``make signoff`` built the 1.05 GHz grade and passed its equivalence
+and the project's checks, and its whole sign-off run with ``--release
+--record`` stopped at once, because the sign-off command writes a record
+only in a run of its own (``SIGNOFF ERROR: CI and releases compare figures
+with the record``). Each grade was then signed off whole with ``--record``
+alone, one after the other, ``make GRADE=1200 checks`` and ``eq-final``
+passing before the 1.2 GHz run. The release runs with ``--release`` were
+not made.
+
+::
+
+    SIGNOFF FAIL gourdon_mlaa (not signed off): 27 passed; failed: electrical; open: goals
+            fail slew/func/SS: 3 pins over; worst _082088_/B1 0.3294 ns (at most 0.32), _082104_/B2 0.3293 ns (at most 0.32)
+            fail cell_power_mw: 27.256 (at most 24.9)
+    @REC1200@
+
+The three slews over the limit were left by the routed-database repair,
+which made one round at 1.05 GHz: its own routing lengthened the nets that
+it had mended. On the same layout a second round, from the wires of the
+first, brought the flow's count of slew and load misses from 4 to 0, and
+the sign-off's electrical check then @J2CHECK@. Commit ``cd8db77`` makes two
+rounds the default, as the 1.2 GHz grade already had.
+
+=============================  ==========  ==========  ==========  ==========
+full-rate window, at SS        1.05 GHz    1.05 GHz    1.2 GHz     1.2 GHz
+                               base        1.3         base        1.3
+=============================  ==========  ==========  ==========  ==========
+``power_mw``                   104.54      77.96       119.33      @P12@
+standard cells                 27.63       27.26       31.79       @C12@
+static IR drop, VDD            2.25%       1.46%       2.57%       @I12V@
+setup slack at SS              +47.9 ps    +46.4 ps    +40.3 ps    @S12@ ps
+hold slack at FF               +8.3 ps     +5.1 ps     +8.6 ps     @H12@ ps
+port skew, ``clk_core``        23.2 ps     27.5 ps     23.2 ps     @K12@ ps
+=============================  ==========  ==========  ==========  ==========
+
+By part, in mW (``scripts/power_table.py`` on the recorded runs):
+
+===========================  ======  ======  ======  ======
+part                         1.05    1.05    1.2     1.2
+                             base    1.3     base    1.3
+===========================  ======  ======  ======  ======
+macro fixed figures          24.80   24.80   28.42   @T1@
+macro clock pins             48.04   23.15   54.83   @T2@
+macro data pins, leakage     4.07    2.75    4.30    @T3@
+flops                        11.87   11.67   13.45   @T4@
+clock-tree buffers           5.58    5.69    6.33    @T5@
+macro clock chains           0.65    0.42    0.68    @T6@
+clock gates                  0.33    0.40    0.35    @T7@
+hold buffers                 0.19    0.26    0.25    @T8@
+other logic                  9.02    8.80    10.73   @T9@
+all                          104.54  77.96   119.33  @T10@
+===========================  ======  ======  ======  ======
+
+Macro leads and gate enables on the 1.2 GHz layout (``make GRADE=1200
+macro-gates`` in the clone): the leads at FF are 44.5 to 58.6 ps around the
+55 ps aim, and 56.0 to 87.8 ps at SS. Each gate takes 73.8 to 76.6 ps at SS
+from its clock pin to its macro's. Every enable keeps 90.5 ps or more of
+setup slack at SS and 133.6 ps or more of hold slack at FF. The lowest
+leads at FF, 44.5 and 48.9 ps at record macros 0 and 1, are under the
+macros' 50 ps input hold, which the sign-off's hold check passes on the
+paths themselves.
