@@ -412,7 +412,9 @@ not made.
     SIGNOFF FAIL gourdon_mlaa (not signed off): 27 passed; failed: electrical; open: goals
             fail slew/func/SS: 3 pins over; worst _082088_/B1 0.3294 ns (at most 0.32), _082104_/B2 0.3293 ns (at most 0.32)
             fail cell_power_mw: 27.256 (at most 24.9)
-    @REC1200@
+    SIGNOFF FAIL gourdon_mlaa_1200 (not signed off): 27 passed; failed: rebuilt; open: goals
+            error run: rebuilt.built: there is no file build/1200/handoff/gourdon_mlaa.lef
+            fail cell_power_mw: 30.763 (at most 28.3)
 
 The three slews over the limit were left by the routed-database repair,
 which made one round at 1.05 GHz: its own routing lengthened the nets that
@@ -425,12 +427,12 @@ rounds the default, as the 1.2 GHz grade already had.
 full-rate window, at SS        1.05 GHz    1.05 GHz    1.2 GHz     1.2 GHz
                                base        1.3         base        1.3
 =============================  ==========  ==========  ==========  ==========
-``power_mw``                   104.54      77.96       119.33      @P12@
-standard cells                 27.63       27.26       31.79       @C12@
-static IR drop, VDD            2.25%       1.46%       2.57%       @I12V@
-setup slack at SS              +47.9 ps    +46.4 ps    +40.3 ps    @S12@ ps
-hold slack at FF               +8.3 ps     +5.1 ps     +8.6 ps     @H12@ ps
-port skew, ``clk_core``        23.2 ps     27.5 ps     23.2 ps     @K12@ ps
+``power_mw``                   104.54      77.96       119.33      88.42
+standard cells                 27.63       27.26       31.79       30.76
+static IR drop, VDD            2.25%       1.46%       2.57%       1.76%
+setup slack at SS              +47.9 ps    +46.4 ps    +40.3 ps    +39.0 ps
+hold slack at FF               +8.3 ps     +5.1 ps     +8.6 ps     +7.7 ps
+port skew, ``clk_core``        23.2 ps     27.5 ps     23.2 ps     21.5 ps
 =============================  ==========  ==========  ==========  ==========
 
 By part, in mW (``scripts/power_table.py`` on the recorded runs):
@@ -439,16 +441,16 @@ By part, in mW (``scripts/power_table.py`` on the recorded runs):
 part                         1.05    1.05    1.2     1.2
                              base    1.3     base    1.3
 ===========================  ======  ======  ======  ======
-macro fixed figures          24.80   24.80   28.42   @T1@
-macro clock pins             48.04   23.15   54.83   @T2@
-macro data pins, leakage     4.07    2.75    4.30    @T3@
-flops                        11.87   11.67   13.45   @T4@
-clock-tree buffers           5.58    5.69    6.33    @T5@
-macro clock chains           0.65    0.42    0.68    @T6@
-clock gates                  0.33    0.40    0.35    @T7@
-hold buffers                 0.19    0.26    0.25    @T8@
-other logic                  9.02    8.80    10.73   @T9@
-all                          104.54  77.96   119.33  @T10@
+macro fixed figures          24.80   24.80   28.42   28.42
+macro clock pins             48.04   23.15   54.83   26.42
+macro data pins, leakage     4.07    2.75    4.30    2.82
+flops                        11.87   11.67   13.45   13.20
+clock-tree buffers           5.58    5.69    6.33    6.47
+macro clock chains           0.65    0.42    0.68    0.34
+clock gates                  0.33    0.40    0.35    0.47
+hold buffers                 0.19    0.26    0.25    0.27
+other logic                  9.02    8.80    10.73   10.00
+all                          104.54  77.96   119.33  88.42
 ===========================  ======  ======  ======  ======
 
 Macro leads and gate enables on the 1.2 GHz layout (``make GRADE=1200

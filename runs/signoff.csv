@@ -43,17 +43,17 @@ gourdon_mlaa_eco1,synth_cells,57758
 gourdon_mlaa_eco1,timed_endpoints,72280
 gourdon_mlaa_eco1,wire_length_um,1.13717e+06
 gourdon_mlaa_1200,bench_line_cycles,86
-gourdon_mlaa_1200,cell_area_um2,13011.8
-gourdon_mlaa_1200,cell_power_mw,31.7893
+gourdon_mlaa_1200,cell_area_um2,12985.3
+gourdon_mlaa_1200,cell_power_mw,30.7632
 gourdon_mlaa_1200,core_area_um2,44694.2
 gourdon_mlaa_1200,die_area_um2,45612.1
 gourdon_mlaa_1200,excepted_endpoints,216
 gourdon_mlaa_1200,exceptions,16
-gourdon_mlaa_1200,hold_slack_ns,0.008554
+gourdon_mlaa_1200,hold_slack_ns,0.007662
 gourdon_mlaa_1200,max_delays_ns,0.833
 gourdon_mlaa_1200,period_ns,0.833
-gourdon_mlaa_1200,power_mw,119.335
-gourdon_mlaa_1200,setup_slack_ns,0.040302
-gourdon_mlaa_1200,synth_cells,59245
-gourdon_mlaa_1200,timed_endpoints,72280
-gourdon_mlaa_1200,wire_length_um,1.13489e+06
+gourdon_mlaa_1200,power_mw,88.4219
+gourdon_mlaa_1200,setup_slack_ns,0.038992
+gourdon_mlaa_1200,synth_cells,59463
+gourdon_mlaa_1200,timed_endpoints,72374
+gourdon_mlaa_1200,wire_length_um,1.11236e+06
