@@ -416,6 +416,14 @@ not made.
             error run: rebuilt.built: there is no file build/1200/handoff/gourdon_mlaa.lef
             fail cell_power_mw: 30.763 (at most 28.3)
 
+The 1.2 GHz run's view check ran before the clone had built its hand-off
+views, because the run was started with ``make GRADE=1200 signoff-run``
+alone. ``make GRADE=1200 handoff`` and ``--only rebuilt`` in the same clone
+then passed 4 of 4. DRC: the 1.05 GHz run's default draw judged 97 of the
+484 windows, and the 1.2 GHz run's default draw with ``--seed 2`` to ``4``
+judged 248, all clean (``runs/drc-windows-1.3.log`` and
+``runs/drc-windows-1.3-1200.log`` list the windows never drawn).
+
 The three slews over the limit were left by the routed-database repair,
 which made one round at 1.05 GHz: its own routing lengthened the nets that
 it had mended. On the same layout a second round, from the wires of the
