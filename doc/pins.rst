@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``46dc9916c714`` with uncommitted changes.
+``make pin-table`` wrote this table from the routed DEF of commit ``60dd00de71fc``.
 
 =====  ========================  =====  ====  ========  ===========  ==============
 edge   pins                      layer  bits  bit 0 at  last bit at  step

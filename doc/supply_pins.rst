@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``46dc9916c714`` with uncommitted changes.
+``make pin-table`` wrote this table from the routed DEF of commit ``60dd00de71fc``.
 
 =======  =====  =====  ======  =============================  ==================
 net      layer  width  straps  x of centre                    y
