@@ -84,9 +84,11 @@ base 1.3, 1.2 GHz              1dc1886  sign-off      +40.3 (s)  0          +8.6
 1.2 GHz 74 ps lead, no recov.  1156699  route         -32.1                           0         0                     power recovery
 1.05 GHz BUFx12f branches      20bd4e2  route         +41.2      0          +12.0     0         0                     power recovery
 1.2 GHz recovery kept          46dc991  route         +40.0      0          +13.3     0         0                     power recovery
-release 1.3, 1.05 GHz          978aeb7  sign-off      +46.4 (s)  0          +5.1 (s)  0         0      12,799         power recovery
-release 1.3, 1.2 GHz           978aeb7  sign-off      +39.0 (s)  0          +7.7 (s)  0         0      12,985         power recovery
+recorded 1.3, 1.05 GHz         978aeb7  sign-off      +46.4 (s)  0          +5.1 (s)  0         0      12,799         power recovery
+recorded 1.3, 1.2 GHz          978aeb7  sign-off      +39.0 (s)  0          +7.7 (s)  0         0      12,985         power recovery
 1.05 GHz, second repair round  (w)      sign-off      +46.4 (s)  0          +5.1 (s)                                  power recovery
+release 1.3, 1.05 GHz          f9c5c55  sign-off      +46.4 (s)  0          +5.1 (s)  0         0      12,986         power recovery
+release 1.3, 1.2 GHz           f9c5c55  sign-off      +39.0 (s)  0          +7.7 (s)  0         0      12,985         power recovery
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own

@@ -29,14 +29,15 @@ and the flow as it stood:
   channel of the north and south rows lies over a bank of the other row.
 
 Global routing of B ended with a fifth of the die over what detailed routing
-can fill, in the pair channels and under the north pins:
+can fill, in the pair channels and under the north pins. The global router's
+summary, in words:
 
-::
-
-    B: [INFO GRT-9010] 11146 gcell edges exceed the adjusted capacity by 14760 tracks; all have free tracks.
-    B: [WARNING GRT-9012] 20% of the die asks for more than detailed routing can fill, up to 138% near (114.0, 106.0) um.
-    C: [INFO GRT-9010] 5781 gcell edges exceed the adjusted capacity by 7702 tracks; all have free tracks.
-    C: [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 142% near (67.3, 109.4) um.
+==========  ==========================  =================  ==============================
+candidate   gcell edges over capacity   tracks over        share of the die over, peak
+==========  ==========================  =================  ==============================
+B           11,146                      14,760             20%, 138% near (114.0, 106.0)
+C           5,781                       7,702              13%, 142% near (67.3, 109.4)
+==========  ==========================  =================  ==============================
 
 Slack is in ps at SS, from global-route parasitics. The worst path of both
 candidates is the write bus from the input port to the banks' data inputs,

@@ -397,6 +397,9 @@ below.
 Release 1.3
 -----------
 
+Recorded runs of commit 978aeb7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Commit ``978aeb7`` was cloned beside the locked limits with an empty build
 folder. ``make signoff`` built the 1.05 GHz grade and passed its equivalence
 and the project's checks, and its whole sign-off run with ``--release
@@ -431,19 +434,62 @@ first, brought the flow's count of slew and load misses from 4 to 0, and
 the sign-off's electrical check then passed 13 of 13 items, worst slew 306.8 ps on an L2 crossing run, with setup +46.4 ps and hold +5.1 ps (``signoff run ... --only electrical,slack`` on that layout). Commit ``cd8db77`` makes two
 rounds the default, as the 1.2 GHz grade already had.
 
+Release runs of commit f9c5c55
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``60dd00d``, which has the two repair rounds, first
+built both grades (``make final handoff`` and ``make GRADE=1200 final
+handoff``, side by side on seven cores each). Its 1.2 GHz DEF equals the
+recorded run's byte for byte, and its 1.05 GHz DEF differs by the second
+round. ``signoff run signoff/gourdon_mlaa.toml --only rebuilt`` then failed
+on the three 1.05 GHz timing models, whose arcs follow the second round's
+wires, so that whole run was stopped, and commit ``f9c5c55`` carries the
+views and pin tables that ``make update-views`` wrote from that clone's
+build. The abstract was unchanged.
+
+A second clean clone, of commit ``f9c5c55``, with an empty build folder,
+built both grades the same way in 8 and 11 minutes, and then ran ``make
+signoff SIGNOFF_ARGS="--release -j 8"`` and ``make signoff-1200
+SIGNOFF_ARGS="--release -j 8"``, one after the other, in 47 and 42 minutes.
+Each passed its build, equivalence and the project's checks, and the
+sign-off command's verdicts were:
+
+::
+
+    SIGNOFF FAIL gourdon_mlaa (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+            fail cell_power_mw: 27.311 (at most 24.9) [open: ...]
+    SIGNOFF FAIL gourdon_mlaa_1200 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+            fail cell_power_mw: 30.763 (at most 28.3) [open: ...]
+
+The standard-cell goal is on the pending list, which ``--release`` does not
+admit, so it fails the goals check; every other check passed, the record
+check too (17 of 17 figures within 2% of ``runs/signoff.csv``). The clone
+stayed clean. Its 1.05 GHz DEF differs from the recorded run's only by the
+second repair round, which brought the three slews under the limit (worst
+306.8 ps on an L2 crossing run) and moved power by 0.05 mW. The round also
+repeats the hold repair, which cannot reach its margin on every endpoint
+in either round, and rewired 3,188 nets in the second round: the
+layout has 85,270 placed cells against the one-round layout's 82,062, and
+12,986 um² of cells against 12,799, for the same worst hold slack at FF
+(+5.1 ps, bound by the L2 inputs). The repair was not changed for the
+release; a second round that mends only slew and load would leave those
+cells out.
+
 =============================  ==========  ==========  ==========  ==========
 full-rate window, at SS        1.05 GHz    1.05 GHz    1.2 GHz     1.2 GHz
                                base        1.3         base        1.3
 =============================  ==========  ==========  ==========  ==========
-``power_mw``                   104.54      77.96       119.33      88.42
-standard cells                 27.63       27.26       31.79       30.76
+``power_mw``                   104.54      78.01       119.33      88.42
+standard cells                 27.63       27.31       31.79       30.76
 static IR drop, VDD            2.25%       1.46%       2.57%       1.76%
 setup slack at SS              +47.9 ps    +46.4 ps    +40.3 ps    +39.0 ps
 hold slack at FF               +8.3 ps     +5.1 ps     +8.6 ps     +7.7 ps
-port skew, ``clk_core``        23.2 ps     27.5 ps     23.2 ps     21.5 ps
+port skew, ``clk_core``        23.2 ps     27.4 ps     23.2 ps     21.5 ps
+worst slew                     303 ps      307 ps      304 ps      307 ps
 =============================  ==========  ==========  ==========  ==========
 
-By part, in mW (``scripts/power_table.py`` on the recorded runs):
+By part, in mW (``scripts/power_table.py`` on the base runs and on the
+release runs' folders):
 
 ===========================  ======  ======  ======  ======
 part                         1.05    1.05    1.2     1.2
@@ -453,19 +499,54 @@ macro fixed figures          24.80   24.80   28.42   28.42
 macro clock pins             48.04   23.15   54.83   26.42
 macro data pins, leakage     4.07    2.75    4.30    2.82
 flops                        11.87   11.67   13.45   13.20
-clock-tree buffers           5.58    5.69    6.33    6.47
+clock-tree buffers           5.58    5.70    6.33    6.47
 macro clock chains           0.65    0.42    0.68    0.34
 clock gates                  0.33    0.40    0.35    0.47
-hold buffers                 0.19    0.26    0.25    0.27
+hold buffers                 0.19    0.32    0.25    0.27
 other logic                  9.02    8.80    10.73   10.00
-all                          104.54  77.96   119.33  88.42
+all                          104.54  78.01   119.33  88.42
 ===========================  ======  ======  ======  ======
 
-Macro leads and gate enables on the 1.2 GHz layout (``make GRADE=1200
-macro-gates`` in the clone): the leads at FF are 44.5 to 58.6 ps around the
-55 ps aim, and 56.0 to 87.8 ps at SS. Each gate takes 73.8 to 76.6 ps at SS
-from its clock pin to its macro's. Every enable keeps 90.5 ps or more of
-setup slack at SS and 133.6 ps or more of hold slack at FF. The lowest
-leads at FF, 44.5 and 48.9 ps at record macros 0 and 1, are under the
-macros' 50 ps input hold, which the sign-off's hold check passes on the
-paths themselves.
+Whole-run power
+~~~~~~~~~~~~~~~
+
+The window's figures are the goal. For reference, the power check also ran
+over the whole workload, in a scratch clone of ``f9c5c55`` whose locked
+limits had the window's two lines taken out, on the release clone's 1.05 GHz
+build, and in the recorded clone of ``978aeb7``, treated the same way, on
+its 1.2 GHz build, whose DEF is the release's (``signoff run ... --only
+power -j 1`` with its own ``--out``, SIGNOFF PARTIAL with the check
+passed):
+
+==================================  ==========  ==========
+whole workload, at SS               1.05 GHz    1.2 GHz
+==================================  ==========  ==========
+release 1.2 (ECO layouts)           95.21       108.09
+release 1.3                         61.90       69.53
+==================================  ==========  ==========
+
+Macro leads and gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make macro-gates`` and ``make GRADE=1200 macro-gates`` ran on the release
+clone's routed layouts (``runs/macro-gates-1.3.txt`` and
+``runs/macro-gates-1.3-1200.txt``):
+
+==============================  ==================  ==================
+figure                          1.05 GHz            1.2 GHz
+==============================  ==================  ==================
+lead at FF, aim                 60 ps               55 ps
+lead at FF, 17 macro pins       52.4 to 73.1 ps     44.5 to 58.6 ps
+lead at SS                      87.8 to 132.1 ps    56.0 to 87.8 ps
+gate delay at SS                73.3 to 75.3 ps     73.8 to 76.6 ps
+enable setup slack at SS        131.8 ps or more    90.5 ps or more
+enable hold slack at FF         144.9 ps or more    133.6 ps or more
+==============================  ==================  ==================
+
+At 1.05 GHz bank 0 (73.1 ps), the run table 0 (72.0 and 72.3 ps) and bank 5
+(70.0 ps) lead most, and record macro 1 least (52.4 ps). At 1.2 GHz the
+lowest leads at FF, 44.5 and 48.9 ps at record macros 0 and 1, are under
+the macros' 50 ps input hold, which the sign-off's hold check passes on the
+paths themselves. The model of a gate's delay before the tree
+(``MACRO_GATE_PS``, 40 ps) is about 35 ps short of the routed gates at both
+grades.
