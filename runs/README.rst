@@ -89,6 +89,7 @@ recorded 1.3, 1.2 GHz          978aeb7  sign-off      +39.0 (s)  0          +7.7
 1.05 GHz, second repair round  (w)      sign-off      +46.4 (s)  0          +5.1 (s)                                  power recovery
 release 1.3, 1.05 GHz          f9c5c55  sign-off      +46.4 (s)  0          +5.1 (s)  0         0      12,986         power recovery
 release 1.3, 1.2 GHz           f9c5c55  sign-off      +39.0 (s)  0          +7.7 (s)  0         0      12,985         power recovery
+same 1.05 GHz, recorded run    f9c5c55  sign-off      +46.4 (s)  0          +5.1 (s)  0         0      12,986         power recovery
 =============================  =======  ============  =========  =========  ========  ========  =====  =============  ========================
 
 (s) marks a figure of the sign-off command's own timing, on its own

@@ -507,6 +507,18 @@ other logic                  9.02    8.80    10.73   10.00
 all                          104.54  78.01   119.33  88.42
 ===========================  ======  ======  ======  ======
 
+After the release runs, the release clone's 1.05 GHz layout was signed off
+whole once more, with ``--record`` (``make signoff-run
+SIGNOFF_ARGS="--record -j 8"``, 46 minutes), so that ``runs/signoff.csv``
+holds the figures of the released layout:
+
+::
+
+    SIGNOFF OPEN gourdon_mlaa (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal the release run's. The 1.2 GHz rows stay those of the
+recorded run of ``978aeb7``, whose DEF is the release's.
+
 Whole-run power
 ~~~~~~~~~~~~~~~
 
