@@ -300,16 +300,19 @@ each net, 18.9 mV at 0.63 V, shared by the block and the top:
 ===========  ======  =============  ================  ==============
 grade        net     block's drop   left for the top  at 0.63 V
 ===========  ======  =============  ================  ==============
-1.05 GHz     VDD     2.19%          0.81%             5.1 mV
-1.05 GHz     VSS     1.71%          1.29%             8.1 mV
-1.2 GHz      VDD     2.50%          0.50%             3.2 mV
-1.2 GHz      VSS     1.94%          1.06%             6.7 mV
+1.05 GHz     VDD     1.46%          1.54%             9.7 mV
+1.05 GHz     VSS     1.13%          1.87%             11.8 mV
+1.2 GHz      VDD     1.76%          1.24%             7.8 mV
+1.2 GHz      VSS     1.29%          1.71%             10.8 mV
 ===========  ======  =============  ================  ==============
 
 The block's drop is the sign-off's static analysis, with the macros at their
-full-rate power at SS, in the recorded whole run of each grade (``runs/signoff.csv``, the
-1.05 GHz run on commit ``b46dc7e`` at 95.2 mW and the 1.2 GHz run on commit
-``8122b72`` at 108.1 mW).
+full-rate power at SS, over the full-rate window of the workload, in the
+release runs of release 1.3 (commit ``f9c5c55``, at 78.0 mW and 88.4 mW;
+``runs/signoff.csv``). That power counts the macro clock gates' saving on
+the macro models, so compiled SRAMs that draw their clock energy in other
+ways would change the drop; before release 1.3, without the gates, the
+block's drop was 2.25% and 2.57% on VDD in the same windows.
 The 1.2 GHz grade draws about 8/7 of the power, so it leaves your top less
 of the limit. Build the top's grid for the grade that it will carry, or for
 the 1.2 GHz grade's share if it may carry either.
