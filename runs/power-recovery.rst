@@ -424,8 +424,8 @@ views, because the run was started with ``make GRADE=1200 signoff-run``
 alone. ``make GRADE=1200 handoff`` and ``--only rebuilt`` in the same clone
 then passed 4 of 4. DRC: the 1.05 GHz run's default draw judged 97 of the
 484 windows, and the 1.2 GHz run's default draw with ``--seed 2`` to ``4``
-judged 248, all clean (``runs/drc-windows-1.3.log`` and
-``runs/drc-windows-1.3-1200.log`` list the windows never drawn).
+judged 248, all clean. The draws on the release layouts, below, replace
+those counts in ``runs/drc-windows-1.3*``.
 
 The three slews over the limit were left by the routed-database repair,
 which made one round at 1.05 GHz: its own routing lengthened the nets that
@@ -518,6 +518,22 @@ holds the figures of the released layout:
 
 Its figures equal the release run's. The 1.2 GHz rows stay those of the
 recorded run of ``978aeb7``, whose DEF is the release's.
+
+DRC windows of the release layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside and after the release runs, ``signoff run ... --only drc --seed N
+-j 3`` ran in the release clone on both grades' layouts, two to four draws
+at a time, each with its own ``--out``, at about 20 minutes a draw:
+``--seed 2`` to ``19`` at 1.05 GHz and ``--seed 2`` to ``19`` at 1.2 GHz. With the default draw of
+each release run, 19 and 19 draws judged the two layouts, and every one
+passed with no violation. ``scripts/drc_windows.py`` counts 387 and 388
+distinct windows judged of 484, 97 and 96 never drawn, and leaves
+7 and 8 clipped windows, which fit two grid cells, out of the count
+(``runs/drc-windows-1.3.log`` and ``runs/drc-windows-1.3-1200.log`` list the
+windows never drawn, and the ``.txt`` files give each window's first draw).
+Each draw adds fewer new windows than the one before, so the last windows
+would take many more draws.
 
 Whole-run power
 ~~~~~~~~~~~~~~~
