@@ -37,19 +37,19 @@ nets around their pins and joined the pin access of a flop's output and the
 next flop's scan input on the track over the rail, which it then followed to
 the first stack:
 
-===================================================  ==================  ==========
-run                                                  crossing check      router DRC
-===================================================  ==================  ==========
-first synthesized layout                             0 of 576 pass       0
-pads thinned, runs drawn on their tracks             126 of 576 pass     167
+===================================================  ====================  ==========
+run                                                  crossing check        router DRC
+===================================================  ====================  ==========
+first synthesized layout                             0 of 576 pass         0
+pads thinned, runs drawn on their tracks             126 of 576 pass       167
 before routing
-the same, with the least M6 area kept and the        205 of 576 pass     0
+the same, with the least M6 area kept and the        205 of 576 pass       0
 crossing nets routed first
-crossing nets routed alone, runs drawn               72 runs off their   0
+crossing nets routed alone, runs drawn               72 runs off their     0
                                                      track (not checked)
-crossing nets routed alone, walls beside the         576 of 576 pass     0
+crossing nets routed alone, walls beside the         576 of 576 pass       0
 columns, copied as fixed wires
-===================================================  ==================  ==========
+===================================================  ====================  ==========
 
 The 167 violations of the second run were 164 minimum-area faults on the
 thinned M6 fills of single-cut stacks at macro edges, now drawn at the least

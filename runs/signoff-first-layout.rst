@@ -46,19 +46,19 @@ M9 straps, so their 0.6 mW each flows through a narrow path.
 Figures
 -------
 
-=====================  ============  ==========================================
-figure                 value         limit
-=====================  ============  ==========================================
-setup slack, SS        +38.0 ps      0
-hold slack, FF         +4.8 ps       0
+=====================  ==============  ==========================================
+figure                 value           limit
+=====================  ==============  ==========================================
+setup slack, SS        +38.0 ps        0
+hold slack, FF         +4.8 ps         0
 clock skew             42.8 ps
-clock slew             32.6 ps       60 ps at TT
-power (workload)       92.1 mW       none
-IR drop                9.27%         3%
-coverage               99.9% / 99.7% 90% lines and branches
-mutants                28/30, 19/20  26/30 and 14/20
-drc, lvs               0 markers     stock markers not judged
-=====================  ============  ==========================================
+clock slew             32.6 ps         60 ps at TT
+power (workload)       92.1 mW         none
+IR drop                9.27%           3%
+coverage               99.9% / 99.7%   90% lines and branches
+mutants                28/30, 19/20    26/30 and 14/20
+drc, lvs               0 markers       stock markers not judged
+=====================  ==============  ==========================================
 
 Not run or not judged: the kit has no antenna rules for ASAP7, and the DRC
 deck ran on 97 of the die's 484 windows, as the sign-off draws them.
