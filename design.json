@@ -20,6 +20,7 @@
     "rtl/mlaa_blend.sv",
     "rtl/mlaa_linebuf.sv",
     "rtl/mlaa_edgebuf.sv",
+    "rtl/mlaa_strip_settings.sv",
     "rtl/mlaa_stream_in.sv",
     "rtl/mlaa_stream_out.sv",
     "rtl/mlaa_ctrl.sv",

@@ -83,6 +83,8 @@ module gourdon_mlaa (
   logic                  set_enable;
   logic [7:0]            set_threshold;
   logic [11:0]           set_height;
+  logic [7:0]            strip_threshold;
+  logic [11:0]           strip_height;
   logic                  strip_done;
   logic                  strip_active;
   logic                  frame_error;
@@ -249,6 +251,15 @@ module gourdon_mlaa (
     .frame_error        (frame_error)
   );
 
+  // the settings that a strip's first beat was granted with
+  mlaa_strip_settings u_strip_settings (
+    .clk             (clk_core),
+    .set_threshold   (set_threshold),
+    .set_height      (set_height),
+    .strip_threshold (strip_threshold),
+    .strip_height    (strip_height)
+  );
+
   // take the input stream
   mlaa_stream_in u_stream_in (
     .clk            (clk_core),
@@ -262,7 +273,7 @@ module gourdon_mlaa (
     .pix_in_tuser   (pix_in_tuser),
     .settings_valid (settings_valid),
     .set_enable     (set_enable),
-    .set_height     (set_height),
+    .set_height     (strip_height),
     .strip_done     (strip_done),
     .strip_start    (strip_start),
     .frame_error    (input_frame_error),
@@ -281,8 +292,8 @@ module gourdon_mlaa (
     .clk            (clk_core),
     .core_rst       (core_rst),
     .test_en        (test_en),
-    .set_threshold  (set_threshold),
-    .set_height     (set_height),
+    .set_threshold  (strip_threshold),
+    .set_height     (strip_height),
     .strip_done     (strip_done),
     .strip_active   (strip_active),
     .frame_error    (frame_error),

@@ -179,7 +179,8 @@ module mlaa_ctrl #(
     end
   end
 
-  // take the active settings from the shadow copy
+  // Take the active settings from the shadow copy as it stood when the strip's
+  // first beat was granted, two cycles before strip_start.
   mlaa_clock_gate u_settings_gate (
     .clk         (clk),
     .enable      (strip_start | core_rst),

@@ -15,7 +15,7 @@ module mlaa_stream_in #(
   input  logic                pix_in_tlast,
   input  logic                pix_in_tuser,
 
-  // shadow settings
+  // shadow settings, STRIP_HEIGHT as it stood two cycles ago
   input  logic                settings_valid,
   input  logic                set_enable,
   input  logic [11:0]         set_height,
@@ -105,8 +105,12 @@ module mlaa_stream_in #(
   assign port_valid = port_seen & port_taken;
   assign pix_in_tready = tready_q & ~port_rst;
 
-  // frame the beat
-  assign start = port_valid & ~receiving & ~waiting & port_user & set_enable & settings_valid;
+  // Frame the beat. A beat taken while idle was granted pix_in_tready from the
+  // shadow copy of two cycles before this decision, with ENABLE at 1 and valid
+  // settings, so a bundle that lands in between does not undo the grant. The
+  // strip's THRESHOLD and STRIP_HEIGHT come from that same shadow copy, delayed
+  // by two cycles in mlaa_strip_settings.
+  assign start = port_valid & ~receiving & ~waiting & port_user;
   assign push = port_valid & (receiving | start);
   assign discard = port_valid & ~receiving & ~start;
   assign misframed = port_valid & receiving & (port_user | (port_last != (line_beat == 6'd63)));
@@ -242,5 +246,22 @@ module mlaa_stream_in #(
   end
 
   assign group_pixels = group_q;
+
+  // Hold the check off until the first reset, because a two-state simulation
+  // starts every flop at a random value.
+  logic       reset_seen;
+  logic [1:0] admitted;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+    admitted <= {admitted[0], set_enable & settings_valid};
+  end
+
+  // A beat decided while idle was granted while ENABLE was 1 and the settings
+  // were valid, two cycles before its decision.
+  idle_beat_admitted: assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || !reset_seen)
+    port_valid && !receiving && !waiting |-> admitted[1]);
 
 endmodule
