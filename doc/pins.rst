@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``60dd00de71fc``.
+``make pin-table`` wrote this table from the routed DEF of commit ``a304ff92b289``.
 
 =====  ========================  =====  ====  ========  ===========  ==============
 edge   pins                      layer  bits  bit 0 at  last bit at  step

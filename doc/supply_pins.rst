@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``60dd00de71fc``.
+``make pin-table`` wrote this table from the routed DEF of commit ``a304ff92b289``.
 
 =======  =====  =====  ======  =============================  ==================
 net      layer  width  straps  x of centre                    y
