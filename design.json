@@ -54,7 +54,7 @@
       "+test=registers",
       "+test=framing",
       "+test=l2 +then=soft_meets",
-      "+test=frame_end",
+      "+test=frame_end +then=enable_race",
       "+test=short_reset",
       "+test=edges",
       "+test=heights"

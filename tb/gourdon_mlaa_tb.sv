@@ -1914,6 +1914,400 @@ module gourdon_mlaa_tb;
     expect_counts(1, 0, STRIP_DONE, "after the register resets");
   endtask
 
+  // ENABLE falling against a strip's first beat. A CONTROL write of 0, a
+  // register reset alone and a CONTROL write of 0 that lands as the previous
+  // strip's last output beat is accepted each meet a first beat that tile
+  // fetch holds valid. The meeting steps by an eighth of a clk_core cycle over
+  // four cycles, from three cycles before the edge at which pix_in_tready
+  // falls for ENABLE 0. That edge is measured with no beat offered, as the
+  // mean of a few writes and of a few register resets at other clock phases,
+  // and at a strip end the last output beat is placed by the cycles measured
+  // from it to the next first beat. Every first beat taken must start a strip
+  // that completes whole on the settings that admitted it, with STRIP_DONE
+  // counted and ERROR_COUNT unchanged, and every first beat not taken must
+  // wait with pix_in_tready low until ENABLE is 1 again and then run. The
+  // register reset sends THRESHOLD and STRIP_HEIGHT values that differ from
+  // the strip's own.
+  localparam int RACE_STEPS = 8;
+  localparam int RACE_POINTS = 32;
+  localparam real RACE_LEAD = 3.0;
+  localparam int RACE_SETTLE = 40;
+  localparam int RACE_LOSS_CYCLES = 2000;
+  localparam int RACE_FALL_LIMIT = 200;
+  localparam int RACE_CALIBRATIONS = 4;
+  localparam real RACE_CFG_RESET_NS = 25.0;
+
+  realtime race_first_edge = 0;
+  int race_taken = 0;
+  int race_held = 0;
+  int race_failed = 0;
+  logic [31:0] race_strip_count = 0;
+  logic [31:0] race_error_count = 0;
+
+  // edge at which the latest first beat of a strip was taken
+  always @(strips_started) race_first_edge = core_edge_time + core_period;
+
+  // a failing meeting, shown whatever the count of errors before
+  function automatic void race_error(string text);
+    if (run_over) return;
+    errors++;
+    race_failed++;
+    $display("[%t] ERROR %s", $realtime, text);
+  endfunction
+
+  function automatic real race_cycles(realtime from, realtime to);
+    return (to - from) / core_period;
+  endfunction
+
+  // cycles with their sign
+  function automatic string race_signed(real cycles);
+    return cycles < 0.0 ? $sformatf("%.3f", cycles) : $sformatf("+%.3f", cycles);
+  endfunction
+
+  // the edge at which pix_in_tready falls from now on, unless a first beat
+  // is taken before
+  task automatic race_watch_fall(int started, output realtime fall);
+    fall = -1.0;
+    for (int k = 0; k < RACE_FALL_LIMIT && strips_started == started; k++) begin
+      @(negedge clk_core);
+      if (pix_in_tready !== 1'b1 && strips_started == started) begin
+        fall = core_edge_time;
+        return;
+      end
+    end
+  endtask
+
+  // Offer a strip's first beat from the falling edge before the first rising
+  // edge at or after a time, which the core sees as a beat offered at that time.
+  task automatic race_offer(int strip, realtime offer);
+    @(negedge clk_core);
+    while (core_edge_time + core_period < offer) @(negedge clk_core);
+    start_strip(strip, PACE_FULL);
+  endtask
+
+  // counts and interrupt after a meeting, added to the meeting's problems
+  task automatic race_counts(logic [31:0] strips, inout string problems);
+    logic [31:0] data;
+
+    cfg_cycles(10);
+    cfg_read(ADDR_STRIP_COUNT, data);
+    if (data !== strips) problems = {problems, $sformatf(" STRIP_COUNT %0d, expected %0d;", data, strips)};
+    race_strip_count = data;
+    cfg_read(ADDR_ERROR_COUNT, data);
+    if (data !== race_error_count)
+      problems = {problems, $sformatf(" ERROR_COUNT from %0d to %0d;", race_error_count, data)};
+    race_error_count = data;
+    cfg_read(ADDR_IRQ_STATUS, data);
+    if (data !== STRIP_DONE) problems = {problems, $sformatf(" IRQ_STATUS %h, expected STRIP_DONE alone;", data)};
+    clear_irq(STRIP_DONE | FRAME_ERROR);
+  endtask
+
+  // Drop the expectation of a strip whose beats were all discarded.
+  task automatic race_drop_lost(inout string problems);
+    wait_input_done();
+    problems = {problems, " no output beat, strip lost;"};
+    expected_queue.delete();
+    current_strip = -1;
+    input_closed = 0;
+  endtask
+
+  // Wait for the strip of a meeting to complete, or find it lost.
+  task automatic race_wait_strip(int done, inout string problems);
+    int waited = 0;
+    while (strips_done == done && (input_busy || waited < RACE_LOSS_CYCLES)) begin
+      @(negedge clk_core);
+      if (!input_busy) waited++;
+    end
+    if (strips_done == done) race_drop_lost(problems);
+  endtask
+
+  // Outcome of a meeting: a first beat taken before ENABLE was written 1
+  // again, or one that waits with pix_in_tready low and goes in once it is.
+  task automatic race_outcome(int started, realtime landing, realtime fall, output bit taken, inout string problems,
+                              output string text);
+    taken = strips_started != started;
+    if (taken) begin
+      race_taken++;
+      text = {"first beat taken at ", race_signed(race_cycles(landing, race_first_edge)), " cycles"};
+    end else begin
+      race_held++;
+      if (fall < 0.0) text = "first beat held";
+      else text = {"first beat held, pix_in_tready fell at ", race_signed(race_cycles(landing, fall)), " cycles"};
+      if (pix_in_tready !== 1'b0) problems = {problems, " first beat not taken with pix_in_tready high;"};
+    end
+  endtask
+
+  task automatic race_reenable(bit taken, int started, bit all_settings, int strip, inout string problems);
+    if (all_settings) begin
+      cfg_write(ADDR_THRESHOLD, strip_threshold[strip], 1);
+      cfg_write(ADDR_HEIGHT, strip_height[strip], 1);
+    end
+    cfg_write(ADDR_CONTROL, ENABLE);
+    wait_settings();
+    if (!taken) begin
+      core_cycles(4);
+      if (strips_started == started) problems = {problems, " first beat not taken once ENABLE was 1 again;"};
+    end
+  endtask
+
+  function automatic string race_point_name(string kind, int point);
+    return $sformatf("%s %0d at %s cycles", kind, point, race_signed(point / real'(RACE_STEPS) - RACE_LEAD));
+  endfunction
+
+  function automatic void race_report(string what, string text, string problems);
+    if (problems != "") race_error($sformatf("enable_race: %s: %s:%s", what, text, problems));
+    else print_progress($sformatf("%s: %s, strip complete", what, text));
+  endfunction
+
+  // CONTROL writes of 0, each taken at the next clk_cfg edge, and the mean
+  // time from the write to the edge at which pix_in_tready falls with no beat
+  // offered
+  task automatic race_calibrate_write(output realtime delay);
+    realtime take;
+    realtime fall;
+
+    delay = 0;
+    for (int k = 0; k < RACE_CALIBRATIONS; k++) begin
+      @(negedge clk_cfg);
+      take = $realtime + 5.0;
+      fork
+        begin
+          cfg_now = 1;
+          cfg_write(ADDR_CONTROL, 0);
+        end
+        race_watch_fall(strips_started, fall);
+      join
+      if (cfg_take_time != take) note_error("bench: CONTROL write taken at another edge than planned");
+      if (fall < 0.0) fail_now("pix_in_tready did not fall after a CONTROL write of 0");
+      delay += (fall - take) / RACE_CALIBRATIONS;
+      print_progress($sformatf("pix_in_tready falls %.3f ns after a CONTROL write of 0 is taken", fall - take));
+      cfg_write(ADDR_CONTROL, ENABLE);
+      wait_settings();
+    end
+  endtask
+
+  // CONTROL write of 0 against a first beat offered while idle
+  task automatic race_write_point(int strip, int point, realtime delay);
+    string what = race_point_name("CONTROL write", point);
+    string problems = "";
+    string text;
+    realtime take;
+    realtime landing;
+    realtime fall;
+    int started = strips_started;
+    int done = strips_done;
+    bit taken;
+
+    if (pix_in_tready !== 1'b1) problems = {problems, " pix_in_tready low before the write;"};
+    @(negedge clk_cfg);
+    take = $realtime + 5.0;
+    landing = take + delay;
+    fork
+      begin
+        cfg_now = 1;
+        cfg_write(ADDR_CONTROL, 0);
+      end
+      race_offer(strip, landing + (point / real'(RACE_STEPS) - RACE_LEAD) * core_period);
+      race_watch_fall(started, fall);
+    join
+    if (cfg_take_time != take) note_error("bench: CONTROL write taken at another edge than planned");
+    while ($realtime < landing + RACE_SETTLE * core_period) @(negedge clk_core);
+    race_outcome(started, landing, fall, taken, problems, text);
+    race_reenable(taken, started, 0, strip, problems);
+    race_wait_strip(done, problems);
+    race_counts(race_strip_count + 1, problems);
+    race_report(what, text, problems);
+  endtask
+
+  // a register reset alone, released at a fixed phase of clk_cfg
+  task automatic race_cfg_reset(output realtime released);
+    @(posedge clk_cfg);
+    #3.0;
+    rst_cfg_n = 1'b0;
+    #(RACE_CFG_RESET_NS);
+    release_cfg_reset_off_edge();
+    released = $realtime;
+  endtask
+
+  task automatic race_calibrate_reset(int strip, output realtime delay);
+    realtime released;
+    realtime fall;
+
+    delay = 0;
+    for (int k = 0; k < RACE_CALIBRATIONS; k++) begin
+      race_cfg_reset(released);
+      race_watch_fall(strips_started, fall);
+      if (fall < 0.0) fail_now("pix_in_tready did not fall after a register reset");
+      delay += (fall - released) / RACE_CALIBRATIONS;
+      print_progress($sformatf("pix_in_tready falls %.3f ns after rst_cfg_n rises", fall - released));
+      program_strip(strip, ENABLE);
+    end
+    cfg_read(ADDR_STRIP_COUNT, race_strip_count);
+  endtask
+
+  // register reset against a first beat offered while idle
+  task automatic race_reset_point(int strip, int point, realtime delay);
+    string what = race_point_name("register reset", point);
+    string problems = "";
+    string text;
+    realtime released;
+    realtime landing;
+    realtime fall;
+    int started = strips_started;
+    int done = strips_done;
+    bit taken;
+
+    if (pix_in_tready !== 1'b1) problems = {problems, " pix_in_tready low before the reset;"};
+    race_cfg_reset(released);
+    landing = released + delay;
+    fork
+      race_offer(strip, landing + (point / real'(RACE_STEPS) - RACE_LEAD) * core_period);
+      race_watch_fall(started, fall);
+    join
+    while ($realtime < landing + RACE_SETTLE * core_period) @(negedge clk_core);
+    race_outcome(started, landing, fall, taken, problems, text);
+    race_reenable(taken, started, 1, strip, problems);
+    race_wait_strip(done, problems);
+    race_counts(1, problems);
+    race_report(what, text, problems);
+  endtask
+
+  // Hold a strip's last output beat until released, or find the strip lost.
+  task automatic race_hold_last(int strip, int done, inout string problems);
+    int waited = 0;
+    stall_last = 1;
+    last_beat_release = 1.0e12;
+    while (!(current_strip >= 0 && current_beat == LINE_BEATS * strip_lines[strip] - 1 && pix_out_tvalid === 1'b1)
+           && strips_done == done && waited < RACE_LOSS_CYCLES) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (strips_done != done || waited == RACE_LOSS_CYCLES) problems = {problems, " last output beat not held;"};
+  endtask
+
+  // CONTROL write of 0 against the next strip's first beat, waiting while
+  // the strip before ends. Each strip's last output beat is released at a
+  // swept time, and the strip whose first beat waited is the one before at
+  // the next meeting. Meeting -1 measures the cycles from the last output beat
+  // to the next first beat with ENABLE at 1.
+  task automatic race_strip_end(int strip, realtime delay);
+    real lag = 0.0;
+    string what = "";
+    string problems;
+    string text;
+
+    program_strip(strip, ENABLE);
+    cfg_read(ADDR_STRIP_COUNT, race_strip_count);
+    start_strip(strip, PACE_FULL);
+    for (int point = -1; point < RACE_POINTS; point++) begin
+      realtime take;
+      realtime landing;
+      realtime accept;
+      int started;
+      int done;
+      bit taken;
+
+      // the strip before has all its input, the next first beat waits
+      wait_input_done();
+      started = strips_started;
+      done = strips_done;
+      problems = "";
+      start_strip(strip, PACE_FULL);
+      race_hold_last(strip, done, problems);
+      if (point < 0) begin
+        last_beat_release = 0;
+        wait_strips(done + 1);
+        while (strips_started == started) @(negedge clk_core);
+        lag = $floor(race_cycles(strip_done_time + core_period, race_first_edge) + 0.5);
+        print_progress($sformatf("next first beat taken %0.0f cycles after the last output beat", lag));
+        stall_last = 0;
+        race_strip_count++;
+        continue;
+      end
+      what = race_point_name("CONTROL write at a strip end", point);
+
+      // the write and the release of the last output beat
+      @(negedge clk_cfg);
+      take = $realtime + 5.0;
+      landing = take + delay;
+      accept = landing - lag * core_period + (point / real'(RACE_STEPS) - RACE_LEAD) * core_period;
+      last_beat_release = accept - 0.5 * core_period;
+      cfg_now = 1;
+      cfg_write(ADDR_CONTROL, 0);
+      while ($realtime < landing + RACE_SETTLE * core_period || $realtime < accept + RACE_SETTLE * core_period)
+        @(negedge clk_core);
+      if (strips_done != done + 1) problems = {problems, " last output beat not accepted;"};
+      stall_last = 0;
+      race_outcome(started, landing, -1.0, taken, problems, text);
+      text = {"last output beat accepted at ", race_signed(race_cycles(landing, strip_done_time + core_period)),
+              " cycles, ", text};
+      race_reenable(taken, started, 0, strip, problems);
+
+      // After a failed meeting the chain starts again from a new strip.
+      wait_input_done();
+      race_counts(race_strip_count + 1, problems);
+      race_report(what, text, problems);
+      if (problems != "") begin
+        problems = "";
+        race_wait_strip(strips_done, problems);
+        cfg_cycles(10);
+        cfg_read(ADDR_STRIP_COUNT, race_strip_count);
+        cfg_read(ADDR_ERROR_COUNT, race_error_count);
+        clear_irq(STRIP_DONE | FRAME_ERROR);
+        print_progress({"strips start again after a failed meeting,", problems == "" ? " the strip ran" : problems});
+        start_strip(strip, PACE_FULL);
+      end
+    end
+
+    // the last strip ends whole
+    problems = "";
+    race_wait_strip(strips_done, problems);
+    race_counts(race_strip_count + 1, problems);
+    if (problems != "") race_error({"enable_race: the strip after the last meeting:", problems});
+  endtask
+
+  // A sweep that takes every first beat, or none, has missed the edge.
+  int race_all_taken = 0;
+  int race_all_held = 0;
+  int race_all_failed = 0;
+
+  task automatic race_summary(string kind);
+    print_progress($sformatf("%s: %0d first beats taken, %0d held, %0d meetings failed", kind, race_taken, race_held,
+                             race_failed));
+    if (race_taken == 0 || race_held == 0) note_error($sformatf("%s: sweep missed the edge of ENABLE 0", kind));
+    race_all_taken += race_taken;
+    race_all_held += race_held;
+    race_all_failed += race_failed;
+    race_taken = 0;
+    race_held = 0;
+    race_failed = 0;
+  endtask
+
+  task automatic run_enable_race();
+    int strip = 1;
+    realtime write_delay;
+    realtime reset_delay;
+
+    if (strip_total < 2) fail_now($sformatf("case %s has no second strip", case_name));
+    ready_mode = READY_ALWAYS;
+    program_strip(strip, ENABLE);
+    cfg_read(ADDR_ERROR_COUNT, race_error_count);
+
+    race_calibrate_write(write_delay);
+    cfg_read(ADDR_STRIP_COUNT, race_strip_count);
+    for (int point = 0; point < RACE_POINTS; point++) race_write_point(strip, point, write_delay);
+    race_summary("CONTROL writes");
+
+    race_calibrate_reset(strip, reset_delay);
+    for (int point = 0; point < RACE_POINTS; point++) race_reset_point(strip, point, reset_delay);
+    race_summary("register resets");
+
+    race_strip_end(strip, write_delay);
+    race_summary("CONTROL writes at a strip end");
+    print_progress($sformatf("%0d meetings, %0d first beats taken, %0d held, %0d failed", 3 * RACE_POINTS,
+                             race_all_taken, race_all_held, race_all_failed));
+  endtask
+
   // case of each run, unless +case names one
   function automatic string default_case(string name);
     case (name)
@@ -1930,6 +2324,7 @@ module gourdon_mlaa_tb;
       "soft_reset": return "random1";
       "soft_recovery": return "random1";
       "soft_meets": return "small";
+      "enable_race": return "small";
       default: return "workload";
     endcase
   endfunction
@@ -2012,6 +2407,15 @@ module gourdon_mlaa_tb;
     cfg_take_time = 0;
     l2_on = 0;
     l2_checked = 0;
+
+    race_taken = 0;
+    race_held = 0;
+    race_failed = 0;
+    race_strip_count = 0;
+    race_error_count = 0;
+    race_all_taken = 0;
+    race_all_held = 0;
+    race_all_failed = 0;
   endtask
 
   // Assert both resets with quiet inputs, load the case and release the
@@ -2065,6 +2469,7 @@ module gourdon_mlaa_tb;
       "soft_reset": run_soft_reset();
       "soft_recovery": run_soft_recovery();
       "soft_meets": run_soft_meets();
+      "enable_race": run_enable_race();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 
