@@ -186,9 +186,9 @@ module mlaa_cdc_bundle_tb;
   endtask
 
   // Rule 1: the sample must not change in the last clk_core period before a
-  // clk_cfg edge that takes it. The edge takes it where sample_capture is high
-  // outside a register reset, which the register side's state before the
-  // edge decides, so that state is read at the falling edge before.
+  // clk_cfg edge that takes it, any edge where sample_capture is high, also
+  // in a register reset. The register side's state before the edge decides
+  // it, so that state is read at the falling edge before.
   realtime sample_change_time = 0;
   realtime take_edge_time = -1.0;
   bit      take_due = 1'b0;
@@ -205,7 +205,7 @@ module mlaa_cdc_bundle_tb;
   end
 
   always @(negedge clk_cfg) begin
-    take_due = u_cdc.sample_capture === 1'b1 && cfg_rst === 1'b0;
+    take_due = u_cdc.sample_capture === 1'b1;
   end
 
   always @(posedge clk_cfg) begin
