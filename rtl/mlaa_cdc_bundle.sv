@@ -50,7 +50,6 @@ module mlaa_cdc_bundle (
   logic        sample_capture;
   logic        sample_fresh;
   logic        sample_seen;
-  logic        sample_armed;
   logic        sample_valid;
   logic        sample_active;
   logic [15:0] sample_count;
@@ -59,10 +58,9 @@ module mlaa_cdc_bundle (
   logic        received_active;
   logic [15:0] received_count;
 
-  // The register side is held from the fall of rst_cfg_n until cfg_rst ends. At power-up
-  // its handshake flops need a few clk_cfg cycles to leave their unknown state, and the
-  // core may be out of reset by then, so its requests are held low towards the core and
-  // the status acknowledge is held high.
+  // Hold the register side's requests low towards the core from the fall of rst_cfg_n
+  // until cfg_rst ends. At power-up those flops need a few clk_cfg cycles to leave their
+  // unknown state, and the core may be out of reset by then.
   assign cfg_held = ~rst_cfg_n | cfg_rst;
 
   // settings bundle into the core
@@ -155,9 +153,11 @@ module mlaa_cdc_bundle (
   // sample is loaded only while request and acknowledge are both low, and it is held from
   // the request until the acknowledge. A core reset neither clears the request nor loads
   // the sample, so a handshake under way finishes with the sample loaded before the reset,
-  // and the first sample after it follows. A register side in reset acknowledges at once,
-  // which also gives the request a known value at power-up.
-  assign sample_ack_crossing = sample_ack | cfg_held;
+  // and the first sample after it follows. While cfg_rst holds the register side, it
+  // acknowledges at once, which also gives the request a known value at power-up. The
+  // acknowledge is forced by cfg_rst alone, not by rst_cfg_n, because the register side
+  // still takes samples in the two clk_cfg cycles before cfg_rst rises.
+  assign sample_ack_crossing = sample_ack | cfg_rst;
 
   mlaa_sync u_sample_ack_sync (
     .clk (clk_core),
@@ -190,10 +190,7 @@ module mlaa_cdc_bundle (
     .q   (sample_req_cfg)
   );
 
-  // A request already high as the register side leaves reset may be one that its held
-  // acknowledge has ended, with a new sample loading behind it, so the register side takes
-  // a sample only on a request that it has seen rise.
-  assign sample_capture = sample_req_cfg & ~sample_ack & sample_armed;
+  assign sample_capture = sample_req_cfg & ~sample_ack;
 
   // mirror of the request, for the same reason as the bundle acknowledge
   always_ff @(posedge clk_cfg) begin
@@ -206,12 +203,8 @@ module mlaa_cdc_bundle (
       received_active <= 1'b0;
       received_count <= '0;
       sample_fresh <= 1'b0;
-      sample_armed <= 1'b0;
     end else begin
       sample_fresh <= sample_capture;
-      if (!sample_req_cfg) begin
-        sample_armed <= 1'b1;
-      end
       if (sample_capture) begin
         received_valid <= sample_valid;
         received_active <= sample_active;
