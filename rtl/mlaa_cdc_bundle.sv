@@ -153,11 +153,13 @@ module mlaa_cdc_bundle (
   // sample is loaded only while request and acknowledge are both low, and it is held from
   // the request until the acknowledge. A core reset neither clears the request nor loads
   // the sample, so a handshake under way finishes with the sample loaded before the reset,
-  // and the first sample after it follows. While cfg_rst holds the register side, it
-  // acknowledges at once, which also gives the request a known value at power-up. The
-  // acknowledge is forced by cfg_rst alone, not by rst_cfg_n, because the register side
-  // still takes samples in the two clk_cfg cycles before cfg_rst rises.
-  assign sample_ack_crossing = sample_ack | cfg_rst;
+  // and the first sample after it follows.
+  // The acknowledge is held low while rst_cfg_n is low, when the register side's flops may
+  // still be unknown, and is forced high while cfg_rst holds the register side and
+  // rst_cfg_n is high, which gives the request a known value at power-up. A held low
+  // acknowledge only delays the core. A forced high one starts no sample, and the register
+  // side takes none until cfg_rst ends, by when the dropped request has crossed.
+  assign sample_ack_crossing = rst_cfg_n & (sample_ack | cfg_rst);
 
   mlaa_sync u_sample_ack_sync (
     .clk (clk_core),

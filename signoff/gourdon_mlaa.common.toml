@@ -90,12 +90,12 @@ reason = "request of the status handshake, two flops into clk_cfg"
 scheme = "synchroniser"
 from = ["u_cdc.sample_ack"]
 gated_by = ["u_cfg_reset.reset_4_n"]
-reason = "acknowledge of the status handshake, two flops into clk_core, held high while the register block is in reset"
+reason = "acknowledge of the status handshake, two flops into clk_core, held low while rst_cfg_n is low and high while cfg_rst alone holds the register block"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.sample_valid", "u_cdc.sample_active", "u_cdc.sample_count"]
-reason = "status sample, loaded only while request and acknowledge are both low, held from the request until the acknowledge across a core reset, and taken on a rise of the synchronized request"
+reason = "status sample, loaded only while request and acknowledge are both low, held from the request until the acknowledge across a core reset, and taken on the synchronized request"
 
 # Resets
 [[crossing]]
