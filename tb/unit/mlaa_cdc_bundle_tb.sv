@@ -27,6 +27,17 @@ module mlaa_cdc_bundle_tb;
   localparam real CFG_RESET_NS = 25.0;
   localparam int BOTH_PHASES = 24;
 
+  // Register resets under a status request that has just risen, with a core
+  // reset whose end steps over two clk_core periods before the first clk_cfg
+  // edge after the register reset. The register reset falls this long before
+  // the clk_cfg edge after the request, and rises this long before or after
+  // it.
+  localparam real RISEN_FALL_NS = 1.5;
+  localparam real RISEN_RISE_BEFORE_NS = 0.3;
+  localparam real RISEN_RISE_AFTER_NS = 1.0;
+  localparam int RISEN_STEPS = 20;
+  localparam real RISEN_STEP_NS = 0.1;
+
   // A count that the register side takes must be one that the core held
   // within this time.
   localparam real HISTORY_NS = 150.0;
@@ -132,6 +143,11 @@ module mlaa_cdc_bundle_tb;
     #(cfg_phase);
     forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
   end
+
+  // last clk_cfg edge, for the directed register resets
+  realtime cfg_edge_time = 0;
+
+  always @(posedge clk_cfg) cfg_edge_time = $realtime;
 
   // Register block reset as the reset synchronizer gives it: two flops with
   // asynchronous clear, then two plain flops.
@@ -347,6 +363,132 @@ module mlaa_cdc_bundle_tb;
       check(cfg_error_count === 16'd0, $sformatf("%s: ERROR_COUNT %0d after the reset", what, cfg_error_count));
   endtask
 
+  // Register reset under a rising request. The request rises between the
+  // clk_cfg edges E_a and E_b, and rst_cfg_n falls just before E_b, so that
+  // the request's first stage sees it at E_b. A core reset starts at the next
+  // clk_core edge. The register block's reset rises at E_b+1 and ends at E_r,
+  // the fourth clk_cfg edge after rst_cfg_n rises, and the core reset ends at
+  // the first clk_core edge after release_time.
+  //
+  // When rst_cfg_n rises before E_b, the register reset lasts two cycles and
+  // the core drops the request only after E_b+1, so the register side's own
+  // acknowledge stays high until E_r+1 and no new sample can load before it.
+  // Only the other set can load one just before E_r+1.
+  int risen_loads = 0;
+  int early_loads = 0;
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  function automatic bit same_time(input realtime first, input realtime second);
+    return first - second < 0.0005 && second - first < 0.0005;
+  endfunction
+
+  task automatic risen_round(input bit rise_after_b, input int step, input int count);
+    string   what = $sformatf("register reset rising %s E_b, step %0d", rise_after_b ? "after" : "before", step);
+    realtime request_time;
+    realtime edge_a;
+    realtime edge_b;
+    realtime fall_time;
+    realtime rise_time;
+    realtime edge_r;
+    realtime next_edge;
+    realtime release_time;
+    realtime drop_time = -1.0;
+    realtime load_time = -1.0;
+    realtime reset_start = -1.0;
+    realtime reset_end = -1.0;
+    bit      seen_at_a;
+    bit      seen_at_b;
+    logic    request_cfg;
+    logic    acknowledge;
+    logic    capture;
+
+    count_errors(count, what);
+
+    // place every event from the request's rise
+    @(posedge u_cdc.sample_req);
+    request_time = $realtime;
+    edge_a = cfg_edge_time;
+    edge_b = edge_a + CFG_PERIOD;
+    fall_time = edge_b - RISEN_FALL_NS;
+    rise_time = rise_after_b ? edge_b + RISEN_RISE_AFTER_NS : edge_b - RISEN_RISE_BEFORE_NS;
+    edge_r = edge_b + (rise_after_b ? 4 : 3) * CFG_PERIOD;
+    next_edge = edge_r + CFG_PERIOD;
+    release_time = next_edge - 3.0 * CORE_PERIOD + step * RISEN_STEP_NS;
+    seen_at_a = ~u_cdc.u_sample_req_sync.chain[1];
+
+    fork
+      // drive both resets
+      begin
+        wait_until(fall_time);
+        rst_cfg_n = 1'b0;
+        @(posedge clk_core);
+        core_rst <= 1'b1;
+        strip_active <= 1'b0;
+        wait_until(rise_time);
+        rst_cfg_n = 1'b1;
+        wait_until(release_time);
+        @(posedge clk_core);
+        core_rst <= 1'b0;
+        release_time = $realtime;
+      end
+
+      // time the request's drop
+      begin
+        @(negedge u_cdc.sample_req);
+        drop_time = $realtime;
+      end
+
+      // read the first stage at E_b
+      begin
+        wait_until(edge_b + 0.01);
+        seen_at_b = ~u_cdc.u_sample_req_sync.chain[1];
+      end
+
+      // time the register block's reset
+      begin
+        @(posedge cfg_rst);
+        reset_start = cfg_edge_time;
+        @(negedge cfg_rst);
+        reset_end = cfg_edge_time;
+      end
+
+      // time the first sample after the core reset
+      begin
+        wait_until(edge_b + 0.01);
+        @(u_cdc.sample_valid or u_cdc.sample_active or u_cdc.sample_count);
+        load_time = $realtime;
+      end
+
+      // read the register side between E_r and E_r+1
+      begin
+        wait_until(next_edge - CFG_PERIOD / 2.0);
+        request_cfg = u_cdc.sample_req_cfg;
+        acknowledge = u_cdc.sample_ack;
+        capture = u_cdc.sample_capture;
+        wait_until(next_edge + 0.01);
+      end
+    join
+
+    $display("cdc bench: step %0d, E_b %t, request %.3f, rst_cfg_n %.3f to %.3f, request dropped %.3f, cfg_rst %t to E_r %t",
+             step, edge_b, request_time - edge_b, fall_time - edge_b, rise_time - edge_b, drop_time - edge_b,
+             reset_start, reset_end);
+    $display("cdc bench: step %0d, core reset ends %t, new sample %.3f from E_r+1 %t, sample_req_cfg %b sample_ack %b sample_capture %b",
+             step, release_time, load_time - next_edge, next_edge, request_cfg, acknowledge, capture);
+    check(!seen_at_a && seen_at_b, $sformatf("%s: request not seen rising at E_b by the first stage", what));
+    check(same_time(reset_start, edge_b + CFG_PERIOD) && same_time(reset_end, edge_r),
+          $sformatf("%s: register block reset from %t to %t, expected %t to %t", what, reset_start, reset_end,
+                    edge_b + CFG_PERIOD, edge_r));
+    check(request_cfg === 1'b0, $sformatf("%s: request still seen high as the register side left reset", what));
+    if (load_time < next_edge) early_loads++;
+    if (load_time > next_edge - CORE_PERIOD && load_time < next_edge) risen_loads++;
+
+    wait_report(what);
+    check(cfg_error_count === 16'd0, $sformatf("%s: ERROR_COUNT %0d after the reset", what, cfg_error_count));
+  endtask
+
   task automatic summary(input string what, input int resets);
     $display("cdc bench: %s, %0d resets, %0d sample takes, nearest change %.3f ns before a take, %0d within %.3f ns",
              what, resets, takes, closest_take, close_takes, CORE_PERIOD);
@@ -390,6 +532,20 @@ module mlaa_cdc_bundle_tb;
                       ((phase / 2) % 6) * 9.1 - 12.0, 3 + (phase % 5));
     summary("register resets with core resets", BOTH_PHASES);
 
+    // register resets under a rising request, the core reset's end stepped
+    for (int rise_after_b = 0; rise_after_b < 2; rise_after_b++) begin
+      risen_loads = 0;
+      early_loads = 0;
+      for (int step = 0; step < RISEN_STEPS; step++)
+        risen_round(rise_after_b, step, 3 + (step % 5));
+      summary($sformatf("register resets rising %s E_b", rise_after_b ? "after" : "before"), RISEN_STEPS);
+      $display("cdc bench: %0d of %0d new samples loaded before E_r+1, %0d less than %.3f ns before it", early_loads,
+               RISEN_STEPS, risen_loads, CORE_PERIOD);
+      if (rise_after_b)
+        check(risen_loads > 0, "no new sample loaded less than one clk_core period before E_r+1");
+      else
+        check(early_loads == 0, $sformatf("%0d new samples loaded before E_r+1, expected none", early_loads));
+    end
     running = 1'b0;
     if (errors == 0) begin
       $display("BENCH PASS");
