@@ -38,6 +38,13 @@ module mlaa_cdc_bundle_tb;
   localparam int RISEN_STEPS = 20;
   localparam real RISEN_STEP_NS = 0.1;
 
+  // Register resets of 3 ns that end 0.5 to 4.4 ns before the clk_cfg edge
+  // that takes the status request, in 0.1 ns steps
+  localparam int GAP_STEPS = 40;
+  localparam real GAP_WIDTH_NS = 3.0;
+  localparam real GAP_FIRST_NS = 0.5;
+  localparam real GAP_STEP_NS = 0.1;
+
   // A count that the register side takes must be one that the core held
   // within this time.
   localparam real HISTORY_NS = 150.0;
@@ -76,6 +83,7 @@ module mlaa_cdc_bundle_tb;
 
   int          errors = 0;
   bit          running = 1'b0;
+  string       round_name = "power-up";
 
   mlaa_cdc_bundle u_cdc (
     .clk_cfg            (clk_cfg),
@@ -216,12 +224,27 @@ module mlaa_cdc_bundle_tb;
     sample_change_time = $realtime;
     if (running && $realtime == take_edge_time) begin
       close_takes++;
-      check(1'b0, "status sample changed 0.000 ns before the clk_cfg edge that takes it");
+      check(1'b0, $sformatf("status sample changed 0.000 ns before the clk_cfg edge that takes it (%s)", round_name));
     end
   end
 
   always @(negedge clk_cfg) begin
     take_due = u_cdc.sample_capture === 1'b1;
+  end
+
+  // Check that sample_capture changes only at rising clk_cfg edges. Rule 1
+  // reads it at the falling edge before, so a term that changes it in between,
+  // such as an asynchronous reset, would make rule 1 miss a take or invent one.
+  realtime capture_changes[$];
+
+  always @(u_cdc.sample_capture) capture_changes.push_back($realtime);
+
+  always @(negedge clk_cfg) begin
+    foreach (capture_changes[k])
+      if (running && capture_changes[k] != cfg_edge_time)
+        check(1'b0, $sformatf("sample_capture changed at %t, away from a rising clk_cfg edge (%s)",
+                              capture_changes[k], round_name));
+    capture_changes.delete();
   end
 
   always @(posedge clk_cfg) begin
@@ -233,7 +256,8 @@ module mlaa_cdc_bundle_tb;
       if (gap < closest_take) closest_take = gap;
       if (gap < CORE_PERIOD) begin
         close_takes++;
-        check(1'b0, $sformatf("status sample changed %.3f ns before the clk_cfg edge that takes it", gap));
+        check(1'b0, $sformatf("status sample changed %.3f ns before the clk_cfg edge that takes it (%s)", gap,
+                              round_name));
       end
     end
   end
@@ -246,11 +270,11 @@ module mlaa_cdc_bundle_tb;
   always @(negedge clk_cfg) begin
     if (running) begin
       check(!$isunknown({cfg_error_event, cfg_error_count, cfg_sample_valid}),
-            "unknown status on the register side");
+            $sformatf("unknown status on the register side (%s)", round_name));
       if (cfg_error_event === 1'b1) begin
         events++;
-        check(event_allowed, $sformatf("FRAME_ERROR event after a reset with no framing error, ERROR_COUNT %0d",
-                                       cfg_error_count));
+        check(event_allowed, $sformatf("FRAME_ERROR event after a reset with no framing error, ERROR_COUNT %0d (%s)",
+                                       cfg_error_count, round_name));
       end
     end
   end
@@ -288,8 +312,8 @@ module mlaa_cdc_bundle_tb;
     taken_from_sample = u_cdc.sample_fresh === 1'b1 && cfg_rst === 1'b0;
     #0.01;
     if (running && taken_from_sample && cfg_error_count !== count_was)
-      check(core_held(int'(cfg_error_count)), $sformatf("ERROR_COUNT took %0d, which the core did not hold",
-                                                        cfg_error_count));
+      check(core_held(int'(cfg_error_count)), $sformatf("ERROR_COUNT took %0d, which the core did not hold (%s)",
+                                                        cfg_error_count, round_name));
   end
 
   // wait for the register side to show the core's settings and count
@@ -310,6 +334,7 @@ module mlaa_cdc_bundle_tb;
   int events_before;
 
   task automatic count_errors(input int count, input string what);
+    round_name = what;
     events_before = events;
     event_allowed = 1'b1;
     framing_errors(count);
@@ -489,6 +514,60 @@ module mlaa_cdc_bundle_tb;
     check(cfg_error_count === 16'd0, $sformatf("%s: ERROR_COUNT %0d after the reset", what, cfg_error_count));
   endtask
 
+  // Register reset between the first stage's first sight of the request and
+  // the edge that takes it (E_t). The register block's reset rises only at
+  // E_t+1, so the register side still takes the request at E_t, and a core
+  // that dropped its request on the pulse alone would load a new sample just
+  // before it. A core reset or a framing error under the pulse makes that
+  // sample differ from the one being taken.
+  task automatic gap_round(input bit with_core_reset, input int step, input int count);
+    string   what = $sformatf("register reset before the take with a %s, step %0d",
+                              with_core_reset ? "core reset" : "framing error", step);
+    realtime take_edge;
+    realtime rise_time;
+    realtime reset_start = -1.0;
+
+    count_errors(count, what);
+
+    // place the pulse from the request's rise
+    @(posedge u_cdc.sample_req);
+    take_edge = cfg_edge_time + 3 * CFG_PERIOD;
+    rise_time = take_edge - GAP_FIRST_NS - step * GAP_STEP_NS;
+    event_allowed = !with_core_reset;
+
+    fork
+      begin
+        wait_until(rise_time - GAP_WIDTH_NS);
+        rst_cfg_n = 1'b0;
+        wait_until(rise_time);
+        rst_cfg_n = 1'b1;
+      end
+
+      begin
+        wait_until(rise_time - GAP_WIDTH_NS);
+        if (with_core_reset) core_reset(2);
+        else framing_errors(1);
+      end
+
+      begin
+        @(posedge cfg_rst);
+        reset_start = cfg_edge_time;
+      end
+    join
+
+    $display("cdc bench: step %0d, E_t %t, rst_cfg_n %.3f to %.3f, last sample change %.3f", step, take_edge,
+             rise_time - GAP_WIDTH_NS - take_edge, rise_time - take_edge, sample_change_time - take_edge);
+    check(same_time(take_edge_time, take_edge),
+          $sformatf("%s: register side took no sample at E_t %t", what, take_edge));
+    check(same_time(reset_start, take_edge + CFG_PERIOD),
+          $sformatf("%s: register block reset from %t, expected %t", what, reset_start, take_edge + CFG_PERIOD));
+
+    wait_report(what);
+    if (with_core_reset)
+      check(cfg_error_count === 16'd0, $sformatf("%s: ERROR_COUNT %0d after the reset", what, cfg_error_count));
+    event_allowed = 1'b0;
+  endtask
+
   task automatic summary(input string what, input int resets);
     $display("cdc bench: %s, %0d resets, %0d sample takes, nearest change %.3f ns before a take, %0d within %.3f ns",
              what, resets, takes, closest_take, close_takes, CORE_PERIOD);
@@ -545,6 +624,14 @@ module mlaa_cdc_bundle_tb;
         check(risen_loads > 0, "no new sample loaded less than one clk_core period before E_r+1");
       else
         check(early_loads == 0, $sformatf("%0d new samples loaded before E_r+1, expected none", early_loads));
+    end
+
+    // register resets just before the take, under a core reset or a framing error
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int step = 0; step < GAP_STEPS; step++)
+        gap_round(variant == 0, step, 3 + (step % 5));
+      summary($sformatf("register resets before the take with a %s", variant == 0 ? "core reset" : "framing error"),
+              GAP_STEPS);
     end
     running = 1'b0;
     if (errors == 0) begin
