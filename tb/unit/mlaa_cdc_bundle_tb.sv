@@ -27,6 +27,24 @@ module mlaa_cdc_bundle_tb;
   localparam real CFG_RESET_NS = 25.0;
   localparam int BOTH_PHASES = 24;
 
+  // Register resets under a status request that has just risen, with a core
+  // reset whose end steps over two clk_core periods before the first clk_cfg
+  // edge after the register reset. The register reset falls this long before
+  // the clk_cfg edge after the request, and rises this long before or after
+  // it.
+  localparam real RISEN_FALL_NS = 1.5;
+  localparam real RISEN_RISE_BEFORE_NS = 0.3;
+  localparam real RISEN_RISE_AFTER_NS = 1.0;
+  localparam int RISEN_STEPS = 20;
+  localparam real RISEN_STEP_NS = 0.1;
+
+  // Register resets of 3 ns that end 0.5 to 4.4 ns before the clk_cfg edge
+  // that takes the status request, in 0.1 ns steps
+  localparam int GAP_STEPS = 40;
+  localparam real GAP_WIDTH_NS = 3.0;
+  localparam real GAP_FIRST_NS = 0.5;
+  localparam real GAP_STEP_NS = 0.1;
+
   // A count that the register side takes must be one that the core held
   // within this time.
   localparam real HISTORY_NS = 150.0;
@@ -65,6 +83,7 @@ module mlaa_cdc_bundle_tb;
 
   int          errors = 0;
   bit          running = 1'b0;
+  string       round_name = "power-up";
 
   mlaa_cdc_bundle u_cdc (
     .clk_cfg            (clk_cfg),
@@ -133,6 +152,11 @@ module mlaa_cdc_bundle_tb;
     forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
   end
 
+  // last clk_cfg edge, for the directed register resets
+  realtime cfg_edge_time = 0;
+
+  always @(posedge clk_cfg) cfg_edge_time = $realtime;
+
   // Register block reset as the reset synchronizer gives it: two flops with
   // asynchronous clear, then two plain flops.
   logic [1:0] cfg_release = 2'b00;
@@ -200,12 +224,27 @@ module mlaa_cdc_bundle_tb;
     sample_change_time = $realtime;
     if (running && $realtime == take_edge_time) begin
       close_takes++;
-      check(1'b0, "status sample changed 0.000 ns before the clk_cfg edge that takes it");
+      check(1'b0, $sformatf("status sample changed 0.000 ns before the clk_cfg edge that takes it (%s)", round_name));
     end
   end
 
   always @(negedge clk_cfg) begin
     take_due = u_cdc.sample_capture === 1'b1;
+  end
+
+  // Check that sample_capture changes only at rising clk_cfg edges. Rule 1
+  // reads it at the falling edge before, so a term that changes it in between,
+  // such as an asynchronous reset, would make rule 1 miss a take or invent one.
+  realtime capture_changes[$];
+
+  always @(u_cdc.sample_capture) capture_changes.push_back($realtime);
+
+  always @(negedge clk_cfg) begin
+    foreach (capture_changes[k])
+      if (running && capture_changes[k] != cfg_edge_time)
+        check(1'b0, $sformatf("sample_capture changed at %t, away from a rising clk_cfg edge (%s)",
+                              capture_changes[k], round_name));
+    capture_changes.delete();
   end
 
   always @(posedge clk_cfg) begin
@@ -217,7 +256,8 @@ module mlaa_cdc_bundle_tb;
       if (gap < closest_take) closest_take = gap;
       if (gap < CORE_PERIOD) begin
         close_takes++;
-        check(1'b0, $sformatf("status sample changed %.3f ns before the clk_cfg edge that takes it", gap));
+        check(1'b0, $sformatf("status sample changed %.3f ns before the clk_cfg edge that takes it (%s)", gap,
+                              round_name));
       end
     end
   end
@@ -230,11 +270,11 @@ module mlaa_cdc_bundle_tb;
   always @(negedge clk_cfg) begin
     if (running) begin
       check(!$isunknown({cfg_error_event, cfg_error_count, cfg_sample_valid}),
-            "unknown status on the register side");
+            $sformatf("unknown status on the register side (%s)", round_name));
       if (cfg_error_event === 1'b1) begin
         events++;
-        check(event_allowed, $sformatf("FRAME_ERROR event after a reset with no framing error, ERROR_COUNT %0d",
-                                       cfg_error_count));
+        check(event_allowed, $sformatf("FRAME_ERROR event after a reset with no framing error, ERROR_COUNT %0d (%s)",
+                                       cfg_error_count, round_name));
       end
     end
   end
@@ -272,8 +312,8 @@ module mlaa_cdc_bundle_tb;
     taken_from_sample = u_cdc.sample_fresh === 1'b1 && cfg_rst === 1'b0;
     #0.01;
     if (running && taken_from_sample && cfg_error_count !== count_was)
-      check(core_held(int'(cfg_error_count)), $sformatf("ERROR_COUNT took %0d, which the core did not hold",
-                                                        cfg_error_count));
+      check(core_held(int'(cfg_error_count)), $sformatf("ERROR_COUNT took %0d, which the core did not hold (%s)",
+                                                        cfg_error_count, round_name));
   end
 
   // wait for the register side to show the core's settings and count
@@ -294,6 +334,7 @@ module mlaa_cdc_bundle_tb;
   int events_before;
 
   task automatic count_errors(input int count, input string what);
+    round_name = what;
     events_before = events;
     event_allowed = 1'b1;
     framing_errors(count);
@@ -347,6 +388,186 @@ module mlaa_cdc_bundle_tb;
       check(cfg_error_count === 16'd0, $sformatf("%s: ERROR_COUNT %0d after the reset", what, cfg_error_count));
   endtask
 
+  // Register reset under a rising request. The request rises between the
+  // clk_cfg edges E_a and E_b, and rst_cfg_n falls just before E_b, so that
+  // the request's first stage sees it at E_b. A core reset starts at the next
+  // clk_core edge. The register block's reset rises at E_b+1 and ends at E_r,
+  // the fourth clk_cfg edge after rst_cfg_n rises, and the core reset ends at
+  // the first clk_core edge after release_time.
+  //
+  // When rst_cfg_n rises before E_b, the register reset lasts two cycles and
+  // the core drops the request only after E_b+1, so the register side's own
+  // acknowledge stays high until E_r+1 and no new sample can load before it.
+  // Only the other set can load one just before E_r+1.
+  int risen_loads = 0;
+  int early_loads = 0;
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  function automatic bit same_time(input realtime first, input realtime second);
+    return first - second < 0.0005 && second - first < 0.0005;
+  endfunction
+
+  task automatic risen_round(input bit rise_after_b, input int step, input int count);
+    string   what = $sformatf("register reset rising %s E_b, step %0d", rise_after_b ? "after" : "before", step);
+    realtime request_time;
+    realtime edge_a;
+    realtime edge_b;
+    realtime fall_time;
+    realtime rise_time;
+    realtime edge_r;
+    realtime next_edge;
+    realtime release_time;
+    realtime drop_time = -1.0;
+    realtime load_time = -1.0;
+    realtime reset_start = -1.0;
+    realtime reset_end = -1.0;
+    bit      seen_at_a;
+    bit      seen_at_b;
+    logic    request_cfg;
+    logic    acknowledge;
+    logic    capture;
+
+    count_errors(count, what);
+
+    // place every event from the request's rise
+    @(posedge u_cdc.sample_req);
+    request_time = $realtime;
+    edge_a = cfg_edge_time;
+    edge_b = edge_a + CFG_PERIOD;
+    fall_time = edge_b - RISEN_FALL_NS;
+    rise_time = rise_after_b ? edge_b + RISEN_RISE_AFTER_NS : edge_b - RISEN_RISE_BEFORE_NS;
+    edge_r = edge_b + (rise_after_b ? 4 : 3) * CFG_PERIOD;
+    next_edge = edge_r + CFG_PERIOD;
+    release_time = next_edge - 3.0 * CORE_PERIOD + step * RISEN_STEP_NS;
+    seen_at_a = ~u_cdc.u_sample_req_sync.chain[1];
+
+    fork
+      // drive both resets
+      begin
+        wait_until(fall_time);
+        rst_cfg_n = 1'b0;
+        @(posedge clk_core);
+        core_rst <= 1'b1;
+        strip_active <= 1'b0;
+        wait_until(rise_time);
+        rst_cfg_n = 1'b1;
+        wait_until(release_time);
+        @(posedge clk_core);
+        core_rst <= 1'b0;
+        release_time = $realtime;
+      end
+
+      // time the request's drop
+      begin
+        @(negedge u_cdc.sample_req);
+        drop_time = $realtime;
+      end
+
+      // read the first stage at E_b
+      begin
+        wait_until(edge_b + 0.01);
+        seen_at_b = ~u_cdc.u_sample_req_sync.chain[1];
+      end
+
+      // time the register block's reset
+      begin
+        @(posedge cfg_rst);
+        reset_start = cfg_edge_time;
+        @(negedge cfg_rst);
+        reset_end = cfg_edge_time;
+      end
+
+      // time the first sample after the core reset
+      begin
+        wait_until(edge_b + 0.01);
+        @(u_cdc.sample_valid or u_cdc.sample_active or u_cdc.sample_count);
+        load_time = $realtime;
+      end
+
+      // read the register side between E_r and E_r+1
+      begin
+        wait_until(next_edge - CFG_PERIOD / 2.0);
+        request_cfg = u_cdc.sample_req_cfg;
+        acknowledge = u_cdc.sample_ack;
+        capture = u_cdc.sample_capture;
+        wait_until(next_edge + 0.01);
+      end
+    join
+
+    $display("cdc bench: step %0d, E_b %t, request %.3f, rst_cfg_n %.3f to %.3f, request dropped %.3f, cfg_rst %t to E_r %t",
+             step, edge_b, request_time - edge_b, fall_time - edge_b, rise_time - edge_b, drop_time - edge_b,
+             reset_start, reset_end);
+    $display("cdc bench: step %0d, core reset ends %t, new sample %.3f from E_r+1 %t, sample_req_cfg %b sample_ack %b sample_capture %b",
+             step, release_time, load_time - next_edge, next_edge, request_cfg, acknowledge, capture);
+    check(!seen_at_a && seen_at_b, $sformatf("%s: request not seen rising at E_b by the first stage", what));
+    check(same_time(reset_start, edge_b + CFG_PERIOD) && same_time(reset_end, edge_r),
+          $sformatf("%s: register block reset from %t to %t, expected %t to %t", what, reset_start, reset_end,
+                    edge_b + CFG_PERIOD, edge_r));
+    check(request_cfg === 1'b0, $sformatf("%s: request still seen high as the register side left reset", what));
+    if (load_time < next_edge) early_loads++;
+    if (load_time > next_edge - CORE_PERIOD && load_time < next_edge) risen_loads++;
+
+    wait_report(what);
+    check(cfg_error_count === 16'd0, $sformatf("%s: ERROR_COUNT %0d after the reset", what, cfg_error_count));
+  endtask
+
+  // Register reset between the first stage's first sight of the request and
+  // the edge that takes it (E_t). The register block's reset rises only at
+  // E_t+1, so the register side still takes the request at E_t, and a core
+  // that dropped its request on the pulse alone would load a new sample just
+  // before it. A core reset or a framing error under the pulse makes that
+  // sample differ from the one being taken.
+  task automatic gap_round(input bit with_core_reset, input int step, input int count);
+    string   what = $sformatf("register reset before the take with a %s, step %0d",
+                              with_core_reset ? "core reset" : "framing error", step);
+    realtime take_edge;
+    realtime rise_time;
+    realtime reset_start = -1.0;
+
+    count_errors(count, what);
+
+    // place the pulse from the request's rise
+    @(posedge u_cdc.sample_req);
+    take_edge = cfg_edge_time + 3 * CFG_PERIOD;
+    rise_time = take_edge - GAP_FIRST_NS - step * GAP_STEP_NS;
+    event_allowed = !with_core_reset;
+
+    fork
+      begin
+        wait_until(rise_time - GAP_WIDTH_NS);
+        rst_cfg_n = 1'b0;
+        wait_until(rise_time);
+        rst_cfg_n = 1'b1;
+      end
+
+      begin
+        wait_until(rise_time - GAP_WIDTH_NS);
+        if (with_core_reset) core_reset(2);
+        else framing_errors(1);
+      end
+
+      begin
+        @(posedge cfg_rst);
+        reset_start = cfg_edge_time;
+      end
+    join
+
+    $display("cdc bench: step %0d, E_t %t, rst_cfg_n %.3f to %.3f, last sample change %.3f", step, take_edge,
+             rise_time - GAP_WIDTH_NS - take_edge, rise_time - take_edge, sample_change_time - take_edge);
+    check(same_time(take_edge_time, take_edge),
+          $sformatf("%s: register side took no sample at E_t %t", what, take_edge));
+    check(same_time(reset_start, take_edge + CFG_PERIOD),
+          $sformatf("%s: register block reset from %t, expected %t", what, reset_start, take_edge + CFG_PERIOD));
+
+    wait_report(what);
+    if (with_core_reset)
+      check(cfg_error_count === 16'd0, $sformatf("%s: ERROR_COUNT %0d after the reset", what, cfg_error_count));
+    event_allowed = 1'b0;
+  endtask
+
   task automatic summary(input string what, input int resets);
     $display("cdc bench: %s, %0d resets, %0d sample takes, nearest change %.3f ns before a take, %0d within %.3f ns",
              what, resets, takes, closest_take, close_takes, CORE_PERIOD);
@@ -390,6 +611,28 @@ module mlaa_cdc_bundle_tb;
                       ((phase / 2) % 6) * 9.1 - 12.0, 3 + (phase % 5));
     summary("register resets with core resets", BOTH_PHASES);
 
+    // register resets under a rising request, the core reset's end stepped
+    for (int rise_after_b = 0; rise_after_b < 2; rise_after_b++) begin
+      risen_loads = 0;
+      early_loads = 0;
+      for (int step = 0; step < RISEN_STEPS; step++)
+        risen_round(rise_after_b, step, 3 + (step % 5));
+      summary($sformatf("register resets rising %s E_b", rise_after_b ? "after" : "before"), RISEN_STEPS);
+      $display("cdc bench: %0d of %0d new samples loaded before E_r+1, %0d less than %.3f ns before it", early_loads,
+               RISEN_STEPS, risen_loads, CORE_PERIOD);
+      if (rise_after_b)
+        check(risen_loads > 0, "no new sample loaded less than one clk_core period before E_r+1");
+      else
+        check(early_loads == 0, $sformatf("%0d new samples loaded before E_r+1, expected none", early_loads));
+    end
+
+    // register resets just before the take, under a core reset or a framing error
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int step = 0; step < GAP_STEPS; step++)
+        gap_round(variant == 0, step, 3 + (step % 5));
+      summary($sformatf("register resets before the take with a %s", variant == 0 ? "core reset" : "framing error"),
+              GAP_STEPS);
+    end
     running = 1'b0;
     if (errors == 0) begin
       $display("BENCH PASS");
