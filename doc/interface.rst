@@ -46,22 +46,32 @@ port                   dir    width  clock      function
 
 Each pixel holds R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24.
 
+Hold ``scan_en`` and ``test_mode`` at 0 in functional operation. The engine's
+output is undefined while either is 1, because every clock gate is then open.
+
 Pixel streams
 -------------
 
 A strip line is exactly 64 beats of eight pixels. The engine frames the input
 by its own count of beats and lines, and ``tlast`` and ``tuser`` only check it.
 
-While the engine is idle, ``pix_in_tready`` is high when CONTROL.ENABLE is 1
-and the core holds valid settings. A beat with ``tuser`` high starts a strip,
-with the settings that the core holds at that beat. A beat taken while idle
-with ``tuser`` low is discarded and counted as a framing error.
+While the engine is idle, ``pix_in_tready`` rises one ``clk_core`` cycle
+after the core's shadow copy of the settings holds CONTROL.ENABLE at 1 and
+valid settings. A beat transferred while idle starts a strip when its
+``tuser`` is high, and it is discarded and counted as a framing error when
+``tuser`` is low. The strip runs on the bundle that the shadow copy held in
+the ``clk_core`` cycle before the one in which its first beat is transferred,
+which is the bundle that raised ``pix_in_tready`` for that beat. A bundle
+that reaches the core later, even one with ENABLE at 0, does not change that
+strip, and no transferred beat is lost.
 
-During a strip the engine takes ``64 * H`` beats. A beat is a framing error
-when ``tlast`` differs from "last beat of its line" or ``tuser`` is high; the
-beat is used as it is and the framing does not change. After the strip's last
-beat ``pix_in_tready`` stays low until the strip's last output beat has been
-accepted.
+During a strip the engine takes ``64 * H`` beats. The first beat is a framing
+error when its ``tlast`` is high, and every later beat when ``tlast`` differs
+from "last beat of its line" or ``tuser`` is high. A beat in error is used as
+it is, and the framing does not change. After the strip's last beat
+``pix_in_tready`` stays low until the strip's last output beat has been
+accepted. With ENABLE at 1 it rises two ``clk_core`` cycles after that
+transfer.
 
 The output carries all 512 pixels of every line, in order, in the same
 framing: ``tlast`` on the last beat of each line and ``tuser`` on the first
@@ -77,9 +87,11 @@ is always ready, ``pix_in_tready`` and ``pix_out_tvalid`` are each high in
 64 of every 86 cycles on average once the strip is running, and one line
 leaves every 86 cycles. A slower source or sink sets the pace instead.
 
-The engine holds 4 input beats and 15 output words. Each launch that
-completes an output word reserves a place for it, so when writeback holds
-``pix_out_tready`` low, launches stop once all 15 places are taken, and
+The engine holds 4 input beats and 16 output words, 15 in the output buffer
+and one in the output register. Each launch that completes an output word
+reserves a place in the buffer, and the place is freed when its word moves
+into the output register. When writeback holds ``pix_out_tready`` low,
+launches stop once the output register and all 15 places are taken, and
 ``pix_in_tready`` falls once the 4 input beats are full. No beat is dropped,
 and the engine resumes at full rate when writeback is ready again. The
 output buffer covers the 20 cycles that a reserved place takes to return, so
@@ -115,28 +127,37 @@ address  name          access  reset       fields
 
 CONTROL, THRESHOLD and STRIP_HEIGHT are the settings. ENABLE, THRESHOLD and
 STRIP_HEIGHT reach the core as one bundle and take effect at the next strip
-start. The interrupt enables act on the ``clk_cfg`` side at once.
+start (see Pixel streams). The interrupt enables act on the ``clk_cfg`` side
+at once. The times given for a register count to the ``clk_cfg`` edge at
+which it changes, and a read taken at a later edge returns the new value.
 
 STATUS.CORE_RESET is 1 from a core reset until the core has received its
-settings again. After a write of 1 to CORE_RESET.RESET it is 1 from the cycle
-after the write's acknowledge, so a read that follows the write never sees 0
-before the core has been reset and has its settings again. STATUS.SETTINGS_PENDING is 1 from a write to a settings
-register until the core has acknowledged a bundle with the newest values.
-STATUS.STRIP_ACTIVE is 1 while a strip is in progress, and reads 0 while
-CORE_RESET is 1.
+settings again (see Resets alone). After a write of 1 to CORE_RESET.RESET it
+is 1 from the cycle after the write's acknowledge, so a read that follows the
+write never sees 0 before the core has been reset and has its settings
+again. STATUS.SETTINGS_PENDING is 1 from a write to a settings register until
+the core has acknowledged a bundle with the newest values. It clears 4
+``clk_cfg`` cycles after the acknowledge of the last write, or within 9 when
+a bundle is already in flight. STATUS.STRIP_ACTIVE is 1 while a strip is in
+progress, and reads 0 while CORE_RESET is 1.
 
-IRQ_STATUS.STRIP_DONE is set when a strip's last output beat has been
-accepted. IRQ_STATUS.FRAME_ERROR is set when ERROR_COUNT changes while the
+IRQ_STATUS.STRIP_DONE is set within 4 ``clk_cfg`` cycles and one ``clk_core``
+cycle after a strip's last output beat has been accepted.
+IRQ_STATUS.FRAME_ERROR is set when ERROR_COUNT changes while the
 core holds valid settings. ``cfg_irq`` is high while (STRIP_DONE and
 IRQ_DONE_EN) or (FRAME_ERROR and IRQ_ERROR_EN). Writing 1 to a bit of
 IRQ_STATUS clears it. An event in the same cycle as a write of 1 to its bit
 wins, so the bit stays set.
 
 STRIP_COUNT is counted on the ``clk_cfg`` side and survives a core reset.
-ERROR_COUNT is the core's count of framing errors since its last reset, so
-it reads 0 once the core has been reset. The core reports its status about
-every 5 to 7 ``clk_cfg`` cycles, so ERROR_COUNT and STRIP_ACTIVE lag the core
-by up to that much.
+ERROR_COUNT is the core's count of framing errors since its last reset, as
+the core last reported it. The core reports its status every 6 ``clk_cfg``
+cycles, and a report takes 3 to 5 more to reach the registers. STRIP_ACTIVE
+therefore changes within 9 ``clk_cfg`` cycles of a change in the core,
+ERROR_COUNT within 10 cycles of the transfer of a beat in error,
+and FRAME_ERROR within 11. While the core is held in reset, ERROR_COUNT keeps
+the last count reported, and it reads 0 within 10 ``clk_cfg`` cycles once the
+core leaves reset.
 
 Any write to CONTROL, THRESHOLD or STRIP_HEIGHT sends the bundle again, even
 one that changes only the interrupt enables. CORE_RESET exists from release
@@ -159,18 +180,33 @@ Resets alone
 
 A core reset alone clears the engine and drops the strip in progress.
 ``pix_in_tready`` and ``pix_out_tvalid`` are low from the first ``clk_core``
-edge at which the core is in reset. STATUS.CORE_RESET reads 1 until the core
-has its settings again, which the register block sends by itself once the
-core leaves reset. No strip starts before they arrive. The registers keep
-their values, except ERROR_COUNT. No interrupt is raised by the reset itself.
-A strip that completes within about one ``clk_cfg`` period before a core
-reset may lose its STRIP_DONE.
+edge at which the core is in reset. STATUS.CORE_RESET changes to 1 within 2
+``clk_cfg`` cycles and 3 ``clk_core`` cycles of the fall of ``rst_core_n``.
+It reads 1 until the core has its settings again, which the register block
+sends by itself once the core leaves reset, and 0 within 12 ``clk_cfg``
+cycles of the rise of ``rst_core_n``, or within 17 when a settings register
+is written meanwhile. No strip starts before the settings arrive. The
+registers keep their values, except ERROR_COUNT. No interrupt is raised by
+the reset itself. A status report that the core took before the reset is
+still delivered, and the first report after it carries a count of 0 from a
+core without settings, which sets no FRAME_ERROR. A strip that completes
+within about one ``clk_cfg`` period before a core reset may lose its
+STRIP_DONE. A framing error within 6 ``clk_cfg`` cycles before a core reset
+may be cleared before the core reports it, and then it never reaches
+ERROR_COUNT or sets FRAME_ERROR.
 
 A cfg reset alone returns the registers to their reset values, raises
-SETTINGS_PENDING, and sends the reset values to the core's shadow copy. A
-strip in progress finishes on the settings it started with. The next strip
-sees ENABLE at 0 and does not start until the host enables it. ``cfg_ack`` is
-low from the first ``clk_cfg`` edge at which the register block is in reset.
+SETTINGS_PENDING, and sends the reset values to the core's shadow copy. They
+reach it within 5 ``clk_cfg`` cycles and 3 ``clk_core`` cycles of the rise
+of ``rst_cfg_n``. A strip in progress, or one whose first beat is transferred
+before they arrive, runs on the settings that it started with. After that no
+strip starts until the host sets ENABLE. ERROR_COUNT returns to the core's
+count with the first status report after the reset, within 9 ``clk_cfg``
+cycles of the rise, and that report raises no FRAME_ERROR. A strip that
+completes while the register block is in reset, or before the fifth rising
+edge of ``clk_cfg`` after ``rst_cfg_n`` rises, sets no STRIP_DONE and is not
+counted. ``cfg_ack`` is low from the first ``clk_cfg`` edge at which the
+register block is in reset.
 
 Software reset
 --------------
@@ -178,10 +214,12 @@ Software reset
 A write of 1 to CORE_RESET.RESET resets the core exactly as a core reset alone
 does, and ``rst_core_n`` is not needed. A write with bit 0 at 0 does nothing.
 The core is held in reset for at least two ``clk_core`` cycles and never for
-part of a cycle. The reset reaches the core within about three ``clk_cfg``
-cycles of the write's acknowledge. STATUS.CORE_RESET reads 1 and
+part of a cycle. The reset reaches the core within three ``clk_core`` cycles
+of the write's acknowledge. STATUS.CORE_RESET reads 1 and
 STATUS.STRIP_ACTIVE reads 0 from the cycle after the acknowledge until the
-core has its settings again. Tile fetch and writeback are not reset.
+core has its settings again, which takes at most 12 ``clk_cfg`` cycles from
+the acknowledge, or 17 when a settings register is written meanwhile. Tile
+fetch and writeback are not reset.
 
 The write withdraws a valid output beat and cuts the strip in progress short,
 as the pin does. A beat that tile fetch holds valid on the input stream cannot
@@ -195,8 +233,10 @@ recover the engine without that error, the driver must use this sequence:
 #. Read STATUS until CORE_RESET reads 0.
 #. Write CONTROL with ENABLE at 1.
 
-After the sequence, ERROR_COUNT reads 0, no interrupt has been raised, and
-the next strip is processed as after ``rst_core_n``.
+A strip whose first beat was transferred before the bundle of step 1 reached
+the core still runs until step 2 cuts it short. After the sequence,
+ERROR_COUNT reads 0, no interrupt has been raised, and the next strip is
+processed as after ``rst_core_n``.
 
 The software reset is held off while ``scan_en`` or ``test_mode`` is high, so
 scan shift and capture see only ``rst_core_n``.
