@@ -52,9 +52,9 @@ Review of the plan
        and that holds for all 576 bits. The L2 ports also had no buffer,
        which the sign-off electrical check requires at every port.
      - high
-     - SDFHx4 crossing flops, the crossing nets held on M6 and one
-       non-inverting buffer at each L2 port. Each bit still holds exactly two
-       flops and no logic function (Floorplan).
+     - An SDFHx4 west stage to drive the crossing nets, the nets held on M6
+       and one non-inverting buffer at each L2 port. Each bit still holds
+       exactly two flops and no logic function (Floorplan).
      - sign-off electrical and slack at SS and FF, the floorplan check and
        ``test=l2``
    * - 4

@@ -246,27 +246,28 @@ One group is launched in a cycle when both of these hold:
   a new beat needs an input beat that no earlier launch has claimed. Blank
   lines and groups that do not step need nothing.
 - The output has room for what the launch delivers: a launch that delivers
-  output and completes a word needs a free word in the output buffer.
+  output and completes a word needs a free place in the output buffer.
 
 The beat and the word are claimed at the decision itself, so the decision in
 the next cycle already sees them taken. Once launched, a group flows to the
 output assembly at a fixed latency: no stage stalls, and no launch waits for
 a memory. The only run-time arbitration is the write queue (see Memories).
 
-The input buffer holds 4 beats. A word reserved by a launch decision is free
-again for the decision 20 cycles later: one cycle to stage 0, 17 to the
+The input buffer holds 4 beats. A place reserved by a launch decision is
+free again for the decision 20 cycles later: one cycle to stage 0, 17 to the
 output assembly, one in the buffer and one before its count shows the pop.
 The output buffer therefore holds the most words that 20 consecutive launches
-can complete:
+can complete. A place is freed when its word moves into the output register,
+so with writeback stalled the engine holds one word more than the buffer:
 
-=======  ======  =================  ===================
-LANES    ``G``   words completed    output buffer
-                 per launch         (words)
-=======  ======  =================  ===================
-6        86      3 in 4             15
-4        128     1 in 2             10
-2        256     1 in 4             5
-=======  ======  =================  ===================
+=======  ======  =================  ===================  ==================
+LANES    ``G``   words completed    output buffer        words held with
+                 per launch         (words)              writeback stalled
+=======  ======  =================  ===================  ==================
+6        86      3 in 4             15                   16
+4        128     1 in 2             10                   11
+2        256     1 in 4             5                    6
+=======  ======  =================  ===================  ==================
 
 Memories
 ~~~~~~~~
@@ -686,21 +687,41 @@ Settings and control
 The register block runs on ``clk_cfg``. The settings (ENABLE, THRESHOLD,
 STRIP_HEIGHT) cross to ``clk_core`` as one bundle through a four-phase
 request/acknowledge handshake, from a holding copy that changes only while
-request and acknowledge are both low. The core keeps them in a shadow copy and
-takes them into its active copy when a strip starts. The bundle is sent after
-every write to a settings register, and whenever the core reports that it has
-no valid settings. The core clears its settings-valid flag on every core
-reset, however short. A bundle sets the flag only if the register block sent
-it after seeing the flag clear, both through its synchronizer and in the
-latest status sample from the core. A bundle that was already in flight
-across a core reset only updates the shadow copy. Without this rule a reset
-shorter than a ``clk_core`` cycle could set the flag again within about 2 ns,
-before the register block ever saw it clear. No strip starts while the flag
-is clear.
+request and acknowledge are both low. The core keeps them in a shadow copy.
+The bundle is sent after every write to a settings register, and whenever the
+core reports that it has no valid settings. The core clears its settings-valid
+flag on every core reset, however short. A bundle sets the flag only if the
+register block sent it after seeing the flag clear, both through its
+synchronizer and in the latest status sample from the core. A bundle that was
+already in flight across a core reset only updates the shadow copy. Without
+this rule a reset shorter than a ``clk_core`` cycle could set the flag again
+within about 2 ns, before the register block ever saw it clear. No strip
+starts while the flag is clear, because an idle core grants no beat then.
+
+While the engine is idle, ``pix_in_tready`` is granted in one ``clk_core``
+cycle from the shadow copy, when it holds ENABLE at 1 and the settings-valid
+flag is set. The beat is transferred at the next edge, and the start
+decision takes it from the port register one cycle later. The decision does
+not look at ENABLE, so a ``tuser`` beat transferred while idle always starts
+a strip, and a beat without ``tuser`` taken while idle is discarded as a
+framing error. The strip takes THRESHOLD and STRIP_HEIGHT into its active
+copy from the shadow copy as it stood in the grant cycle, two cycles before
+the decision, because ``mlaa_strip_settings`` delays them by two cycles. A
+bundle that lands after the grant has no effect on that strip, and no
+transferred beat is lost.
 
 The core returns its status (settings-valid, strip active and the framing
 error count) to the register block by a second four-phase handshake, running
-all the time.
+all the time. The core loads a sample only while request and acknowledge are
+both low, and holds it from the request until the acknowledge. A core reset
+neither clears the request nor loads a sample, so a handshake under way
+finishes with the sample loaded before the reset, and the first sample after
+the reset (settings-valid 0, count 0) follows. The register block takes a
+sample only on a request that it has seen rise, because a request already
+high as it leaves reset may be one that its held acknowledge has ended, and
+while it is in reset it acknowledges at once. A sample from a core without
+settings, and the first sample after a register reset, set ERROR_COUNT
+without raising FRAME_ERROR, so neither reset raises it.
 
 SETTINGS_PENDING in STATUS is set by a write to a settings register and cleared
 when the core has acknowledged a bundle that holds the newest values. Software
@@ -732,7 +753,7 @@ port paths do not carry the reset's fan-out. A port therefore completes no
 transfer from the first clock edge at which the logic behind it is in reset.
 
 While ``rst_cfg_n`` is low or the register block's reset is asserted, the
-bundle request and the status acknowledge are held low at the inputs of
+bundle request is held low and the status acknowledge high at the inputs of
 their synchronizers. This keeps an unknown register-side state out of the
 core when the core leaves reset first.
 
@@ -765,16 +786,15 @@ the acknowledge already returns CORE_RESET 1.
 
 The request is ANDed with the inverse of the register block's held state
 (``rst_cfg_n`` low or the register block's reset asserted), as the bundle
-request and the status acknowledge are. It then crosses into ``clk_core``
-through the two-flop synchronizer ``u_cdc.u_core_reset_sync``. On
-``clk_core`` it is ANDed with the inverse of ``scan_en`` or ``test_mode`` and
-enters ``u_core_reset`` after the two asynchronously cleared stages. On the
-same edge it sets ``reset_3`` and clears ``reset_4_n`` and the port copy
-``port_reset_n``. Because both plain stages and the port copy take the
-request, a request of one ``clk_core`` cycle holds the core's reset and the
-port gating for two cycles, and never for part of a cycle. The asynchronous
-clears stay on ``rst_core_n`` alone. The register block's reset synchronizer
-has the same request input, tied low.
+request is. It then crosses into ``clk_core`` through the two-flop
+synchronizer ``u_cdc.u_core_reset_sync``. On ``clk_core`` it is ANDed with the
+inverse of ``scan_en`` or ``test_mode`` and enters ``u_core_reset`` after the
+two asynchronously cleared stages. On the same edge it sets ``reset_3`` and
+clears ``reset_4_n`` and the port copy ``port_reset_n``. Because both plain
+stages and the port copy take the request, a request of one ``clk_core`` cycle
+holds the core's reset and the port gating for two cycles, and never for part
+of a cycle. The asynchronous clears stay on ``rst_core_n`` alone. The register
+block's reset synchronizer has the same request input, tied low.
 
 The test hold-off sits after the synchronizer, because in scan shift and
 capture a synchronizer flop can hold any shifted value. A write while
@@ -1128,10 +1148,11 @@ takes about one M6 track in four, which leaves the rest for the banks'
 escape. The color taps and the write bus run north to south on M5 and M7, so
 the two heaviest bus groups use orthogonal layers.
 
-Each bit holds exactly two flops and no gate with a logic function. The flops
-are SDFHx4, because an SDFHx1 gives about 540 ps of slew on the crossing wire
-at SS, against the library's 320 ps. Every L2 port has one non-inverting
-buffer, as every port of the block does. The clock tree stage replaces the
+Each bit holds exactly two flops and no gate with a logic function. The west
+stage, which drives the crossing wire, is SDFHx4, because an SDFHx1 gives
+about 540 ps of slew on that wire at SS, against the library's 320 ps. The
+east stage drives only its port buffer and is SDFHx1. Every L2 port has one
+non-inverting buffer, as every port of the block does. The clock tree stage replaces the
 input buffer of a bit that misses a 12 ps hold margin by a slower one
 (BUFx2, then HB1xp67 to HB4xp67).
 
