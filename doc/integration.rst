@@ -165,11 +165,12 @@ reset alone     effect
                 about one ``clk_cfg`` period before the reset can lose its STRIP_DONE.
 ``rst_cfg_n``   The registers return to their reset values, SETTINGS_PENDING is raised
                 and the reset values are sent to the core's shadow copy. A strip in
-                progress finishes with the settings it started with, and the next one
-                waits until the host sets ENABLE. ``cfg_ack`` is low from the first
-                ``clk_cfg`` edge at which the register block is in reset. While the
-                register block is in reset, its settings request and status acknowledge
-                are held low, so that the core sees no unknown state.
+                progress, or one whose first beat is transferred before the reset values
+                reach the core, runs on the settings that it started with, and after
+                that no strip starts until the host sets ENABLE. ``cfg_ack`` is low from
+                the first ``clk_cfg`` edge at which the register block is in reset.
+                While the register block is in reset, its settings request is held low
+                and its status acknowledge high, so that the core sees no unknown state.
 ==============  ============================================================================
 
 The L2 crossing has no reset. Its east pins carry unknown values until two
@@ -355,7 +356,8 @@ Test
 
 The block has 16 scan chains with ``scan_in[i]`` and ``scan_out[i]`` on the
 north edge. In shift you hold ``scan_en`` and ``test_mode`` at 1 and run every
-clock at 10 ns.
+clock at 10 ns. Hold ``scan_en`` and ``test_mode`` at 0 in functional
+operation. The engine's output is undefined while either is 1.
 
 =====  ========  ===========================================
 chain  clock     flops
