@@ -148,8 +148,9 @@ Both resets are active low and asserted asynchronously. Each passes through a
 synchronizer of two flops with an asynchronous clear and two plain flops, so
 it asserts and releases inside the block on its own clock's edges, and a
 reset of any width reaches the logic for at least two cycles. At power-up you
-assert both, because the acknowledge flops of the two handshakes between the
-domains have no reset. Hold ``rst_core_n`` low for at least two rising edges
+assert both, with both clocks running, because the acknowledge flops of the
+two handshakes between the domains and the core's status request have no
+reset. Hold ``rst_core_n`` low for at least two rising edges
 of ``clk_core`` and ``rst_cfg_n`` for at least two rising edges of
 ``clk_cfg``. Later either reset can be asserted alone:
 
@@ -169,8 +170,9 @@ reset alone     effect
                 reach the core, runs on the settings that it started with, and after
                 that no strip starts until the host sets ENABLE. ``cfg_ack`` is low from
                 the first ``clk_cfg`` edge at which the register block is in reset.
-                While the register block is in reset, its settings request is held low
-                and its status acknowledge high, so that the core sees no unknown state.
+                While the register block is in reset, its settings request is held low,
+                and its status acknowledge is held low while ``rst_cfg_n`` is low and
+                high after it rises, so that the core sees no unknown state.
 ==============  ============================================================================
 
 The L2 crossing has no reset. Its east pins carry unknown values until two

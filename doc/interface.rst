@@ -244,8 +244,10 @@ scan shift and capture see only ``rst_core_n``.
 Power-up
 --------
 
-Both resets must be applied at power-up, because the handshake acknowledge
-flops have no reset of their own and only follow their requests. Hold
+Both resets must be applied at power-up, with both clocks running, because
+the handshake acknowledge flops have no reset of their own and only follow
+their requests, and the core's status request takes a known value from the
+register block's reset. Hold
 ``rst_cfg_n`` low for at least two ``clk_cfg`` rising edges, and
 ``rst_core_n`` for at least two ``clk_core`` rising edges, at power-up.
 

@@ -716,10 +716,11 @@ all the time. The core loads a sample only while request and acknowledge are
 both low, and holds it from the request until the acknowledge. A core reset
 neither clears the request nor loads a sample, so a handshake under way
 finishes with the sample loaded before the reset, and the first sample after
-the reset (settings-valid 0, count 0) follows. The register block takes a
-sample only on a request that it has seen rise, because a request already
-high as it leaves reset may be one that its held acknowledge has ended, and
-while it is in reset it acknowledges at once. A sample from a core without
+the reset (settings-valid 0, count 0) follows. The acknowledge towards the
+core is held low while ``rst_cfg_n`` is low, which only delays the core, and
+is forced high while the register block's reset holds it after ``rst_cfg_n``
+has risen, so the core drops its request and loads no sample until that
+reset ends. A sample from a core without
 settings, and the first sample after a register reset, set ERROR_COUNT
 without raising FRAME_ERROR, so neither reset raises it.
 
@@ -753,9 +754,12 @@ port paths do not carry the reset's fan-out. A port therefore completes no
 transfer from the first clock edge at which the logic behind it is in reset.
 
 While ``rst_cfg_n`` is low or the register block's reset is asserted, the
-bundle request is held low and the status acknowledge high at the inputs of
-their synchronizers. This keeps an unknown register-side state out of the
-core when the core leaves reset first.
+bundle request is held low at the input of its synchronizer. The status
+acknowledge is held low there while ``rst_cfg_n`` is low, and high while the
+register block's reset alone holds it. This keeps an unknown register-side
+state out of the core when the core leaves reset first, and gives the core's
+status request, which has no reset, a known value before the register block
+takes samples again.
 
 The core reset synchronizer also takes the software core reset request into
 its plain stages (see Software core reset).
