@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``a304ff92b289``.
+``make pin-table`` wrote this table from the routed DEF of commit ``a6a6d731859e``.
 
 =====  ========================  =====  ====  ========  ===========  ==============
 edge   pins                      layer  bits  bit 0 at  last bit at  step

@@ -1,4 +1,4 @@
-``make pin-table`` wrote this table from the routed DEF of commit ``a304ff92b289``.
+``make pin-table`` wrote this table from the routed DEF of commit ``a6a6d731859e``.
 
 =======  =====  =====  ======  =============================  ==================
 net      layer  width  straps  x of centre                    y
