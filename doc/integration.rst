@@ -303,15 +303,15 @@ each net, 18.9 mV at 0.63 V, shared by the block and the top:
 ===========  ======  =============  ================  ==============
 grade        net     block's drop   left for the top  at 0.63 V
 ===========  ======  =============  ================  ==============
-1.05 GHz     VDD     1.46%          1.54%             9.7 mV
+1.05 GHz     VDD     1.47%          1.53%             9.6 mV
 1.05 GHz     VSS     1.13%          1.87%             11.8 mV
-1.2 GHz      VDD     1.76%          1.24%             7.8 mV
+1.2 GHz      VDD     1.66%          1.34%             8.4 mV
 1.2 GHz      VSS     1.29%          1.71%             10.8 mV
 ===========  ======  =============  ================  ==============
 
 The block's drop is the sign-off's static analysis, with the macros at their
 full-rate power at SS, over the full-rate window of the workload, in the
-release runs of release 1.3 (commit ``f9c5c55``, at 78.0 mW and 88.4 mW;
+recorded runs of release 1.3.1 (commit ``9447f5a``, at 78.0 mW and 88.5 mW;
 ``runs/signoff.csv``). That power counts the macro clock gates' saving on
 the macro models, so compiled SRAMs that draw their clock energy in other
 ways would change the drop; before release 1.3, without the gates, the

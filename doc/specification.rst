@@ -672,12 +672,12 @@ The macro clock pin is a 25 fF load. An ICGx1 drove it with a slew of
 to ICGx3. Before the tree the constraints take a gate's clock pin early by
 the macro lead and 40 ps (``MACRO_GATE_PS``), so that synthesis and
 placement time the enable paths against the clock that the gate will see.
-On the routed layouts of release 1.3 the gates take 73 to 77 ps at SS from
-their clock pin to the macro's, so the model is about 35 ps short, and
-every enable still keeps 131 ps or more of setup slack at SS at 1.05 GHz
-and 90 ps or more at 1.2 GHz. The macros lead the registers by 52 to 73 ps
-at FF at 1.05 GHz and by 44.5 to 58.6 ps at 1.2 GHz (run record "Power
-recovery", section Macro leads and gate enables).
+On the routed layouts of release 1.3.1 the gates take 74 to 77 ps at SS
+from their clock pin to the macro's, so the model is about 35 ps short, and
+every enable still keeps 99 ps or more of setup slack at SS at 1.05 GHz and
+83 ps or more at 1.2 GHz. The macros lead the registers by 51.6 to 78.8 ps
+at FF at 1.05 GHz and by 40.4 to 63.6 ps at 1.2 GHz
+(``runs/macro-gates-1.3.1*.txt``).
 ``make macro-gates`` reports each macro's lead at SS and FF, each gate's
 delay and each enable's slack on the routed layout.
 
