@@ -110,7 +110,7 @@ shift      the same items with every clock at 10 ns and 300 ps of setup
 
 The block's own constraints are the files that the sign-off read. They also
 hold the derates and the early clock of the macros, and they source the
-sign-off's helper that places the port budgets at the mean clock arrival of
+sign-off's own procedure that places the port budgets at the mean clock arrival of
 the registers once the tree is built.
 
 The abstract and the three timing models are also committed. ``make
