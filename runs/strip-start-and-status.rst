@@ -166,8 +166,16 @@ The standard-cell goal stays open on both grades. ``mlaa_strip_settings``
 adds 40 flops clocked in every cycle. Their own share of the standard-cell
 power was not separated from the other changes of the new layouts.
 
+The DRC deck judges 97 of the die's 484 windows a run. The default draw of
+each recorded run and ``--seed`` draws 2 to 5 on the same layouts (``signoff
+run ... --only drc --seed N``) judged 278 windows at 1.05 GHz and 269 at
+1.2 GHz, all clean (``scripts/drc_windows.py``, ``runs/drc-windows-1.3.1*``).
+
 Not checked
 -----------
+
+- 206 and 215 of the die's 484 windows were never drawn by the DRC deck on
+  these layouts.
 
 - The sweeps run at 952 ps alone, on the case ``small``. Only the cfg reset
   sweep sends a THRESHOLD and STRIP_HEIGHT that differ from the strip's own,
